@@ -1,0 +1,95 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work started, by reading only. The reviews
+worked concrete cases through the plan and recomputed its budgets. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it. Rows C1 and C2 come from a
+second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A rule of "nearest the planned size" picks one lane when synthesis counts 58,000 cells at two lanes and
+       47,000 at one. A K = 2 pass then takes 192 cycles a subcarrier against the carrier's 123.6.
+     - high
+     - LANES = 2, derived from the carrier. An off count corrects the planned size; the design is neither padded
+       nor cut.
+     - cell count of the first synthesis in the specification; bench run ``workload`` (FIGURE pass_cycles)
+   * - R2
+     - The first recurrence split left out the q link out of the array and gave the last sigma term two cycles
+       where it needs three, so the new p reached the lanes at cycle 65 and a pass took 99 cycles.
+     - high
+     - sigma is accumulated inside the lane array, the recurrence datapath is placed against it with no distance
+       register in the loop, and the cycle table counts every register with at least one cycle spare.
+     - assertion in ``cgeq_matvec`` on the 32-cycle product rhythm; bench run ``workload``; placed timing of the loop
+   * - R3
+     - With two lanes the Gram macro is read in every cycle, so fetching the diagonal words for the gain costs
+       8 stall cycles a subcarrier.
+     - medium
+     - G_kk and G_kk + d_k are captured from the Gram read data as the diagonal words pass during product 0.
+     - bench run ``workload`` (pass_cycles, bit-exact gains in every run)
+   * - R4
+     - One weak user, or two strongly correlated ones, round q to zero, so sigma is zero while rho is not, and alpha
+       and z saturate. rho = 0 breaks beta the same way.
+     - high
+     - An iteration with sigma at or below zero, or rho = 0, holds z, r, p and rho, bit for bit in the model.
+     - bench run ``sigma``; model tests
+   * - R5
+     - A truncated Gram packet is dropped and its load never completes, so the slot never frees. After a reset,
+       priors for an old batch are taken by the new batch.
+     - high
+     - Batch tag in the configuration, tag and pass in prior and output headers, stale priors dropped and counted,
+       a dropped load or priors packet of a slot's current batch aborts the slot with a flagged output.
+     - bench runs ``malformed``, ``reset`` and ``timeout``
+   * - R6
+     - A synchronous reset cannot pass a closed clock gate, so a drop counter whose gate is closed keeps its count
+       through reset.
+     - high
+     - The distributed reset is ORed into every gate enable at both levels, and the minimum reset length counts the
+       enable latch.
+     - bench runs ``reset`` and the random-start run; four-state reset simulation
+   * - R7
+     - dmap_tready low for 50 cycles as results arrive overflows a two-beat skid buffer, because the pair schedule
+       never stalls.
+     - medium
+     - A pair starts only when the output buffer has room for all 14 of its beats.
+     - bench run ``backpressure`` (200-cycle stall as a pair ends, random back-pressure on every stream)
+   * - R8
+     - The first limits allowed 97 cycles a pass where the statement of work gives 96.
+     - medium
+     - The locked goal is bench_pass_cycles at most 96 in steady state.
+     - bench run ``workload``
+   * - R9
+     - A core sized at 54% before scan reads 56% after the flops become scan flops, on an outline fixed at RTL freeze.
+     - medium
+     - Utilization counts every flop at its scan flop's area, in the plan, the floorplan script and the check.
+     - floorplan check at each floorplan
+   * - R10
+     - The cell ceiling of 100,000 is twice the planned size.
+     - none
+     - Not changed. The ceiling guards against runaway synthesis; the planned size is tracked by the count for
+       each unit.
+     - cell count for each unit in the specification
+   * - C1
+     - A weak user whose residual is small (A = 160, y = 100, z0 = 0 at 12 fraction bits) gives q = 0, so the held
+       iteration leaves z at zero where the solution is 2560. A second user with a one-LSB residual makes sigma = 1
+       and alpha saturates.
+     - high
+     - Every direction after product 0 is scaled by a power of two before its product, so that its largest
+       component lies between 1024 and 2047, and the exponent is carried through alpha and beta.
+     - model test of the weak user; bench run ``sigma``
+   * - C2
+     - A malformed priors packet aborts batch 5, batch 6 opens in the slot, and batch 5's remaining priors then
+       abort batch 6. If a tag mismatch does not abort, priors with a corrupted tag leave their slot waiting for
+       ever, and the held configuration packet blocks the other slot's loads.
+     - high
+     - A dropped packet aborts a slot only when it belongs to that slot's current batch and pass; any other packet
+       is dropped with no effect. A slot that stays in load or in wait for priors past its configured timeout aborts.
+     - bench runs ``malformed`` and ``timeout``

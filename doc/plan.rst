@@ -1,0 +1,279 @@
+Damavand-CGEQ specification
+===========================
+
+Damavand-CGEQ solves ``(G + N0*diag(1/v)) z = y + N0*diag(1/v) m`` for eight users on every subcarrier of a
+batch, by conjugate gradients warm-started from the previous pass's z. G is the resource block's Gram matrix, y
+the matched-filter output, and m and v the decoder's soft means and variances. It is one flat ASAP7 hard macro,
+``cgeq``, clocked at 1.0625 GHz (941 ps). The ports and packets are given in the interface document. This
+document gives the arithmetic, the schedule, the units and the physical plan.
+
+Because the block is one flat level with no hardened partition, its sign-off timing is the flat timing of the
+whole block.
+
+Number formats
+--------------
+
+Every value is an integer. The table gives its width and the number of fraction bits that give it meaning.
+
+=================================== ======= ========= ===============================================
+Quantity                            Width   Fraction  Notes
+=================================== ======= ========= ===============================================
+G, A, y, b, z, r, p, q, d           16      12        signed; complex ones as real and imaginary parts
+soft mean m (each component)        8       7         signed
+variance v                          8       7         unsigned, 128 is 1.0 and is the value with no prior
+N0                                  16      12        unsigned
+variance reciprocal R               16      8         unsigned
+gain estimate                       16      15        unsigned, at most 32768
+lane accumulator, sigma, rho        36      24        signed
+=================================== ======= ========= ===============================================
+
+Two helper operations are used throughout.
+
+``rnd(x, s)`` divides x by ``2^s`` and rounds half away from zero: ``(x + 2^(s-1)) >> s`` for x at least zero,
+and ``-((-x + 2^(s-1)) >> s)`` for negative x. ``rnd(x, 0)`` is x.
+
+``sat16(x)`` limits x to the range -32768 to 32767. Every write of a 16-bit quantity goes through ``sat16``.
+
+Prior terms
+-----------
+
+The variance reciprocal table has 256 entries, ``R[0] = 65535`` and ``R[v] = floor((32768 + floor(v/2)) / v)``
+for v from 1 to 255, which is 32768/v rounded half up.
+
+For each active user k of a subcarrier:
+
+* ``d_k = sat16(rnd(N0 * R[v_k], 8))``, never negative.
+* ``A_kk.re = sat16(G_kk.re + d_k)`` and ``A_kk.im = G_kk.im``. Every other entry of A is the Gram entry.
+* ``b_k = sat16(y_k + rnd(d_k * m_k, 7))`` for the real and the imaginary part alike.
+
+In pass 0 every user takes ``m = 0`` and ``v = 128``, so ``d_k = sat16(rnd(N0 * 256, 8)) = N0`` limited to 32767.
+For an inactive user, b, z0 (whatever the warm-start macro holds) and every q element are zero, d is not added to its
+diagonal, so its r, p and z stay zero, and its gain is zero. The gains are formed again in every pass from that
+pass's A_kk.
+
+Gain estimate
+~~~~~~~~~~~~~
+
+For an active user, ``g_k = G_kk.re / A_kk.re`` in 15 fraction bits, formed with the reciprocal below:
+if ``G_kk.re <= 0`` or ``A_kk.re <= 0`` then ``g_k = 0``; otherwise, with ``(mant, shift) = recip(A_kk.re)``,
+``g_k = min(32768, rnd(G_kk.re * mant, shift - 15))``.
+
+Reciprocal
+----------
+
+``recip(x)`` takes a positive integer x below ``2^36`` and returns a 16-bit mantissa and a shift with
+``1/x`` close to ``mant / 2^shift``. It is used for sigma, rho and the gains.
+
+1. ``L`` is the bit length of x (1 to 36). ``xm = (x << (36 - L)) >> 20``, the top 16 bits with the leading one
+   in bit 15.
+2. The seed table has 256 entries, ``SEED[i] = floor(2^31 / (32768 + 128 i + 64) + 1/2)``, and
+   ``y0 = SEED[xm[14:7]]``.
+3. One Newton step: ``t = xm * y0``, ``u = 2^32 - t``, ``y1 = min(65535, (y0 * u + 2^30) >> 31)``.
+4. ``mant = y1`` and ``shift = L + 15``.
+
+Mantissa of a sum
+~~~~~~~~~~~~~~~~~
+
+``mantissa(x)`` of a non-negative 36-bit x is ``(x << (36 - L)) >> 20`` with L its bit length, and 0 for x = 0,
+whose bit length is 0.
+
+Scaled products
+~~~~~~~~~~~~~~~
+
+A step size is a pair ``(mant, exp)``, an unsigned 16-bit mantissa and a signed exponent, worth
+``mant * 2^exp``. ``apply(x, mant, exp)`` for a 16-bit x is:
+
+* ``w = x * mant``, a 32-bit signed product;
+* if exp is at least zero, ``w << min(exp, 18)``; otherwise ``rnd(w, min(-exp, 40))``;
+* the result limited to the range ``-2^17`` to ``2^17 - 1``.
+
+The update that adds it then applies ``sat16``.
+
+Direction scaling
+-----------------
+
+Every direction after product 0 is scaled by a power of two before it enters the lanes, so that q keeps its
+significant bits when p is small and stays in range when a strong prior makes A large. For a vector of 16
+components c (eight complex entries), ``rsb(c)`` is the number of leading bits of the 16-bit c that repeat its sign
+bit, 0 to 15. The exponent is ``e = (min over components of rsb(c)) - 4``, from -4 to 11. The scaled direction is
+``p_s = p << e`` for e at least zero and ``rnd(p, -e)`` per component otherwise. Its components lie within -2048 to
+2048, and the largest is at least 1024 in magnitude unless p is zero.
+
+Conjugate gradients
+-------------------
+
+The matrix-vector product ``q = A u`` of the lanes is, for each active row k,
+``acc_k = sum over j of A_kj * u_j`` in complex arithmetic (``re = a.re*u.re - a.im*u.im``,
+``im = a.re*u.im + a.im*u.re``), summed without loss in 36 bits, and ``q_k = sat16(rnd(acc_k, 12))`` for each
+part. Inactive rows give ``q_k = 0``.
+
+A dot product ``<a, b>`` is ``sum over k of (a_k.re * b_k.re + a_k.im * b_k.im)``, exact in 36 bits, with 24
+fraction bits.
+
+For each subcarrier and pass, with K iterations:
+
+1. Product 0: ``q = A z0``. ``r = sat16(b - q)`` per part, ``p = r``, ``rho = <r, r>``, and ``(p_s, e)`` is
+   the scaled p.
+2. Each iteration: ``q = A p_s`` and ``sigma = <p_s, q>``.
+
+   * If ``sigma <= 0`` or ``rho = 0``, the iteration changes nothing: z, r, p_s, e and rho are held.
+   * Otherwise ``(ms, ss) = recip(sigma)`` and ``alpha = ((mantissa(rho) * ms) >> 16, L(rho) + e - ss)``.
+     ``z = sat16(z + apply(p_s, alpha))`` and ``r = sat16(r - apply(q, alpha))`` per part.
+     ``rho_new = <r, r>``. ``(mr, sr) = recip(rho)`` and
+     ``beta = ((mantissa(rho_new) * mr) >> 16, L(rho_new) - sr - e)``.
+     ``p = sat16(r + apply(p_s, beta))`` per part, ``(p_s, e)`` is the scaled p, and ``rho = rho_new``.
+
+3. After the last iteration, z goes to the output and to the warm-start macro.
+
+Here ``L(x)`` is the bit length of x. The held iteration covers the case in which q rounds to zero, so sigma is
+zero while rho is not (one weak user, or two strongly correlated ones), and the case rho = 0. The scaling of the
+direction keeps q from rounding to zero for a weak user whose residual is small but not zero.
+
+The reference model (model/) is the executable form of this section and the interface document. It gives every
+output beat bit for bit.
+
+Schedule
+--------
+
+A batch is 48 subcarriers in four resource blocks of 12, or fewer (RBS). Two batches are in flight in slots 0 and
+1. Each slot moves through these states:
+
+========== ====================================================================================
+State      Left when
+========== ====================================================================================
+FREE       a well-formed configuration packet opens it
+LOAD       every Gram and matched-filter packet of the batch is in (to RUN pass 0), or on an abort
+RUN        the last pair of the pass has left the lanes and its results are written
+WAIT       the priors of the next pass are complete (to RUN), or on an abort
+DRAIN      the outputs of the last pass, or the abort packet, have left the output buffer
+========== ====================================================================================
+
+The timeout counts every cycle in LOAD and WAIT and aborts the slot at ``(TIMEOUT + 1) * 1024`` cycles.
+
+Subcarriers 2i and 2i+1 form a pair. The pair's two subcarriers alternate in the lanes product by product
+through their whole pass, and while one is in the lanes, the other runs its scalar recurrence. A product takes
+32 cycles with two lanes, so a pair takes ``64 (K + 1)`` cycles. When the last pair of a pass has been started,
+the sequencer starts the first pair of the other slot's pass if that slot is in RUN, and otherwise the lanes wait.
+The next pair's b, d and z0 are fetched while the current pair runs, so pairs follow with no gap.
+
+Recurrence budget
+~~~~~~~~~~~~~~~~~
+
+Subcarrier A's product takes lane cycles 0 to 31 and B's 32 to 63, so A's next direction must reach the lane
+operand registers at cycle 64. The lanes take at most 5 cycles from an operand register to the q element in the
+lane output register, which leaves 28 cycles from the last q element leaving the lanes to the first new p element
+reaching them. The RTL's cycle table, counting every register, is kept in the matrix-vector and scalar sections
+below and holds at least one cycle spare.
+
+Units
+-----
+
+======================= ===================== =================================================================
+Unit                    Module                Function
+======================= ===================== =================================================================
+Ingress loader          cgeq_ingress          gram stream, skid buffer, packet parser, Gram and MF macro writes
+Pass sequencer          cgeq_sequencer        slot states, timeouts, pair schedule, output credit
+Prior unit              cgeq_prior            prior stream, priors macro, reciprocal table, d and b, prefetch
+Matrix-vector array     cgeq_matvec           two complex lanes, direction and diagonal registers, sigma
+Scalar and update unit  cgeq_scalar           rho, reciprocals, alpha, beta, z, r and p updates, scaling
+Output unit             cgeq_output           gain estimates, output buffer, dmap stream
+======================= ===================== =================================================================
+
+Wrappers hold every SRAM (``cgeq_sram_256x128``, ``cgeq_sram_128x64``) and every clock gate
+(``cgeq_clock_gate``, around the kit's ICG cell).
+
+Memories
+--------
+
+================= ================= ===== =============================================================
+Macro             Cell              Words Contents and address
+================= ================= ===== =============================================================
+Gram 0, Gram 1    fakeram7_128x64   128   slot s's Gram matrices, word ``rb*32 + 4*row + w``
+Matched filter    fakeram_256x128   192   y, word ``slot*96 + sc*2 + h``: users 4h to 4h+3
+Priors            fakeram_256x128   192   word ``slot*96 + sc*2``: means; ``+1``: variances in bits 63:0
+Warm start        fakeram_256x128   192   z, word ``slot*96 + sc*2 + h``: users 4h to 4h+3
+Residual          fakeram_256x128   96    r and p_s of the running pass, word ``sc*4 + n`` (r low, r high,
+                                          p low, p high halves), read before and written after each update
+================= ================= ===== =============================================================
+
+A 128-bit word holds two stream beats, the earlier one in bits 63 to 0. All six macros are single-port with a
+218 ps clock-to-output and one typical view. Each output is registered before any logic. In shift mode the
+wrapper holds chip enable low.
+
+Clocks, reset and clock gating
+------------------------------
+
+One clock, ``clk``, enters on the south edge. Mode ``func`` runs it at 941 ps with ``scan_en`` low. Mode
+``shift`` runs it at 10 ns with ``scan_en`` free. There are no clock-domain crossings.
+
+``rst_n`` is synchronous and active low. It is registered at the port and distributed by a pipelined tree of
+three stages, and every control register resets from the last stage. Datapath registers have no reset. The
+distributed reset is ORed into the enable of every clock gate at both levels, because a synchronous reset acts
+only on a clock edge. The minimum reset length of 8 cycles covers the three tree stages, the gate's enable
+latch, one edge under reset, and margin.
+
+Each unit has a unit gate, closed when the unit has no work, and the registers with a common enable share a
+fine gate behind it. The test enable of every gate is ``scan_en``. At least 90% of the flops are behind a gate.
+
+Scan
+----
+
+Every flop is scanned. The flow swaps each flop for the kit's scan flop after the floorplan and stitches eight
+chains by location after global placement. The chains invert.
+
+Size
+----
+
+LANES is a parameter of ``cgeq`` with a range of 1 to 2, and the carrier fixes it at 2. The cluster's 32 blocks
+equalize 3,276 subcarriers at 28,000 symbols a second and three passes, which is 8.6 million subcarrier-passes a
+second for each block, or at most 123.6 cycles each at 1.0625 GHz. One lane takes ``64 (K + 1) = 192`` cycles at
+K = 2 and two lanes take 96, so only two lanes meet the carrier.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide as it is tall. Utilization is the area of the standard cells and the
+macros over the core area less the keep-out, with every flop counted at the area of its scan flop (SDFHx1), before
+taps, clock tree and repair. The core is sized at 54% on that count from the first synthesis. This differs from the
+sign-off tool's utilization, which counts taps and the keep-out, so the project's floorplan check reports it.
+
+The four 256x128 macros are 16.72 x 84 um, two thirds of the core's height, and each walls off a column. Their pins
+are all on one side edge (M4), so each stands at R0 or MY with its pins towards the unit that uses it. The two
+128x64 macros are 16.72 x 21.6 um. Every macro stands flush with a core edge.
+
+=================================== ================================================================================
+Zone                                Contents
+=================================== ================================================================================
+South edge, west                    matched-filter macro (pins east) and priors macro (pins west), with the ingress
+                                    loader and the prior unit between them
+South edge, centre to east          residual macro (pins east) and warm-start macro (pins west), with the scalar unit
+                                    between them and its recurrence datapath at the channel's north end
+North edge, centre                  Gram 0 (pins east) and Gram 1 (pins west), with the lane array between them,
+                                    abutting the scalar unit's recurrence datapath
+North edge, centre to east          sequencer
+East edge                           output unit, dmap pins below the keep-out
+Northeast corner                    keep-out of 18 x 24 um: placement blockage and routing blockages on M1 to M4; no
+                                    macro within 10 um of it
+=================================== ================================================================================
+
+Prior pins stand on the north edge west of the Gram macros, gram pins on the west edge above the matched-filter
+macro, and clk, rst_n and the scan ports on the south edge. Links between zones that are longer than about 40 um get
+a pipeline register at each end, inside the recurrence budget where they lie on it.
+
+The power grid feeds the block from M9 straps, which are its supply pins. M8 is crossed with M9, stacked vias reach
+the M1 and M2 rails, and a macro grid reaches the SRAMs' own supply pins. Signals route on M1 to M7. The static drop
+is at most 2% per rail, with an estimate of 1.2 mW for each 256x128 macro and 0.7 mW for each 128x64 macro.
+
+Clock tree
+----------
+
+The tree is built from LVT clock buffers, with the SRAM clock pins on the register tree rather than on a tree of
+their own. Unit gates stand near the root of their subtrees. The registers at the ports are kept within 30 ps of the
+mean clock arrival, and the constraints are read again after the tree so that the port budgets follow it.
+
+Verification
+------------
+
+The reference model under model/ writes the bench's vectors into tests/cases/. The top-level testbench under tb/
+checks every output beat against them, and its ``workload`` run measures the throughput as ``FIGURE pass_cycles``.
+Its ``idle``, ``halfload`` and ``workload`` runs give the activity for the three power figures.
