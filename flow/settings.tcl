@@ -1,0 +1,91 @@
+# Layout settings
+
+# Design and kit
+set design cgeq
+set build_dir [expr {[info exists env(FLOW_BUILD)] ? $env(FLOW_BUILD) : "build/flow"}]
+set platform $env(FLOW_HOME)/platforms/asap7
+set threads 8
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform/lef/fakeram_256x128.lef \
+    $platform/lef/fakeram7_128x64.lef]
+set slow_libs {}
+foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_128x64.lib
+set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+
+# Cells that repair must not use
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL*}
+
+# Floorplan outline
+# Utilization counts standard cells, every flop at the area of SDFHx1, and macros over the core less the keep-out.
+set utilization 0.54
+set aspect 1.5
+set site asap7sc7p5t
+set core_margin 2.16
+set scan_flop_area_master SDFHx1_ASAP7_75t_L
+set keepout_width 18.0
+set keepout_height 24.0
+set keepout_layers {M1 M2 M3 M4}
+
+# Macro placement by zone
+# Each entry gives the instance pattern, the orientation, the core edge and the left edge as a share of the core width.
+# R0 has the pins on the west edge, MY on the east edge.
+set macro_halo 2.0
+# Macros stand on the M4 track pitch, so that their pins meet the tracks; an edge macro may then stand up to one
+# pitch off the core edge.
+set macro_pin_grid 0.048
+set macro_keepout_clearance 10.0
+set macros {
+    matched_filter {pattern *u_mf_ram*       master fakeram_256x128 orient MY edge south x 0.0}
+    priors         {pattern *u_prior_ram*    master fakeram_256x128 orient R0 edge south x 0.235}
+    residual       {pattern *u_residual_ram* master fakeram_256x128 orient MY edge south x 0.480}
+    warm_start     {pattern *u_warm_ram*     master fakeram_256x128 orient R0 edge south x 0.727}
+    gram_0         {pattern *u_gram_ram0*    master fakeram7_128x64 orient MY edge north x 0.480}
+    gram_1         {pattern *u_gram_ram1*    master fakeram7_128x64 orient R0 edge north x 0.727}
+}
+
+# Pins by interface edge
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_groups {
+    gram  {ports {gram_*}  edge west}
+    prior {ports {prior_*} edge north}
+    dmap  {ports {dmap_*}  edge east}
+}
+set south_ports {clk rst_n scan_en}
+set scan_chains 8
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set strap_width 1.6
+set strap_pitch 10.8
+set strap_offset 2.7
+set macro_strap_width 0.12
+set macro_strap_pitch 2.16
+set macro_m8_pitch 8.64
+
+# Routing layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# Global placement
+set place_density 0.60
+
+# Placement repair
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Detailed placement
+set max_displacement {50 20}
