@@ -1,0 +1,478 @@
+// Matrix-vector array
+module cgeq_matvec
+  import cgeq_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+
+  // Pair request
+  output logic                    pair_ready,
+  input  logic                    pair_start,
+  input  logic                    pair_slot,
+  input  logic [1:0]              pair_rb,
+  input  logic [2:0]              pair_iterations,
+  input  logic [7:0]              pair_mask,
+  input  logic [1:0][7:0][15:0]   pair_d,
+
+  // Gram macro read
+  output logic                    gram_read_enable,
+  output logic                    gram_read_slot,
+  output logic [6:0]              gram_read_address,
+  input  logic [63:0]             gram_read_data,
+
+  // Diagonal results
+  output logic [7:0][15:0]        result_gram_diagonal,
+  output logic [7:0][15:0]        result_a_diagonal,
+
+  // To the scalar unit
+  output logic                    product_start,
+  output logic                    product_half,
+  output logic                    product_first,
+  output logic                    product_last,
+  output logic [31:0]             lane_q,
+  output logic [35:0]             lane_sigma,
+
+  // From the scalar unit
+  input  logic                    direction_write,
+  input  logic                    direction_half,
+  input  logic [1:0]              direction_word,
+  input  logic [1:0][31:0]        direction_pair,
+  input  logic                    result_load,
+  input  logic                    result_load_half
+);
+
+  // Cycles from the last issued address until the scalar unit has finished the pair
+  localparam int DRAIN_CYCLES = 35;
+
+  // Control stage of the array pipeline
+  typedef struct packed {
+    logic       valid;
+    logic [5:0] position;
+    logic       first;
+    logic       last;
+  } stage_t;
+
+  logic        start_pending;
+  logic        issue_active;
+  logic [5:0]  issue_position;
+  logic [2:0]  issue_frame;
+  logic [2:0]  issue_iterations;
+  logic        issue_slot;
+  logic [1:0]  issue_rb;
+  logic [5:0]  drain;
+  logic        gapless_slot;
+
+  // Unit clock gate
+  logic unit_busy;
+  logic unit_clk;
+
+  assign unit_busy = issue_active | (drain != 6'd0) | pair_start | start_pending;
+
+  cgeq_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_busy | rst),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // Pair context
+  logic       context_clk;
+  logic       context_slot;
+  logic [1:0] context_rb;
+  logic [2:0] context_iterations;
+  logic [7:0] pending_mask;
+  logic [7:0][15:0] pending_load;
+
+  cgeq_clock_gate u_context_gate (
+    .clk         (unit_clk),
+    .enable      (pair_start | rst),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    context_slot <= pair_slot;
+    context_rb <= pair_rb;
+    context_iterations <= pair_iterations;
+    pending_mask <= pair_mask;
+    pending_load <= pair_d[1];
+  end
+
+  // Issue the Gram addresses
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      start_pending <= 1'b0;
+      issue_active <= 1'b0;
+      drain <= 6'd0;
+    end else begin
+      start_pending <= pair_start;
+      if (start_pending)
+        issue_active <= 1'b1;
+      else if (issue_position == 6'd63 && issue_frame == issue_iterations)
+        issue_active <= 1'b0;
+      if (issue_active)
+        drain <= 6'(DRAIN_CYCLES);
+      else if (drain != 6'd0)
+        drain <= drain - 6'd1;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (start_pending) begin
+      issue_position <= 6'd0;
+      issue_frame <= 3'd0;
+      issue_iterations <= context_iterations;
+      issue_slot <= context_slot;
+      issue_rb <= context_rb;
+    end else if (issue_active) begin
+      issue_position <= issue_position + 6'd1;
+      if (issue_position == 6'd63)
+        issue_frame <= issue_frame + 3'd1;
+    end
+  end
+
+  assign gram_read_enable = issue_active;
+  assign gram_read_slot = issue_slot;
+  assign gram_read_address = {issue_rb, issue_position[4:0]};
+
+  // Offer the slot that follows the last product without a gap, or an idle array
+  assign gapless_slot = issue_active & (issue_position == 6'd62) & (issue_frame == issue_iterations);
+  assign pair_ready = !start_pending & (gapless_slot | (!issue_active & (drain == 6'd0)));
+
+  // Follow each address through the macro and its output register
+  stage_t     macro_stage;
+  stage_t     data_stage;
+  stage_t     operand_stage;
+  logic       partial_valid;
+  logic       product_valid;
+  logic       sum_valid;
+  logic [5:0] partial_position;
+  logic [5:0] product_position;
+  logic [5:0] sum_position;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      macro_stage.valid <= 1'b0;
+      data_stage.valid <= 1'b0;
+      operand_stage.valid <= 1'b0;
+      partial_valid <= 1'b0;
+      product_valid <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      macro_stage.valid <= issue_active;
+      data_stage.valid <= macro_stage.valid;
+      operand_stage.valid <= data_stage.valid;
+      partial_valid <= operand_stage.valid;
+      product_valid <= partial_valid;
+      sum_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    macro_stage.position <= issue_position;
+    macro_stage.first <= (issue_frame == 3'd0);
+    macro_stage.last <= (issue_frame == issue_iterations);
+    data_stage.position <= macro_stage.position;
+    data_stage.first <= macro_stage.first;
+    data_stage.last <= macro_stage.last;
+    operand_stage.position <= data_stage.position;
+    operand_stage.first <= data_stage.first;
+    operand_stage.last <= data_stage.last;
+    partial_position <= operand_stage.position;
+    product_position <= partial_position;
+    sum_position <= product_position;
+  end
+
+  // Products for the scalar unit
+  assign product_start = operand_stage.valid & (operand_stage.position[4:0] == 5'd0);
+  assign product_half = operand_stage.position[5];
+  assign product_first = operand_stage.first;
+  assign product_last = operand_stage.last;
+
+  // Masks and diagonal loads of both subcarriers
+  logic [1:0][7:0]       mask;
+  logic [1:0][7:0][15:0] diagonal_load;
+  logic                  first_clk;
+  logic                  second_clk;
+  logic                  second_take;
+
+  assign second_take = issue_active & (issue_position == 6'd32) & (issue_frame == 3'd0);
+
+  cgeq_clock_gate u_first_gate (
+    .clk         (unit_clk),
+    .enable      (pair_start | rst),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  cgeq_clock_gate u_second_gate (
+    .clk         (unit_clk),
+    .enable      (second_take | rst),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  logic [7:0]       first_mask;
+  logic [7:0]       second_mask;
+  logic [7:0][15:0] first_load;
+  logic [7:0][15:0] second_load;
+
+  always_ff @(posedge first_clk) begin
+    first_mask <= pair_mask;
+    first_load <= pair_d[0];
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_mask <= pending_mask;
+    second_load <= pending_load;
+  end
+
+  assign mask = {second_mask, first_mask};
+  assign diagonal_load = {second_load, first_load};
+
+  // Direction registers, two entries a write
+  logic [1:0][3:0][1:0][31:0] direction;
+
+  for (genvar h = 0; h < 2; h++) begin : g_direction_half
+    for (genvar w = 0; w < 4; w++) begin : g_direction_word
+      logic              word_clk;
+      logic [1:0][31:0]  word_value;
+
+      cgeq_clock_gate u_word_gate (
+        .clk         (unit_clk),
+        .enable      ((direction_write & (direction_half == 1'(h)) & (direction_word == 2'(w))) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word_value <= direction_pair;
+      end
+
+      assign direction[h][w] = word_value;
+    end
+  end
+
+  // Lane operands for the word in the Gram output register
+  logic       data_half;
+  logic [2:0] data_row;
+  logic [1:0] data_word;
+  logic       lane_enable;
+  logic       lane_clk;
+
+  assign data_half = data_stage.position[5];
+  assign data_row = data_stage.position[4:2];
+  assign data_word = data_stage.position[1:0];
+  assign lane_enable = data_stage.valid | operand_stage.valid | partial_valid | product_valid;
+
+  cgeq_clock_gate u_lane_gate (
+    .clk         (unit_clk),
+    .enable      (lane_enable | rst),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  logic [1:0]                    lane_diagonal;
+  logic [1:0]                    lane_active;
+  logic signed [15:0]            lane_diagonal_real [2];
+  logic signed [35:0]            lane_sum_real [2];
+  logic signed [35:0]            lane_sum_imaginary [2];
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    assign lane_diagonal[l] = ({data_word, 1'(l)} == data_row);
+    assign lane_active[l] = mask[data_half][data_row] & mask[data_half][{data_word, 1'(l)}];
+
+    cgeq_lane u_lane (
+      .clk             (lane_clk),
+      .gram_entry      (gram_read_data[32 * l +: 32]),
+      .diagonal        (lane_diagonal[l]),
+      .diagonal_load   (diagonal_load[data_half][data_row]),
+      .entry_active    (data_stage.valid & lane_active[l]),
+      .direction_entry (direction[data_half][data_word][l]),
+      .row_first       (data_word == 2'd0),
+      .diagonal_real   (lane_diagonal_real[l]),
+      .sum_real        (lane_sum_real[l]),
+      .sum_imaginary   (lane_sum_imaginary[l])
+    );
+  end
+
+  // Capture the diagonal during product 0
+  logic [1:0][7:0][15:0] gram_diagonal;
+  logic [1:0][7:0][15:0] loaded_diagonal;
+
+  for (genvar h = 0; h < 2; h++) begin : g_capture_half
+    for (genvar u = 0; u < USERS; u++) begin : g_capture_user
+      logic        capture_clk;
+      logic [15:0] gram_value;
+      logic [15:0] loaded_value;
+
+      cgeq_clock_gate u_capture_gate (
+        .clk         (unit_clk),
+        .enable      ((data_stage.valid & data_stage.first & (data_half == 1'(h)) & (data_row == 3'(u))
+                       & (data_word == 2'(u / 2))) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+      );
+
+      always_ff @(posedge capture_clk) begin
+        gram_value <= gram_read_data[32 * (u % 2) +: 16];
+        loaded_value <= lane_diagonal_real[u % 2];
+      end
+
+      assign gram_diagonal[h][u] = gram_value;
+      assign loaded_diagonal[h][u] = loaded_value;
+    end
+  end
+
+  // Diagonal results, loaded with the solution
+  logic result_clk;
+
+  cgeq_clock_gate u_result_gate (
+    .clk         (unit_clk),
+    .enable      (result_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_gram_diagonal <= gram_diagonal[result_load_half];
+    result_a_diagonal <= loaded_diagonal[result_load_half];
+  end
+
+  // Row sum, rounded and saturated
+  logic               row_done;
+  logic               q_clk;
+  logic signed [36:0] row_sum [2];
+  logic signed [36:0] row_rounded [2];
+  logic [1:0] [15:0]  row_q;
+  logic               q_valid;
+  logic [2:0]         q_row;
+
+  assign row_done = sum_valid & (sum_position[1:0] == 2'd3);
+  assign row_sum[0] = 37'(lane_sum_real[0]) + 37'(lane_sum_real[1]);
+  assign row_sum[1] = 37'(lane_sum_imaginary[0]) + 37'(lane_sum_imaginary[1]);
+
+  for (genvar part = 0; part < 2; part++) begin : g_round
+    assign row_rounded[part] = (row_sum[part] + 37'sd2047 + $signed({36'd0, !row_sum[part][36]})) >>> 12;
+    assign row_q[part] = (row_rounded[part] > 37'sd32767) ? 16'h7fff :
+                         (row_rounded[part] < -37'sd32768) ? 16'h8000 : row_rounded[part][15:0];
+  end
+
+  cgeq_clock_gate u_q_gate (
+    .clk         (unit_clk),
+    .enable      (row_done | rst),
+    .test_enable (scan_en),
+    .gated_clk   (q_clk)
+  );
+
+  always_ff @(posedge q_clk) begin
+    lane_q <= {row_q[1], row_q[0]};
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst)
+      q_valid <= 1'b0;
+    else
+      q_valid <= row_done;
+  end
+
+  always_ff @(posedge unit_clk) begin
+    q_row <= sum_position[4:2];
+  end
+
+  // Sigma: direction entry times q, accumulated over the rows
+  logic signed [15:0] sigma_p_real;
+  logic signed [15:0] sigma_p_imaginary;
+  logic               sigma_partial_valid;
+  logic               sigma_term_valid;
+  logic               sigma_partial_first;
+  logic               sigma_term_first;
+  logic               sigma_partial_clk;
+  logic               sigma_term_clk;
+  logic               sigma_sum_clk;
+  logic signed [23:0] sigma_real_low;
+  logic signed [23:0] sigma_real_high;
+  logic signed [23:0] sigma_imaginary_low;
+  logic signed [23:0] sigma_imaginary_high;
+  logic signed [32:0] sigma_term;
+
+  always_ff @(posedge q_clk) begin
+    sigma_p_real <= direction[sum_position[5]][sum_position[4:3]][sum_position[2]][15:0];
+    sigma_p_imaginary <= direction[sum_position[5]][sum_position[4:3]][sum_position[2]][31:16];
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      sigma_partial_valid <= 1'b0;
+      sigma_term_valid <= 1'b0;
+    end else begin
+      sigma_partial_valid <= q_valid;
+      sigma_term_valid <= sigma_partial_valid;
+    end
+  end
+
+  cgeq_clock_gate u_sigma_partial_gate (
+    .clk         (unit_clk),
+    .enable      (q_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (sigma_partial_clk)
+  );
+
+  cgeq_clock_gate u_sigma_term_gate (
+    .clk         (unit_clk),
+    .enable      (sigma_partial_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (sigma_term_clk)
+  );
+
+  cgeq_clock_gate u_sigma_sum_gate (
+    .clk         (unit_clk),
+    .enable      (sigma_term_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (sigma_sum_clk)
+  );
+
+  always_ff @(posedge sigma_partial_clk) begin
+    sigma_real_low <= sigma_p_real * $signed({1'b0, lane_q[7:0]});
+    sigma_real_high <= sigma_p_real * $signed(lane_q[15:8]);
+    sigma_imaginary_low <= sigma_p_imaginary * $signed({1'b0, lane_q[23:16]});
+    sigma_imaginary_high <= sigma_p_imaginary * $signed(lane_q[31:24]);
+    sigma_partial_first <= (q_row == 3'd0);
+  end
+
+  always_ff @(posedge sigma_term_clk) begin
+    sigma_term <= 33'(sigma_real_low) + (33'(sigma_real_high) <<< 8)
+                  + 33'(sigma_imaginary_low) + (33'(sigma_imaginary_high) <<< 8);
+    sigma_term_first <= sigma_partial_first;
+  end
+
+  always_ff @(posedge sigma_sum_clk) begin
+    lane_sigma <= (sigma_term_first ? 36'd0 : lane_sigma) + 36'(sigma_term);
+  end
+
+  // Pair rhythm check
+  logic [6:0] since_product;
+  logic       gapless_start;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      since_product <= 7'd127;
+      gapless_start <= 1'b0;
+    end else begin
+      if (product_start)
+        since_product <= 7'd1;
+      else if (since_product != 7'd127)
+        since_product <= since_product + 7'd1;
+      if (pair_start)
+        gapless_start <= gapless_slot;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst && product_start && (!product_first || product_half || gapless_start))
+      assert (since_product == 7'd32)
+        else $error("product of half %0d started %0d cycles after the previous one", product_half, since_product);
+  end
+
+endmodule

@@ -1,0 +1,104 @@
+// Reciprocal with seed table and Newton step
+module cgeq_reciprocal
+  import cgeq_pkg::*;
+(
+  input  logic        clk,
+  input  logic [35:0] value,
+  output logic [15:0] mantissa,
+  output logic [5:0]  shift
+);
+
+  // Seed and Newton offset for each interval of the normalized value
+  function automatic logic [255:0][15:0] seed_table();
+    longint divisor;
+    for (int i = 0; i < 256; i++) begin
+      divisor = 64'd32768 + 64'd128 * longint'(i) + 64'd64;
+      seed_table[i] = 16'((64'h1_0000_0000 + divisor) / (2 * divisor));
+    end
+  endfunction
+
+  function automatic logic [255:0][22:0] offset_table();
+    logic [255:0][15:0] seeds;
+    seeds = seed_table();
+    for (int i = 0; i < 256; i++)
+      offset_table[i] = 23'(64'h8000_0000 - (64'd32768 + 64'd128 * longint'(i)) * longint'(seeds[i]));
+  endfunction
+
+  localparam logic [255:0][15:0] SEED = seed_table();
+  localparam logic [255:0][22:0] OFFSET = offset_table();
+
+  // Stage 1: bit length
+  logic [5:0]  length_0;
+  logic [35:0] value_1;
+  logic [5:0]  length_1;
+
+  always_comb begin
+    length_0 = 6'd0;
+    for (int i = 0; i < 36; i++)
+      if (value[i])
+        length_0 = 6'(i + 1);
+  end
+
+  always_ff @(posedge clk) begin
+    value_1 <= value;
+    length_1 <= length_0;
+  end
+
+  // Stage 2: normalize, leading one dropped
+  logic [14:0] fraction_2;
+  logic [5:0]  length_2;
+
+  always_ff @(posedge clk) begin
+    fraction_2 <= 15'((value_1 << (6'd36 - length_1)) >> 20);
+    length_2 <= length_1;
+  end
+
+  // Stage 3: seed lookup
+  logic [15:0] seed_3;
+  logic [22:0] offset_3;
+  logic [6:0]  fine_3;
+  logic [5:0]  length_3;
+
+  always_ff @(posedge clk) begin
+    seed_3 <= SEED[fraction_2[14:7]];
+    offset_3 <= OFFSET[fraction_2[14:7]];
+    fine_3 <= fraction_2[6:0];
+    length_3 <= length_2;
+  end
+
+  // Stage 4: Newton error, 2^31 - x * seed
+  logic signed [23:0] error_4;
+  logic [15:0]        seed_4;
+  logic [5:0]         length_4;
+
+  always_ff @(posedge clk) begin
+    error_4 <= $signed({1'b0, offset_3}) - $signed({1'b0, {16'b0, fine_3} * {7'b0, seed_3}});
+    seed_4 <= seed_3;
+    length_4 <= length_3;
+  end
+
+  // Stage 5: seed times error, in two partial products
+  logic [27:0]        low_5;
+  logic signed [27:0] high_5;
+  logic [15:0]        seed_5;
+  logic [5:0]         length_5;
+
+  always_ff @(posedge clk) begin
+    low_5 <= seed_4 * error_4[11:0];
+    high_5 <= $signed({1'b0, seed_4}) * $signed(error_4[23:12]);
+    seed_5 <= seed_4;
+    length_5 <= length_4;
+  end
+
+  // Stage 6: seed plus rounded correction, limited to 16 bits
+  logic [16:0] refined_5;
+
+  assign refined_5 = 17'(($signed({2'b0, seed_5, 31'h4000_0000}) + $signed({21'b0, low_5})
+                          + (49'(high_5) <<< 12)) >>> 31);
+
+  always_ff @(posedge clk) begin
+    mantissa <= refined_5[16] ? 16'hffff : refined_5[15:0];
+    shift <= length_5 + 6'd15;
+  end
+
+endmodule

@@ -1,0 +1,1033 @@
+// Damavand-CGEQ top-level testbench
+
+module cgeq_tb;
+
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_PACKETS = 2048;
+  localparam int RESET_CYCLES = 8;
+  localparam int STALL_LIMIT = 20000;
+  localparam int TAIL_CYCLES = 200;
+  localparam int MAX_ERRORS = 8;
+  localparam int MAX_CYCLES = 150000;
+  localparam logic [63:0] DROPS_MASK = 64'h0000_00ff_0000_0000;
+  localparam logic [3:0] TYPE_CFG = 4'h1;
+  localparam logic [3:0] TYPE_GRAM = 4'h2;
+  localparam logic [3:0] TYPE_MF = 4'h3;
+  localparam logic [3:0] TYPE_PRIOR = 4'h4;
+  localparam logic [3:0] TYPE_OUT = 4'h8;
+
+  // Ports
+  logic        clk;
+  logic        rst_n;
+  logic [63:0] gram_tdata;
+  logic        gram_tvalid;
+  logic        gram_tlast;
+  logic        gram_tready;
+  logic [63:0] prior_tdata;
+  logic        prior_tvalid;
+  logic        prior_tlast;
+  logic        prior_tready;
+  logic [63:0] dmap_tdata;
+  logic        dmap_tvalid;
+  logic        dmap_tlast;
+  logic        dmap_tready;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  cgeq dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .gram_tdata   (gram_tdata),
+    .gram_tvalid  (gram_tvalid),
+    .gram_tlast   (gram_tlast),
+    .gram_tready  (gram_tready),
+    .prior_tdata  (prior_tdata),
+    .prior_tvalid (prior_tvalid),
+    .prior_tlast  (prior_tlast),
+    .prior_tready (prior_tready),
+    .dmap_tdata   (dmap_tdata),
+    .dmap_tvalid  (dmap_tvalid),
+    .dmap_tlast   (dmap_tlast),
+    .dmap_tready  (dmap_tready),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  string case_name;
+  string start_case_name;
+  int    seed;
+  real   period_ns;
+  int    errors;
+  int    cycle;
+  event  sampled;
+
+  // Case vectors
+  logic [67:0] gram_beats [MAX_BEATS];
+  logic [67:0] prior_beats [MAX_BEATS];
+  logic [67:0] expect_beats [MAX_BEATS];
+  logic [31:0] case_counts [4];
+  int          gram_count;
+  int          prior_count;
+  int          expect_count;
+  int          final_drops;
+  bit          drops_exact;
+
+  // Packet tables
+  int          gram_offset [MAX_BEATS];
+  logic [3:0]  gram_type [MAX_BEATS];
+  int          prior_offset [MAX_BEATS];
+  int          expect_start [MAX_PACKETS];
+  int          expect_length [MAX_PACKETS];
+  bit          expect_received [MAX_PACKETS];
+  int          expect_packets;
+  int          expect_remaining;
+  int          expected_by_pass [256][4];
+  int          received_by_pass [256][4];
+  int          listed_by_pass [256][4];
+  int          arrived_by_pass [256][4];
+  int          tag_iterations [256];
+  int          tag_subcarriers [256];
+  int          tag_timeout [256];
+  int          tag_open_cycle [256];
+  int          pass_end_cycle [256][4];
+  bit          abort_timing_check;
+  int          received_by_key [int];
+  int          packets_checked;
+  int          last_drops;
+  int          drops_base;
+
+  // Stream drivers
+  bit          streams_frozen;
+  bit          restart_pending;
+  bit          reset_started;
+  int          reset_countdown;
+  bit          gram_running;
+  int          gram_next;
+  bit          gram_moved;
+  int          gram_gap_percent;
+  int          gram_pause_index;
+  int          junk_remaining;
+  bit          scramble_reserved;
+  bit          prior_running;
+  int          prior_next;
+  bit          prior_moved;
+  int          prior_gap_percent;
+  int          dmap_stall_percent;
+  int          dmap_hold;
+  bit          dmap_moved;
+  logic [31:0] random_state;
+  int          last_activity;
+
+  // Reset window and triggers
+  int          reset_edge;
+  int          reset_released;
+  int          trigger_stream;
+  logic [3:0]  trigger_type;
+  int          trigger_beat;
+  bit          trigger_all_streams;
+  int          trigger_skip;
+
+  // Output monitor
+  bit          monitor_active;
+  logic [63:0] packet_beats [8];
+  int          packet_length;
+  logic [64:0] dmap_previous;
+  bit          dmap_was_waiting;
+  bit          pair_spacing_check;
+  int          last_pair_cycle;
+  int          last_pair_iterations;
+  int          pass_start_cycle [$];
+  int          pass_start_subcarriers [$];
+  bit          window_armed;
+  int          window_pass;
+  int          window_subcarrier;
+  int          window_cycles;
+  bit          idle_window;
+  int          packet_cycle;
+  bit          reset_requested;
+
+  // Random numbers
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    if (percent <= 0) begin
+      return 1'b0;
+    end
+    return (next_random() % 100) < percent;
+  endfunction
+
+  // Progress and errors
+  function automatic string run_label();
+    return test_name == case_name ? test_name : {test_name, ": ", case_name};
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("tb: %s: %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endtask
+
+  task automatic report_error(string message);
+    $display("tb: %s: ERROR at cycle %0d: %s", test_name, cycle, message);
+    errors++;
+    if (errors >= MAX_ERRORS) begin
+      finish_run();
+    end
+  endtask
+
+  // Case loading
+  task automatic load_case(string name);
+    string path;
+    int offset;
+    int start;
+    logic [63:0] header;
+    logic [7:0] tag;
+
+    case_name = name;
+    gram_running = 1'b0;
+    prior_running = 1'b0;
+    path = $sformatf("tests/cases/%s/", name);
+    for (int i = 0; i < 4; i++) begin
+      case_counts[i] = '0;
+    end
+    $readmemh({path, "count.hex"}, case_counts);
+    gram_count = int'(case_counts[0]);
+    prior_count = int'(case_counts[1]);
+    expect_count = int'(case_counts[2]);
+    final_drops = int'(case_counts[3]);
+    if (gram_count <= 0 || gram_count > MAX_BEATS || prior_count < 0 || prior_count > MAX_BEATS
+        || expect_count < 0 || expect_count > MAX_BEATS) begin
+      report_error($sformatf("case %s: unusable count.hex (%0d %0d %0d)", name, gram_count, prior_count,
+                             expect_count));
+      finish_run();
+    end
+    $readmemh({path, "gram.hex"}, gram_beats, 0, gram_count - 1);
+    if (prior_count > 0) begin
+      $readmemh({path, "prior.hex"}, prior_beats, 0, prior_count - 1);
+    end
+    if (expect_count > 0) begin
+      $readmemh({path, "expect.hex"}, expect_beats, 0, expect_count - 1);
+    end
+
+    // Index the gram stream
+    for (int t = 0; t < 256; t++) begin
+      tag_iterations[t] = 0;
+      tag_subcarriers[t] = 0;
+      tag_timeout[t] = 0;
+      tag_open_cycle[t] = -1;
+    end
+    offset = 0;
+    start = 0;
+    for (int i = 0; i < gram_count; i++) begin
+      if (offset == 0) begin
+        start = i;
+      end
+      gram_offset[i] = offset;
+      gram_type[i] = gram_beats[start][63:60];
+      if (offset == 1 && gram_type[i] == TYPE_CFG) begin
+        tag = gram_beats[i][7:0];
+        tag_iterations[tag] = int'(gram_beats[i][34:32]);
+        tag_subcarriers[tag] = 12 * int'(gram_beats[i][38:36]);
+        tag_timeout[tag] = 1024 * (int'(gram_beats[i][55:48]) + 1);
+      end
+      offset = gram_beats[i][64] ? 0 : offset + 1;
+    end
+
+    // Index the prior stream
+    offset = 0;
+    for (int i = 0; i < prior_count; i++) begin
+      prior_offset[i] = offset;
+      offset = prior_beats[i][64] ? 0 : offset + 1;
+    end
+
+    // Split the expected beats into packets
+    for (int t = 0; t < 256; t++) begin
+      for (int p = 0; p < 4; p++) begin
+        expected_by_pass[t][p] = 0;
+        received_by_pass[t][p] = 0;
+        pass_end_cycle[t][p] = -1;
+        listed_by_pass[t][p] = 0;
+        arrived_by_pass[t][p] = 0;
+      end
+    end
+    expect_packets = 0;
+    start = 0;
+    for (int i = 0; i < expect_count; i++) begin
+      if (expect_beats[i][64]) begin
+        if (expect_packets >= MAX_PACKETS) begin
+          report_error($sformatf("case %s: more than %0d expected packets", name, MAX_PACKETS));
+          finish_run();
+        end
+        expect_start[expect_packets] = start;
+        expect_length[expect_packets] = i - start + 1;
+        expect_received[expect_packets] = 1'b0;
+        header = expect_beats[start][63:0];
+        listed_by_pass[header[55:48]][header[47:46]]++;
+        if (!header[59]) begin
+          expected_by_pass[header[55:48]][header[47:46]]++;
+        end
+        expect_packets++;
+        start = i + 1;
+      end
+    end
+    if (start != expect_count) begin
+      report_error($sformatf("case %s: expect.hex ends inside a packet", name));
+      finish_run();
+    end
+    expect_remaining = expect_packets;
+    received_by_key.delete();
+    drops_exact = name != "malformed";
+    $display("tb: %s: case %s loaded, %0d gram beats, %0d prior beats, %0d output packets expected, %0d drops",
+             test_name, name, gram_count, prior_count, expect_packets, final_drops);
+  endtask
+
+  // Output checking
+  function automatic int saturate_drops(int count);
+    return count > 255 ? 255 : count;
+  endfunction
+
+  function automatic int packet_key(logic [63:0] header);
+    return int'({header[59], header[56], header[55:48], header[47:46], header[45:40]});
+  endfunction
+
+  // Time a timeout abort from the configuration that opened the slot (pass 0) or from the last output of the
+  // pass before the one that was due
+  task automatic check_abort_timing(int tag, int pass);
+    int start;
+
+    if (!abort_timing_check) begin
+      return;
+    end
+    start = pass == 0 ? tag_open_cycle[tag] : pass_end_cycle[tag][pass - 1];
+    $display("tb: %s: abort of tag %02h pass %0d came %0d cycles after its slot began to wait, timeout %0d",
+             test_name, tag, pass, cycle - start, tag_timeout[tag]);
+    if (start < 0 || cycle - start < tag_timeout[tag] - 32 || cycle - start > tag_timeout[tag] + 32) begin
+      report_error($sformatf("abort of tag %02h pass %0d is %0d cycles from the timeout", tag, pass,
+                             cycle - start - tag_timeout[tag]));
+    end
+  endtask
+
+  task automatic check_packet();
+    logic [63:0] header;
+    logic [63:0] wanted;
+    int key;
+    int match;
+    int drops;
+    int tag;
+    int pass;
+    int subcarrier;
+    int wanted_drops;
+    string label;
+
+    header = packet_beats[0];
+    tag = int'(header[55:48]);
+    pass = int'(header[47:46]);
+    subcarrier = int'(header[45:40]);
+    drops = int'(header[39:32]);
+    label = $sformatf("slot %0d tag %02h pass %0d subcarrier %0d", header[56], tag, pass, subcarrier);
+    if (header[59]) begin
+      label = {label, " abort"};
+    end
+    key = packet_key(header);
+
+    // Find the expected packet
+    match = -1;
+    for (int i = 0; i < expect_packets; i++) begin
+      if (!expect_received[i] && packet_key(expect_beats[expect_start[i]][63:0]) == key) begin
+        match = i;
+        break;
+      end
+    end
+    if (match < 0) begin
+      report_error($sformatf("unexpected output packet %s, header %h, %0d beats", label, header, packet_length));
+      return;
+    end
+    expect_received[match] = 1'b1;
+    expect_remaining--;
+    packets_checked++;
+
+    // Compare every bit but DROPS
+    wanted = expect_beats[expect_start[match]][63:0];
+    if ((header & ~DROPS_MASK) != (wanted & ~DROPS_MASK)) begin
+      report_error($sformatf("packet %s: header %h, expected %h", label, header, wanted));
+    end
+    if (packet_length != expect_length[match]) begin
+      report_error($sformatf("packet %s: %0d beats, expected %0d", label, packet_length, expect_length[match]));
+    end
+    for (int b = 1; b < packet_length && b < expect_length[match]; b++) begin
+      wanted = expect_beats[expect_start[match] + b][63:0];
+      if (packet_beats[b] != wanted) begin
+        report_error($sformatf("packet %s: beat %0d is %h, expected %h", label, b, packet_beats[b], wanted));
+      end
+    end
+
+    // Check DROPS, counting the drops before the case
+    wanted_drops = saturate_drops(drops_base + int'(expect_beats[expect_start[match]][39:32]));
+    if (drops < last_drops) begin
+      report_error($sformatf("packet %s: DROPS fell from %0d to %0d", label, last_drops, drops));
+    end
+    if (drops < saturate_drops(drops_base) || drops > saturate_drops(drops_base + final_drops)) begin
+      report_error($sformatf("packet %s: DROPS %0d outside %0d to %0d", label, drops, saturate_drops(drops_base),
+                             saturate_drops(drops_base + final_drops)));
+    end
+    if (drops_exact && drops != wanted_drops) begin
+      report_error($sformatf("packet %s: DROPS %0d, expected exactly %0d", label, drops, wanted_drops));
+    end
+    last_drops = drops;
+
+    // Check subcarrier order within a pass
+    if (!header[59] && subcarrier > 0) begin
+      if (!received_by_key.exists(key - 1)
+          || received_by_key[key - 1] <= (received_by_key.exists(key) ? received_by_key[key] : 0)) begin
+        report_error($sformatf("packet %s arrived before subcarrier %0d", label, subcarrier - 1));
+      end
+    end
+    received_by_key[key] = received_by_key.exists(key) ? received_by_key[key] + 1 : 1;
+    arrived_by_pass[tag][pass]++;
+
+    // Record pass progress and timing
+    if (header[59]) begin
+      check_abort_timing(tag, pass);
+      $display("tb: %s: abort packet checked, slot %0d tag %02h pass %0d", run_label(), header[56], tag, pass);
+      return;
+    end
+    pass_end_cycle[tag][pass] = cycle;
+    received_by_pass[tag][pass]++;
+    if (subcarrier == 0) begin
+      pass_start_cycle.push_back(packet_cycle);
+      pass_start_subcarriers.push_back(expected_by_pass[tag][pass]);
+    end
+    // With every stream free, pairs follow each other with no gap, so the first headers of consecutive pairs
+    // lie 64 (K + 1) cycles apart
+    if (subcarrier % 2 == 0) begin
+      if (pair_spacing_check && last_pair_cycle >= 0
+          && packet_cycle - last_pair_cycle != 64 * (last_pair_iterations + 1)) begin
+        report_error($sformatf("packet %s: pair started %0d cycles after the previous pair, expected %0d", label,
+                               packet_cycle - last_pair_cycle, 64 * (last_pair_iterations + 1)));
+      end
+      last_pair_cycle = packet_cycle;
+      last_pair_iterations = tag_iterations[tag];
+    end
+    if (received_by_pass[tag][pass] == expected_by_pass[tag][pass]) begin
+      $display("tb: %s: slot %0d tag %02h pass %0d done, %0d packets checked", run_label(), header[56], tag, pass,
+               packets_checked);
+    end
+  endtask
+
+  // Monitor and checks at each rising edge
+  always @(posedge clk) begin
+    if ($realtime > 0) begin
+      cycle++;
+      gram_moved = gram_tvalid && gram_tready;
+      prior_moved = prior_tvalid && prior_tready;
+      dmap_moved = dmap_tvalid && dmap_tready;
+      if (gram_moved || prior_moved || dmap_moved) begin
+        last_activity = cycle;
+      end
+      if (gram_moved && gram_running && gram_type[gram_next] == TYPE_CFG && gram_offset[gram_next] == 1) begin
+        tag_open_cycle[gram_tdata[7:0]] = cycle;
+      end
+
+      // Follow the reset window
+      if (!rst_n) begin
+        if (reset_edge < 0 || reset_released >= 0) begin
+          reset_edge = 0;
+          reset_released = -1;
+        end else begin
+          reset_edge++;
+        end
+      end else if (reset_edge >= 0) begin
+        reset_edge++;
+        reset_released++;
+        if (reset_released > 3) begin
+          reset_edge = -1;
+          reset_released = -1;
+        end
+      end
+
+      // Check that the ports are closed in reset. The window runs from the sixth cycle of the low pulse to the
+      // third cycle after rst_n rises, which the port register and the three-stage tree cover whether or not
+      // the port register counts as a stage.
+      if (reset_edge >= 5 && reset_released < 3) begin
+        if (gram_tready || prior_tready || dmap_tvalid) begin
+          report_error($sformatf("port open %0d cycles into reset: gram_tready %b prior_tready %b dmap_tvalid %b",
+                                 reset_edge, gram_tready, prior_tready, dmap_tvalid));
+        end
+      end
+
+      // Check that a waiting output beat holds
+      if (reset_edge < 0 && dmap_was_waiting) begin
+        if (!dmap_tvalid || {dmap_tlast, dmap_tdata} != dmap_previous) begin
+          report_error($sformatf("dmap beat changed while it waited: %h became %b/%h", dmap_previous, dmap_tvalid,
+                                 {dmap_tlast, dmap_tdata}));
+        end
+      end
+      dmap_was_waiting = dmap_tvalid && !dmap_tready && rst_n;
+      dmap_previous = {dmap_tlast, dmap_tdata};
+
+      // Hold dmap_tready low as a pair's results appear
+      if (window_armed && dmap_tvalid && packet_length == 0 && dmap_tdata[63:60] == TYPE_OUT && !dmap_tdata[59]
+          && int'(dmap_tdata[47:46]) == window_pass && int'(dmap_tdata[45:40]) == window_subcarrier) begin
+        window_armed = 1'b0;
+        dmap_hold = window_cycles;
+        $display("tb: %s: dmap_tready held low from tag %02h pass %0d subcarrier %0d", test_name,
+                 dmap_tdata[55:48], window_pass, window_subcarrier);
+      end
+
+      // Collect output beats
+      if (dmap_moved && monitor_active) begin
+        if (packet_length == 0) begin
+          packet_cycle = cycle;
+        end
+        packet_beats[packet_length] = dmap_tdata;
+        packet_length++;
+        if (dmap_tlast) begin
+          check_packet();
+          packet_length = 0;
+        end else if (packet_length >= 7) begin
+          report_error($sformatf("output packet with header %h has no tlast by beat 7", packet_beats[0]));
+          packet_length = 0;
+        end
+      end
+
+      // Watchdogs
+      if (cycle > MAX_CYCLES) begin
+        report_error($sformatf("watchdog: run exceeded %0d cycles", MAX_CYCLES));
+        finish_run();
+      end
+      if (!idle_window && cycle - last_activity > STALL_LIMIT) begin
+        report_error($sformatf("%s: no beat moved for %0d cycles, at gram beat %0d of %0d and prior beat %0d of %0d",
+                               case_name, STALL_LIMIT, gram_next, gram_count, prior_next, prior_count));
+        for (int i = 0; i < expect_packets; i++) begin
+          if (!expect_received[i]) begin
+            $display("tb: %s: %0d packets missing, the first %h", test_name, expect_remaining,
+                     expect_beats[expect_start[i]][63:0]);
+            break;
+          end
+        end
+        finish_run();
+      end
+      -> sampled;
+    end
+  end
+
+  // Drivers at each falling edge
+  task automatic begin_reset();
+    rst_n = 1'b0;
+    reset_countdown = RESET_CYCLES - 1;
+    streams_frozen = 1'b1;
+    monitor_active = 1'b0;
+    packet_length = 0;
+    reset_started = 1'b1;
+    trigger_stream = 0;
+    trigger_all_streams = 1'b0;
+  endtask
+
+  task automatic drive_reset();
+    if (reset_countdown > 0) begin
+      reset_countdown--;
+    end else if (!rst_n) begin
+      rst_n = 1'b1;
+      streams_frozen = 1'b0;
+      reset_started = 1'b0;
+      gram_tvalid = 1'b0;
+      prior_tvalid = 1'b0;
+      gram_moved = 1'b0;
+      prior_moved = 1'b0;
+      gram_running = 1'b0;
+      prior_running = 1'b0;
+      drops_base = 0;
+      if (restart_pending) begin
+        restart_pending = 1'b0;
+        start_streams();
+      end
+    end
+  endtask
+
+  task automatic start_streams();
+    drops_base += junk_remaining;
+    gram_next = 0;
+    prior_next = 0;
+    gram_running = 1'b1;
+    prior_running = 1'b1;
+    monitor_active = 1'b1;
+    packet_length = 0;
+    packets_checked = 0;
+    last_drops = 0;
+    last_pair_cycle = -1;
+    pass_start_cycle.delete();
+    pass_start_subcarriers.delete();
+  endtask
+
+  task automatic drive_gram();
+    if (gram_moved) begin
+      gram_moved = 1'b0;
+      gram_tvalid = 1'b0;
+      if (!streams_frozen && junk_remaining > 0) begin
+        junk_remaining--;
+      end else if (!streams_frozen) begin
+        gram_next++;
+      end
+    end
+    if (streams_frozen || gram_tvalid) begin
+      return;
+    end
+    if (gram_running && junk_remaining > 0) begin
+      gram_tvalid = 1'b1;
+      gram_tdata = {4'hf, 28'(next_random()), 32'(next_random())};
+      gram_tlast = 1'b1;
+      return;
+    end
+    if (gram_running && gram_next < gram_count && (gram_pause_index < 0 || gram_next < gram_pause_index)
+        && !chance(gram_gap_percent)) begin
+      gram_tvalid = 1'b1;
+      gram_tdata = gram_beats[gram_next][63:0];
+      gram_tlast = gram_beats[gram_next][64];
+      if (scramble_reserved && gram_offset[gram_next] == 0) begin
+        gram_tdata = gram_tdata | (random_word() & reserved_mask(gram_type[gram_next]));
+      end
+    end
+  endtask
+
+  // Reserved header bits
+  function automatic logic [63:0] reserved_mask(logic [3:0] packet_type);
+    case (packet_type)
+      TYPE_CFG: return ~64'hf100_0000_0000_0000;
+      TYPE_GRAM, TYPE_MF: return ~64'hf103_0000_0000_0000;
+      TYPE_PRIOR: return ~64'hf0ff_c000_0000_0000;
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] random_word();
+    logic [31:0] high;
+
+    high = next_random();
+    return {high, next_random()};
+  endfunction
+
+  // Hold a prior packet until the first output of the previous pass of its tag has arrived, as a decoder would.
+  // A packet whose previous pass has no expected output goes at once.
+  function automatic bit prior_ready(int index);
+    logic [63:0] header;
+    int tag;
+    int pass;
+
+    if (prior_offset[index] != 0) begin
+      return 1'b1;
+    end
+    header = prior_beats[index][63:0];
+    tag = int'(header[55:48]);
+    pass = int'(header[47:46]);
+    if (pass == 0 || listed_by_pass[tag][pass - 1] == 0) begin
+      return 1'b1;
+    end
+    return arrived_by_pass[tag][pass - 1] > 0;
+  endfunction
+
+  task automatic drive_prior();
+    if (prior_moved) begin
+      prior_moved = 1'b0;
+      prior_tvalid = 1'b0;
+      if (!streams_frozen) begin
+        prior_next++;
+      end
+    end
+    if (streams_frozen || prior_tvalid) begin
+      return;
+    end
+    if (prior_running && prior_next < prior_count && prior_ready(prior_next) && !chance(prior_gap_percent)) begin
+      prior_tvalid = 1'b1;
+      prior_tdata = prior_beats[prior_next][63:0];
+      prior_tlast = prior_beats[prior_next][64];
+      if (scramble_reserved && prior_offset[prior_next] == 0) begin
+        prior_tdata = prior_tdata | (random_word() & reserved_mask(TYPE_PRIOR));
+      end
+    end
+  endtask
+
+  task automatic drive_dmap();
+    if (dmap_hold > 0) begin
+      dmap_hold--;
+      dmap_tready = 1'b0;
+    end else begin
+      dmap_tready = !chance(dmap_stall_percent);
+    end
+  endtask
+
+  // Start a reset in the cycle of a chosen transfer
+  task automatic check_triggers();
+    string reason;
+
+    if (!rst_n) begin
+      return;
+    end
+    reason = "";
+    if (reset_requested) begin
+      reason = "on request";
+    end
+    reset_requested = 1'b0;
+    if (trigger_all_streams && gram_tvalid && gram_tready && prior_tvalid && prior_tready && dmap_tvalid
+        && dmap_tready) begin
+      if (trigger_skip > 0) begin
+        trigger_skip--;
+      end else begin
+        reason = "as beats move on all three streams";
+      end
+    end
+    if (trigger_stream == 1 && gram_tvalid && gram_tready && gram_type[gram_next] == trigger_type
+        && gram_offset[gram_next] == trigger_beat) begin
+      reason = $sformatf("as beat %0d of a type %0h packet moves on the gram stream", trigger_beat, trigger_type);
+    end
+    if (trigger_stream == 2 && prior_tvalid && prior_tready
+        && (trigger_beat < 0 ? prior_tlast : prior_offset[prior_next] == trigger_beat)) begin
+      reason = $sformatf("as beat %0d of a prior packet moves", prior_offset[prior_next]);
+    end
+    if (trigger_stream == 3 && dmap_tvalid && dmap_tready && monitor_active && packet_length == trigger_beat) begin
+      reason = $sformatf("as beat %0d of an output packet moves", trigger_beat);
+    end
+    if (reason != "") begin
+      $display("tb: %s: reset starts %s", run_label(), reason);
+      begin_reset();
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if ($realtime > 0) begin
+      drive_reset();
+      drive_gram();
+      drive_prior();
+      drive_dmap();
+      check_triggers();
+    end
+  end
+
+  // Clock
+  initial begin
+    real low_ns;
+    real high_ns;
+
+    clk = 1'b0;
+    period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    low_ns = $floor(period_ns * 500.0) / 1000.0;
+    high_ns = period_ns - low_ns;
+    $display("tb: clock period %0.3f ns", period_ns);
+    // verilator lint_off ZERODLY
+    forever begin
+      #(low_ns * 1ns) clk = 1'b1;
+      #(high_ns * 1ns) clk = 1'b0;
+    end
+    // verilator lint_on ZERODLY
+  end
+
+  // Sequence helpers
+  task automatic wait_cycles(int count);
+    repeat (count) @(sampled);
+  endtask
+
+  function automatic bit case_done();
+    return expect_remaining == 0 && gram_next >= gram_count && prior_next >= prior_count && !gram_tvalid
+           && !prior_tvalid;
+  endfunction
+
+  task automatic wait_case();
+    int start;
+
+    start = cycle;
+    while (!case_done()) begin
+      @(sampled);
+    end
+    wait_cycles(TAIL_CYCLES);
+    if (packet_length != 0) begin
+      report_error($sformatf("%s: output packet left unfinished", case_name));
+    end
+    $display("tb: %s: case %s complete, %0d packets checked in %0d cycles, last DROPS %0d", test_name, case_name,
+             packets_checked, cycle - start, last_drops);
+  endtask
+
+  // Queue a case to start on the falling edge after the sampled one
+  task automatic start_case(string name);
+    drops_base += final_drops;
+    load_case(name);
+    @(sampled);
+    streams_frozen = 1'b0;
+    start_streams();
+  endtask
+
+  // Reset now and start a case as rst_n rises
+  task automatic reset_into_case(string name);
+    if (!reset_started) begin
+      reset_requested = 1'b1;
+      wait (reset_started);
+    end
+    load_case(name);
+    restart_pending = 1'b1;
+    wait (!restart_pending);
+  endtask
+
+  task automatic print_pass_cycles();
+    int first;
+    int last;
+    int subcarriers;
+    real figure;
+
+    if (pass_start_cycle.size() < 3) begin
+      report_error("too few passes to measure pass_cycles");
+      return;
+    end
+
+    // Measure from the first header of the second pass to that of the last pass, over the subcarriers of the
+    // passes in between, which leaves out the first load and the end of the run.
+    first = 1;
+    last = pass_start_cycle.size() - 1;
+    subcarriers = 0;
+    for (int i = first; i < last; i++) begin
+      subcarriers += pass_start_subcarriers[i];
+    end
+    figure = real'(pass_start_cycle[last] - pass_start_cycle[first]) / real'(subcarriers);
+    $display("tb: %s: passes %0d to %0d took %0d cycles for %0d subcarriers", test_name, first, last,
+             pass_start_cycle[last] - pass_start_cycle[first], subcarriers);
+    if (figure == real'($rtoi(figure))) begin
+      $display("FIGURE pass_cycles %0d", $rtoi(figure));
+    end else begin
+      $display("FIGURE pass_cycles %0.2f", figure);
+    end
+  endtask
+
+  // Runs
+  task automatic run_free(string name, bit measure);
+    reset_into_case(name);
+    pair_spacing_check = measure;
+    wait_case();
+    if (measure) begin
+      print_pass_cycles();
+    end
+  endtask
+
+  task automatic run_idle();
+    wait (!reset_started);
+    idle_window = 1'b1;
+    wait_cycles(20);
+    $display("FIGURE idle_start_ns %0d", $rtoi($realtime / 1ns));
+    for (int i = 0; i < 20000; i++) begin
+      @(sampled);
+      if (dmap_tvalid) begin
+        report_error("output during the idle window");
+      end
+      if (!gram_tready || !prior_tready) begin
+        report_error($sformatf("gram_tready %b prior_tready %b in the idle window", gram_tready, prior_tready));
+      end
+      if (i % 5000 == 4999) begin
+        $display("tb: idle: %0d idle cycles", i + 1);
+      end
+    end
+    $display("FIGURE idle_end_ns %0d", $rtoi($realtime / 1ns));
+    last_activity = cycle;
+    idle_window = 1'b0;
+    start_case("idle");
+    wait_case();
+  endtask
+
+  task automatic run_backpressure();
+    gram_gap_percent = 30;
+    prior_gap_percent = 30;
+    dmap_stall_percent = 30;
+    window_armed = 1'b1;
+    window_pass = 1;
+    window_subcarrier = 2;
+    window_cycles = 200;
+    scramble_reserved = 1'b1;
+    reset_into_case("backpressure");
+    wait_case();
+    if (window_armed) begin
+      report_error("the 200-cycle dmap_tready window never started");
+    end
+  endtask
+
+  // Stage reset_pre so that all three streams move at once. The gram stream stops before the second batch,
+  // and the last pair of the first pass stays in the output buffer, until the first pass has ended and the
+  // priors of the next pass move again. Their first beats move earlier, into the skid buffer, and wait there.
+  task automatic run_reset();
+    bit held;
+
+    reset_into_case("reset_pre");
+    for (int i = 1; i < gram_count; i++) begin
+      if (gram_offset[i] == 0 && gram_type[i] == TYPE_CFG) begin
+        gram_pause_index = i;
+        break;
+      end
+    end
+    window_armed = 1'b1;
+    window_pass = 0;
+    window_subcarrier = tag_subcarriers[gram_beats[1][7:0]] - 2;
+    window_cycles = STALL_LIMIT;
+    held = 1'b0;
+    while (window_armed || !(held && prior_moved)) begin
+      @(sampled);
+      held = held || (prior_tvalid && !prior_tready);
+    end
+    gram_pause_index = -1;
+    dmap_hold = 0;
+    trigger_skip = seed % 4;
+    trigger_all_streams = 1'b1;
+    $display("tb: reset: first pass ended, streams released, reset on common transfer %0d", trigger_skip + 1);
+    while (!reset_started) begin
+      @(sampled);
+      if (case_done()) begin
+        report_error("reset_pre never moved beats on all three streams in one cycle");
+        finish_run();
+      end
+    end
+    load_case("reset_post");
+    restart_pending = 1'b1;
+    wait (!restart_pending);
+    wait_case();
+  endtask
+
+  // Reset at chosen beats of packets on each stream, then check a clean case. After a cut in the prior
+  // stream the clean case is reset_post, whose own priors show that the prior unit was cleared.
+  task automatic run_reset_offsets();
+    int streams [13] = '{1, 1, 1, 1, 1, 1, 1, 2, 2, 2, 3, 3, 3};
+    logic [3:0] types [13] = '{TYPE_CFG, TYPE_CFG, TYPE_GRAM, TYPE_GRAM, TYPE_GRAM, TYPE_MF, TYPE_MF, TYPE_PRIOR,
+                               TYPE_PRIOR, TYPE_PRIOR, TYPE_OUT, TYPE_OUT, TYPE_OUT};
+    int beats [13] = '{0, 1, 0, 17, 32, 0, 48, 0, 2, -1, 0, 3, 6};
+
+    reset_into_case("idle");
+    wait_case();
+    for (int i = 0; i < 13; i++) begin
+      start_case("reset_pre");
+      trigger_type = types[i];
+      trigger_beat = beats[i];
+      trigger_stream = streams[i];
+      while (!reset_started) begin
+        @(sampled);
+        if (case_done()) begin
+          report_error($sformatf("reset_pre ended before beat %0d of a type %0h packet moved", beats[i], types[i]));
+          finish_run();
+        end
+      end
+      load_case(streams[i] == 2 ? "reset_post" : "idle");
+      restart_pending = 1'b1;
+      wait (!restart_pending);
+      wait_case();
+    end
+  endtask
+
+  // Main sequence
+  initial begin
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // Offer a junk beat on both inputs through the first reset, which no port may take once the reset has
+    // reached it
+    gram_tvalid = 1'b1;
+    gram_tdata = '1;
+    gram_tlast = 1'b1;
+    prior_tvalid = 1'b1;
+    prior_tdata = '1;
+    prior_tlast = 1'b1;
+    dmap_tready = 1'b1;
+
+    errors = 0;
+    cycle = 0;
+    reset_countdown = RESET_CYCLES - 1;
+    reset_requested = 1'b0;
+    reset_started = 1'b1;
+    restart_pending = 1'b0;
+    streams_frozen = 1'b1;
+    monitor_active = 1'b0;
+    gram_running = 1'b0;
+    prior_running = 1'b0;
+    gram_next = 0;
+    prior_next = 0;
+    gram_count = 0;
+    prior_count = 0;
+    gram_moved = 1'b0;
+    prior_moved = 1'b0;
+    dmap_moved = 1'b0;
+    gram_gap_percent = 0;
+    gram_pause_index = -1;
+    junk_remaining = 0;
+    scramble_reserved = 1'b0;
+    prior_gap_percent = 0;
+    dmap_stall_percent = 0;
+    dmap_hold = 0;
+    reset_edge = -1;
+    reset_released = -1;
+    trigger_stream = 0;
+    trigger_type = '0;
+    trigger_beat = 0;
+    trigger_all_streams = 1'b0;
+    trigger_skip = 0;
+    packet_length = 0;
+    packet_cycle = 0;
+    packets_checked = 0;
+    expect_packets = 0;
+    expect_remaining = 0;
+    last_drops = 0;
+    drops_base = 0;
+    final_drops = 0;
+    dmap_previous = '0;
+    dmap_was_waiting = 1'b0;
+    pair_spacing_check = 1'b0;
+    last_pair_cycle = -1;
+    last_pair_iterations = 0;
+    last_activity = 0;
+    window_armed = 1'b0;
+    window_pass = 0;
+    window_subcarrier = 0;
+    window_cycles = 0;
+    idle_window = 1'b0;
+    abort_timing_check = 1'b0;
+
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    start_case_name = "sigma";
+    void'($value$plusargs("case=%s", start_case_name));
+    random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h0001_0dcd);
+    if (random_state == '0) begin
+      random_state = 32'h1;
+    end
+    $display("tb: %s: seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload": run_free("workload", 1'b1);
+      "halfload": run_free("halfload", 1'b1);
+      "idle": run_idle();
+      "backpressure": run_backpressure();
+      "malformed", "sigma": run_free(test_name, 1'b0);
+      "limits": begin
+        junk_remaining = 300;
+        $display("tb: limits: 300 one-beat packets of type f go ahead of the case");
+        run_free(test_name, 1'b0);
+      end
+      "timeout": begin
+        abort_timing_check = 1'b1;
+        run_free(test_name, 1'b0);
+      end
+      "reset": run_reset();
+      "reset_offsets": run_reset_offsets();
+      "random_start": run_free(start_case_name, 1'b0);
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
