@@ -31,7 +31,10 @@ scan_in                 in    8     south  scan chain inputs
 scan_out                out   8     south  scan chain outputs
 ======================= ===== ===== ====== ==============================================================
 
-Every input is registered in the block before any logic, and every output comes from a flop.
+Every output comes from a flop. Every input is registered in the block before any logic, with two exceptions that
+the stream protocol forces: ``dmap_tready`` enables the output register's load in the same cycle, because the block
+must know at once whether its beat was taken, and each input ``tvalid`` also enables the clock gate of its port
+register.
 
 Packet header
 -------------
@@ -116,15 +119,16 @@ A prior header is matched against the slots by tag and pass:
 
 * If a slot with that tag waits for priors of that pass, the packet is taken for it. One of the wrong length
   is dropped and aborts the slot.
-* Else, if a slot with that tag still loads, or runs a pass before that pass, and the pass is below its PASSES,
-  the header is held in the prior skid buffer until the slot waits for it, so ``prior_tready`` falls. Priors can
-  therefore never overwrite the ones that a running pass still reads.
+* Else, if a slot with that tag still runs the pass before that pass, the header is held in the prior skid buffer
+  until that pass has ended, so ``prior_tready`` falls. Priors can therefore never overwrite the ones that a running
+  pass still reads.
 * Else the packet is dropped and has no other effect. This takes stale priors after a reset, priors with a
   corrupted tag or pass, and a prior packet with pass 0.
 
 A decoder sends the priors of a pass after it has received outputs of the pass before, so the hold covers the
-case in which the priors overtake the end of that pass. Priors for a batch whose configuration has not been taken
-yet are dropped.
+case in which the priors overtake the end of that pass. Priors that come earlier, for a batch that still loads or
+runs an earlier pass, or whose configuration has not been taken yet, are dropped. A prior packet for a pass at or
+beyond the batch's PASSES is held while the last pass runs and then dropped.
 
 If both slots carry the same tag, slot 0 is matched first.
 
@@ -189,12 +193,13 @@ output buffer                subcarrier results and abort packets enter in the o
 Reset
 -----
 
-``rst_n`` is registered at the port and distributed by a pipelined tree. The reset must be held low for at
-least 8 cycles of ``clk``. While the distributed reset is active, and in the first cycle after ``rst_n`` rises
-at the port, every ``tready`` and ``dmap_tvalid`` is low, so no port accepts or offers a transfer while the logic
-behind it is in reset. A reset frees both slots, empties every buffer, clears the drop count, and leaves the
-macros' contents as they were. A beat may be offered in the first cycle after the reset ends. The block has
-one clock, so it has no reset of one domain alone.
+``rst_n`` is registered at the port and distributed by a pipelined tree of three more stages, so the logic enters
+and leaves reset four cycles after ``rst_n`` falls and rises at the port. The reset must be held low for at least 8
+cycles of ``clk``. From the fourth cycle of the low pulse until the third cycle after ``rst_n`` rises, every
+``tready`` and ``dmap_tvalid`` is low, so no port accepts or offers a transfer while the logic behind it is in reset.
+A beat offered in the first cycle after ``rst_n`` rises is taken at the earliest in the fourth. A reset frees both
+slots, empties every buffer, clears the drop count, and leaves the macros' contents as they were. The block has one
+clock, so it has no reset of one domain alone.
 
 Scan
 ----

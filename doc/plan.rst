@@ -154,7 +154,14 @@ Subcarriers 2i and 2i+1 form a pair. The pair's two subcarriers alternate in the
 through their whole pass, and while one is in the lanes, the other runs its scalar recurrence. A product takes
 32 cycles with two lanes, so a pair takes ``64 (K + 1)`` cycles. When the last pair of a pass has been started,
 the sequencer starts the first pair of the other slot's pass if that slot is in RUN, and otherwise the lanes wait.
-The next pair's b, d and z0 are fetched while the current pair runs, so pairs follow with no gap.
+The next pair's b, d and z0 are fetched while the current pair runs, so pairs follow with no gap. A pass that has
+started runs to its end, and then the other slot goes next if it is in RUN, otherwise the same slot's next pass.
+A slot entering RUN while the lanes are idle starts its first pair about 32 cycles later, the time of the prefetch.
+
+The output buffer holds 32 beats. The sequencer keeps its credit, 32 at reset: a pair start takes 14 and an abort
+packet 1, and a credit returns when a beat leaves the buffer. An abort wins over a pair start in the same cycle. A
+slot frees one cycle after its final beat (the last result beat of its last pass, or its abort packet) is taken on
+``dmap``, and the timeout aborts a slot exactly ``(TIMEOUT + 1) * 1024`` cycles after it enters LOAD or WAIT.
 
 Recurrence budget
 ~~~~~~~~~~~~~~~~~
@@ -162,8 +169,31 @@ Recurrence budget
 Subcarrier A's product takes lane cycles 0 to 31 and B's 32 to 63, so A's next direction must reach the lane
 operand registers at cycle 64. The lanes take at most 5 cycles from an operand register to the q element in the
 lane output register, which leaves 28 cycles from the last q element leaving the lanes to the first new p element
-reaching them. The RTL's cycle table, counting every register, is kept in the matrix-vector and scalar sections
-below and holds at least one cycle spare.
+reaching them. The cycle table counts every register of the loop. Cycle c is the one in which the lane operand registers
+hold row 0, word 0 of a product, so the last q element is in ``lane_q`` at c+35 and the next direction must be in
+the operand registers at c+64.
+
+=============== ====================================================================
+Cycle           Register
+=============== ====================================================================
+c+36 to c+38    sigma partial products, sigma term, sigma (inside the lane array)
+c+39 to c+44    reciprocal of sigma, six stages; the hold flag is set at c+39
+c+45, c+46      alpha partial products, alpha mantissa
+c+47, c+48      update bank: q times alpha, partial products, then sum and shift
+c+49            new r
+c+50 to c+52    squares of r, partial products and sums, then the new rho
+c+53, c+54      bit length and mantissa of the new rho
+c+55, c+56      beta partial products, beta mantissa (1/rho is formed during the product)
+c+57, c+58      update bank: p_s times beta, partial products, then sum and shift
+c+59            new p
+c+60            direction exponent e
+c+61            link register with the scaled word 0
+c+62            direction word 0 in the lane array
+c+63            earliest operand load, one cycle before it is needed
+=============== ====================================================================
+
+The loop uses 27 of its 28 cycles, with one spare. The z update runs from c+58 to c+60, off the loop. In product 0,
+r = b - q is formed at c+37, rho at c+40, and the direction link runs from c+40 to c+43.
 
 Units
 -----
@@ -192,8 +222,8 @@ Gram 0, Gram 1    fakeram7_128x64   128   slot s's Gram matrices, word ``rb*32 +
 Matched filter    fakeram_256x128   192   y, word ``slot*96 + sc*2 + h``: users 4h to 4h+3
 Priors            fakeram_256x128   192   word ``slot*96 + sc*2``: means; ``+1``: variances in bits 63:0
 Warm start        fakeram_256x128   192   z, word ``slot*96 + sc*2 + h``: users 4h to 4h+3
-Residual          fakeram_256x128   96    r and p_s of the running pass, word ``sc*4 + n`` (r low, r high,
-                                          p low, p high halves), read before and written after each update
+Residual          fakeram_256x128   8     r and p_s of the pair's subcarriers between updates, word ``half*4 + n``
+                                          (half 0 for A, 1 for B; n = 0 and 1 r, 2 and 3 p_s, users 4n' to 4n'+3)
 ================= ================= ===== =============================================================
 
 A 128-bit word holds two stream beats, the earlier one in bits 63 to 0. All six macros are single-port with a
@@ -207,7 +237,7 @@ One clock, ``clk``, enters on the south edge. Mode ``func`` runs it at 941 ps wi
 ``shift`` runs it at 10 ns with ``scan_en`` free. There are no clock-domain crossings.
 
 ``rst_n`` is synchronous and active low. It is registered at the port and distributed by a pipelined tree of
-three stages, and every control register resets from the last stage. Datapath registers have no reset. The
+three more stages, and every control register resets from the last stage. Datapath registers have no reset. The
 distributed reset is ORed into the enable of every clock gate at both levels, because a synchronous reset acts
 only on a clock edge. The minimum reset length of 8 cycles covers the three tree stages, the gate's enable
 latch, one edge under reset, and margin.
@@ -224,6 +254,27 @@ chains by location after global placement. The chains invert.
 Size
 ----
 
+The first synthesis at LANES = 2 (slow corner, LVT base) counted 71,869 cells, 14,736 of them flops, for 9,464 um2
+of standard cells, against the planned 50,000 placed instances. The planned size is corrected to this count, and the
+design is neither padded nor cut.
+
+=========================== ========= ========= ===========
+Unit                        Cells     Flops     Area (um2)
+=========================== ========= ========= ===========
+Scalar and update unit      38,941    4,874     4,565
+Matrix-vector array         12,586    2,796     1,766
+Output unit                 9,118     3,173     1,454
+Prior unit                  8,528     2,743     1,240
+Ingress loader              1,221     558       206
+Pass sequencer              677       194       93
+SRAM wrappers               392       388       114
+Top and reset tree          406       10        26
+Total                       71,869    14,736    9,464
+=========================== ========= ========= ===========
+
+The scalar unit is the largest because it updates all eight users at once, with a bank of 16 update multipliers, so
+that the recurrence fits its 28 cycles. The output buffer of 32 words of 64 bits is most of the output unit.
+
 LANES is a parameter of ``cgeq`` with a range of 1 to 2, and the carrier fixes it at 2. The cluster's 32 blocks
 equalize 3,276 subcarriers at 28,000 symbols a second and three passes, which is 8.6 million subcarrier-passes a
 second for each block, or at most 123.6 cycles each at 1.0625 GHz. One lane takes ``64 (K + 1) = 192`` cycles at
@@ -234,7 +285,9 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide as it is tall. Utilization is the area of the standard cells and the
 macros over the core area less the keep-out, with every flop counted at the area of its scan flop (SDFHx1), before
-taps, clock tree and repair. The core is sized at 54% on that count from the first synthesis. This differs from the
+taps, clock tree and repair. The core is sized at 54% on that count from the first synthesis: 10,538 um2 of cells
+and 6,340 um2 of macros give a core of 218.43 x 144.18 um (54.2%) inside a die of 222.75 x 148.50 um, with a
+margin of 2.16 um. This differs from the
 sign-off tool's utilization, which counts taps and the keep-out, so the project's floorplan check reports it.
 
 The four 256x128 macros are 16.72 x 84 um, two thirds of the core's height, and each walls off a column. Their pins
@@ -260,8 +313,10 @@ Prior pins stand on the north edge west of the Gram macros, gram pins on the wes
 macro, and clk, rst_n and the scan ports on the south edge. Links between zones that are longer than about 40 um get
 a pipeline register at each end, inside the recurrence budget where they lie on it.
 
-The power grid feeds the block from M9 straps, which are its supply pins. M8 is crossed with M9, stacked vias reach
-the M1 and M2 rails, and a macro grid reaches the SRAMs' own supply pins. Signals route on M1 to M7. The static drop
+The power grid feeds the block from M9 straps (1.6 um wide at a 10.8 um pitch), which are its supply pins. Stacked
+vias reach the M1 and M2 rails straight from M9. M8 straps stand only over the macros, where they cross M9 and carry
+the macro grid down to the SRAMs' own supply pins, because full-width M8 straps blocked the other supply's stacked
+vias to the rails. Signals route on M1 to M7. The static drop
 is at most 2% per rail, with an estimate of 1.2 mW for each 256x128 macro and 0.7 mW for each 128x64 macro.
 
 Clock tree

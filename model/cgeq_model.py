@@ -523,11 +523,9 @@ class Block:
                 self.take_priors(slot, packet)
                 return True
 
-        # Hold priors for a slot that still loads or runs an earlier pass
+        # Hold priors for a slot that still runs the previous pass
         for slot in self.slots:
-            loading = slot.state == LOAD and pass_number >= 1
-            running = slot.state == RUN and pass_number > slot.pass_number
-            if slot.tag == tag and pass_number < slot.passes and (loading or running):
+            if slot.state == RUN and slot.tag == tag and slot.pass_number == pass_number - 1:
                 if self.held_prior != self.prior_next:
                     self.log("hold", "prior", slot.index)
                     self.held_prior = self.prior_next
