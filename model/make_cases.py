@@ -380,6 +380,81 @@ def case_timeout():
     return gram, [], notes
 
 
+def case_drops():
+    rng = random.Random(1011)
+    aborted = Batch(rng, 0, 0x81, q12(0.1), 0xFF, 1, 1, 1)
+    batch = Batch(rng, 0, 0x82, q12(0.1), 0xFF, 2, 1, 1)
+    filler = [rng.getrandbits(64) for _ in range(48)]
+
+    # Drop full-length packets that fill no loading slot
+    gram = model.mf_packet(1, 0, batch.vectors[:12])
+    gram += model.make_packet([(model.TYPE_GRAM << 60) | (1 << 56)] + filler)
+    gram += model.make_packet([(0x5 << 60)] + filler)
+    gram += model.make_packet([(model.TYPE_PRIOR << 60) | (0x82 << 48) | (1 << 46)] + filler)
+
+    # Abort a load with a full-length MF packet beyond its RBS, then run a clean batch in the freed slot
+    gram += aborted.config() + aborted.gram(0)
+    gram += model.mf_packet(0, 1, aborted.vectors[:12])
+    gram += batch.load()
+
+    notes = [
+        "The gram stream begins with four dropped packets of 49 beats: an MF packet for slot 1, which is free, "
+        "a Gram packet for slot 1, a packet of type 5 and a prior packet.",
+        "Batch 81 in slot 0 (RBS 1) then gets an MF packet for resource block 1, which is dropped and aborts "
+        "it (abort packet with pass 0, DROPS 5). Batch 82 follows in slot 0 (RBS 1, K 2, PASSES 1).",
+        "Every drop happens before the first output, so DROPS is exact in every header.",
+    ]
+    return gram, [], notes
+
+
+def case_gapless():
+    rng = random.Random(1012)
+    batches = [Batch(rng, slot, 0x46 + 0x14 * slot, q12(rng.uniform(0.05, 0.2)), 0xFF, 2, 2, 2)
+               for slot in range(2)]
+
+    # Let some variance beats read like a prior header that the other batch's running pass holds
+    for batch, other, pass_number in ((batches[0], batches[1], 1), (batches[1], batches[0], 2)):
+        for sc in (0, 5, 17, 23):
+            variances = batch.variances[1][sc]
+            variances[7] = 0x40 + sc % 16
+            variances[6] = other.tag
+            variances[5] = (variances[5] & 0x3F) | (pass_number << 6)
+
+    gram = batches[0].load() + batches[1].load()
+    notes = [
+        "Two batches (tags 46 and 5a) in slots 0 and 1, each with RBS 2, K 2 and PASSES 2, so that both slots "
+        "stay busy and pairs follow each other with no gap from the first pair on.",
+        "Some variance beats of the pass-1 priors of each batch read like the header of a prior packet "
+        "(type 4, the other batch's tag, and the pass after the one that the other batch runs while they come "
+        "in). Being data beats, they must not be held.",
+        "No packet is dropped, so DROPS is exactly 0 in every header.",
+        PRIOR_NOTE,
+    ]
+    return gram, decoder_order(batches), notes
+
+
+def case_tie():
+    rng = random.Random(1013)
+    gram = []
+    prior = []
+    for round_number in range(5):
+        runner = Batch(rng, 1, 0x91 + round_number, q12(rng.uniform(0.05, 0.2)), 0xFF, 1, 1, 2)
+        loader = Batch(rng, 0, 0xA1 + round_number, q12(rng.uniform(0.05, 0.2)), 0xFF, 1, 1, 1)
+        gram += runner.load() + loader.load()
+        prior += runner.prior(1)
+    notes = [
+        "Five rounds. Round r sends batch 9r in slot 1 (RBS 1, K 1, PASSES 2) and batch ar in slot 0 (RBS 1, "
+        "K 1, PASSES 1), for r from 1 to 5, and the pass-1 priors of batch 9r. Each configuration waits until "
+        "its slot frees.",
+        "The testbench holds the last beat of batch ar's MF packet and the last beat of batch 9r's prior "
+        "packet until pass 0 of batch 9r has ended, and then releases the two beats at chosen cycles, so "
+        "that batch ar enters RUN before, after, or in the same cycle as batch 9r enters it for pass 1.",
+        "No packet is dropped, so DROPS is exactly 0 in every header.",
+        PRIOR_NOTE,
+    ]
+    return gram, prior, notes
+
+
 CASES = {
     "workload": case_workload,
     "halfload": case_halfload,
@@ -391,6 +466,9 @@ CASES = {
     "reset_pre": case_reset_pre,
     "reset_post": case_reset_post,
     "timeout": case_timeout,
+    "drops": case_drops,
+    "gapless": case_gapless,
+    "tie": case_tie,
 }
 
 

@@ -94,6 +94,7 @@ module cgeq_tb;
   int          tag_timeout [256];
   int          tag_open_cycle [256];
   int          pass_end_cycle [256][4];
+  int          first_header_cycle [256][4];
   bit          abort_timing_check;
   int          received_by_key [int];
   int          packets_checked;
@@ -149,6 +150,15 @@ module cgeq_tb;
   bit          idle_window;
   int          packet_cycle;
   bit          reset_requested;
+
+  // Held beats of the tie rounds
+  bit          hold_round_beats;
+  bit          gram_gate [MAX_BEATS];
+  bit          prior_gate [MAX_BEATS];
+  int          gram_moved_at [MAX_BEATS];
+  int          prior_moved_at [MAX_BEATS];
+  int          gram_held [$];
+  int          prior_held [$];
 
   // Random numbers
   function automatic logic [31:0] next_random();
@@ -253,12 +263,30 @@ module cgeq_tb;
       offset = prior_beats[i][64] ? 0 : offset + 1;
     end
 
+    // Hold back the last beats of the tie rounds
+    gram_held.delete();
+    prior_held.delete();
+    for (int i = 0; i < gram_count; i++) begin
+      gram_gate[i] = hold_round_beats && gram_beats[i][64] && gram_type[i] == TYPE_MF
+                     && !gram_beats[i - gram_offset[i]][56];
+      if (gram_gate[i]) begin
+        gram_held.push_back(i);
+      end
+    end
+    for (int i = 0; i < prior_count; i++) begin
+      prior_gate[i] = hold_round_beats && prior_beats[i][64];
+      if (prior_gate[i]) begin
+        prior_held.push_back(i);
+      end
+    end
+
     // Split the expected beats into packets
     for (int t = 0; t < 256; t++) begin
       for (int p = 0; p < 4; p++) begin
         expected_by_pass[t][p] = 0;
         received_by_pass[t][p] = 0;
         pass_end_cycle[t][p] = -1;
+        first_header_cycle[t][p] = -1;
         listed_by_pass[t][p] = 0;
         arrived_by_pass[t][p] = 0;
       end
@@ -405,6 +433,9 @@ module cgeq_tb;
       return;
     end
     pass_end_cycle[tag][pass] = cycle;
+    if (subcarrier == 0) begin
+      first_header_cycle[tag][pass] = packet_cycle;
+    end
     received_by_pass[tag][pass]++;
     if (subcarrier == 0) begin
       pass_start_cycle.push_back(packet_cycle);
@@ -439,6 +470,12 @@ module cgeq_tb;
       end
       if (gram_moved && gram_running && gram_type[gram_next] == TYPE_CFG && gram_offset[gram_next] == 1) begin
         tag_open_cycle[gram_tdata[7:0]] = cycle;
+      end
+      if (gram_moved && gram_running && junk_remaining == 0) begin
+        gram_moved_at[gram_next] = cycle;
+      end
+      if (prior_moved && prior_running) begin
+        prior_moved_at[prior_next] = cycle;
       end
 
       // Follow the reset window
@@ -592,7 +629,7 @@ module cgeq_tb;
       return;
     end
     if (gram_running && gram_next < gram_count && (gram_pause_index < 0 || gram_next < gram_pause_index)
-        && !chance(gram_gap_percent)) begin
+        && !gram_gate[gram_next] && !chance(gram_gap_percent)) begin
       gram_tvalid = 1'b1;
       gram_tdata = gram_beats[gram_next][63:0];
       gram_tlast = gram_beats[gram_next][64];
@@ -649,7 +686,8 @@ module cgeq_tb;
     if (streams_frozen || prior_tvalid) begin
       return;
     end
-    if (prior_running && prior_next < prior_count && prior_ready(prior_next) && !chance(prior_gap_percent)) begin
+    if (prior_running && prior_next < prior_count && !prior_gate[prior_next] && prior_ready(prior_next)
+        && !chance(prior_gap_percent)) begin
       prior_tvalid = 1'b1;
       prior_tdata = prior_beats[prior_next][63:0];
       prior_tlast = prior_beats[prior_next][64];
@@ -927,6 +965,114 @@ module cgeq_tb;
     end
   endtask
 
+  // Run a further case in the same run
+  task automatic run_next(string name, bit spacing);
+    pair_spacing_check = spacing;
+    start_case(name);
+    wait_case();
+  endtask
+
+  task automatic release_held(int gram_index, int prior_index, int offset);
+    if (offset >= 0) begin
+      prior_gate[prior_index] = 1'b0;
+      wait_cycles(offset);
+      gram_gate[gram_index] = 1'b0;
+    end else begin
+      gram_gate[gram_index] = 1'b0;
+      wait_cycles(-offset);
+      prior_gate[prior_index] = 1'b0;
+    end
+  endtask
+
+  // Make slot 0 ready for pass 0 before, with and after slot 1 for pass 1, just after a pass of slot 1. The
+  // first two rounds time each slot alone from its last beat to its first header. When both become ready in
+  // the same cycle, slot 0 must go first, because the other slot follows a pass if it is in RUN.
+  task automatic run_tie();
+    int offsets [5] = '{-400, 400, 0, 1, -1};
+    string names [5] = '{"slot 0 alone", "slot 1 alone", "both at once", "slot 0 a cycle late",
+                         "slot 0 a cycle early"};
+    int loader_latency;
+    int runner_latency;
+    int gram_index;
+    int prior_index;
+    int offset;
+    int loader;
+    int runner;
+    int loader_header;
+    int runner_header;
+    int moved_apart;
+    bit loader_first;
+
+    hold_round_beats = 1'b1;
+    pair_spacing_check = 1'b0;
+    start_case("tie");
+    hold_round_beats = 1'b0;
+    if (gram_held.size() != 5 || prior_held.size() != 5) begin
+      report_error($sformatf("tie: %0d held gram beats and %0d held prior beats, expected 5 each", gram_held.size(),
+                             prior_held.size()));
+      finish_run();
+    end
+    loader_latency = 0;
+    runner_latency = 0;
+
+    for (int r = 0; r < 5; r++) begin
+      gram_index = gram_held[r];
+      prior_index = prior_held[r];
+      runner = int'(prior_beats[prior_index - prior_offset[prior_index]][55:48]);
+      loader = -1;
+      for (int i = gram_index; i >= 0 && loader < 0; i--) begin
+        if (gram_type[i] == TYPE_CFG && gram_offset[i] == 1) begin
+          loader = int'(gram_beats[i][7:0]);
+        end
+      end
+
+      // Wait for both held beats and the end of slot 1's pass 0
+      while (!(gram_next == gram_index && prior_next == prior_index
+               && received_by_pass[runner][0] == expected_by_pass[runner][0])) begin
+        @(sampled);
+      end
+      wait_cycles(100);
+
+      // Release the beats apart by the offset of the round
+      offset = r < 2 ? offsets[r] : runner_latency - loader_latency + offsets[r];
+      release_held(gram_index, prior_index, offset);
+      while (first_header_cycle[loader][0] < 0 || first_header_cycle[runner][1] < 0) begin
+        @(sampled);
+      end
+
+      // Compare the first headers of both passes
+      loader_header = first_header_cycle[loader][0];
+      runner_header = first_header_cycle[runner][1];
+      loader_first = loader_header < runner_header;
+      moved_apart = gram_moved_at[gram_index] - prior_moved_at[prior_index];
+      $display("tb: %s: round %0d (%s): beats %0d cycles apart, tag %02h pass 0 after %0d cycles, %s",
+               run_label(), r + 1, names[r], moved_apart, loader, loader_header - gram_moved_at[gram_index],
+               $sformatf("tag %02h pass 1 after %0d cycles", runner, runner_header - prior_moved_at[prior_index]));
+      if (r == 0) begin
+        loader_latency = loader_header - gram_moved_at[gram_index];
+      end
+      if (r == 1) begin
+        runner_latency = runner_header - prior_moved_at[prior_index];
+      end
+      if (moved_apart != offset) begin
+        report_error($sformatf("tie: round %0d: held beats moved %0d cycles apart, expected %0d", r + 1,
+                               moved_apart, offset));
+      end
+      if (loader_first != (offsets[r] <= 0)) begin
+        report_error($sformatf("tie: round %0d (%s): slot %0d went first", r + 1, names[r], loader_first ? 0 : 1));
+      end
+      if (loader_first && loader_header - gram_moved_at[gram_index] != loader_latency) begin
+        report_error($sformatf("tie: round %0d: slot 0's pass took %0d cycles to its first header, expected %0d",
+                               r + 1, loader_header - gram_moved_at[gram_index], loader_latency));
+      end
+      if (!loader_first && runner_header - prior_moved_at[prior_index] != runner_latency) begin
+        report_error($sformatf("tie: round %0d: slot 1's pass took %0d cycles to its first header, expected %0d",
+                               r + 1, runner_header - prior_moved_at[prior_index], runner_latency));
+      end
+    end
+    wait_case();
+  endtask
+
   // Main sequence
   initial begin
     rst_n = 1'b0;
@@ -994,6 +1140,7 @@ module cgeq_tb;
     window_cycles = 0;
     idle_window = 1'b0;
     abort_timing_check = 1'b0;
+    hold_round_beats = 1'b0;
 
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
@@ -1012,15 +1159,22 @@ module cgeq_tb;
       "halfload": run_free("halfload", 1'b1);
       "idle": run_idle();
       "backpressure": run_backpressure();
-      "malformed", "sigma": run_free(test_name, 1'b0);
+      "sigma": run_free(test_name, 1'b0);
+      "malformed": begin
+        run_free(test_name, 1'b0);
+        run_next("drops", 1'b0);
+      end
       "limits": begin
         junk_remaining = 300;
         $display("tb: limits: 300 one-beat packets of type f go ahead of the case");
         run_free(test_name, 1'b0);
+        run_next("gapless", 1'b1);
       end
       "timeout": begin
         abort_timing_check = 1'b1;
         run_free(test_name, 1'b0);
+        abort_timing_check = 1'b0;
+        run_tie();
       end
       "reset": run_reset();
       "reset_offsets": run_reset_offsets();
