@@ -60,8 +60,8 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-# Build the netlist
-synthesize -effort high
+# Build the netlist, with the inner stages that guide the equivalence proof
+synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
 report_cell_usage > $out_dir/cells.rpt
