@@ -12,14 +12,22 @@ FLOW_SETUP := flow/settings.tcl flow/load.tcl
 export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
+-include scripts/checks.mk
+include verify.mk
 
-.PHONY: ci ci-flow synth floorplan place check-floorplan early picture clean-flow FORCE
+.PHONY: ci ci-flow synth floorplan place clock-tree global-route detailed-route eco final handoff signoff \
+    check-floorplan early equiv picture clean-flow FORCE
 
-ci: ci-flow early
+ci: model-tests cases-check function-checks ci-flow early equiv
 
 synth: $(BUILD)/synth/cgeq.v
 floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/5_place.odb
+clock-tree: $(BUILD)/6_clock_tree.odb
+global-route: $(BUILD)/7_global_route.odb
+detailed-route: $(BUILD)/8_detailed_route.odb
+eco: $(BUILD)/9_eco.odb
+final: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef
 
 # Inputs of each stage
 SYNTH_INPUTS := $(RTL) tools/synth.tcl constraints/func.sdc
@@ -28,6 +36,10 @@ SCAN_SWAP_INPUTS := $(BUILD)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_SETUP)
 GLOBAL_PLACE_INPUTS := $(BUILD)/2_scan_swap.odb flow/global_place.tcl $(FLOW_SETUP) constraints/func.sdc
 SCAN_STITCH_INPUTS := $(BUILD)/3_global_place.odb flow/scan_stitch.tcl $(FLOW_SETUP)
 PLACE_INPUTS := $(BUILD)/4_scan_stitch.odb flow/place.tcl $(FLOW_SETUP) constraints/func.sdc
+CLOCK_TREE_INPUTS := $(BUILD)/5_place.odb flow/clock_tree.tcl $(FLOW_SETUP) constraints/func.sdc
+GLOBAL_ROUTE_INPUTS := $(BUILD)/6_clock_tree.odb flow/global_route.tcl $(FLOW_SETUP) constraints/func.sdc
+DETAILED_ROUTE_INPUTS := $(BUILD)/7_global_route.odb flow/detailed_route.tcl $(FLOW_SETUP) constraints/func.sdc
+ECO_INPUTS := $(BUILD)/8_detailed_route.odb flow/eco.tcl $(FLOW_SETUP) constraints/func.sdc
 
 # Renew a stamp only when the checksums of its inputs change
 # File dates can't be trusted, because the checkout is laid anew for each session.
@@ -54,6 +66,18 @@ $(STAMPS)/scan_stitch.sum: $(BUILD)/3_global_place.odb FORCE
 
 $(STAMPS)/place.sum: $(BUILD)/4_scan_stitch.odb FORCE
 	$(call stamp,$(PLACE_INPUTS))
+
+$(STAMPS)/clock_tree.sum: $(BUILD)/5_place.odb FORCE
+	$(call stamp,$(CLOCK_TREE_INPUTS))
+
+$(STAMPS)/global_route.sum: $(BUILD)/6_clock_tree.odb FORCE
+	$(call stamp,$(GLOBAL_ROUTE_INPUTS))
+
+$(STAMPS)/detailed_route.sum: $(BUILD)/7_global_route.odb FORCE
+	$(call stamp,$(DETAILED_ROUTE_INPUTS))
+
+$(STAMPS)/eco.sum: $(BUILD)/8_detailed_route.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
 
 # Synthesis
 $(BUILD)/synth/cgeq.v: $(STAMPS)/synth.sum
@@ -83,6 +107,69 @@ $(BUILD)/5_place.odb: $(STAMPS)/place.sum
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
 	CHECK_STAGE=5_place CHECK_MODE=func CHECK_CELLS=1 $(LAYOUT) flow/checks.tcl 2>&1 | tee $(LOGS)/5_place.checks.func.log
 
+$(BUILD)/6_clock_tree.odb: $(STAMPS)/clock_tree.sum
+	@echo "flow: clock tree and repair"
+	$(LAYOUT) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/6_clock_tree.log
+
+$(BUILD)/7_global_route.odb: $(STAMPS)/global_route.sum
+	@echo "flow: global route and repair"
+	$(LAYOUT) flow/global_route.tcl 2>&1 | tee $(LOGS)/7_global_route.log
+
+$(BUILD)/8_detailed_route.odb: $(STAMPS)/detailed_route.sum
+	@echo "flow: detailed route"
+	$(LAYOUT) flow/detailed_route.tcl 2>&1 | tee $(LOGS)/8_detailed_route.log
+
+$(BUILD)/9_eco.odb: $(STAMPS)/eco.sum
+	@echo "flow: ECO on the routed layout"
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+	CHECK_STAGE=9_eco CHECK_MODE=func CHECK_CELLS=1 $(LAYOUT) flow/checks.tcl 2>&1 | tee $(LOGS)/9_eco.checks.func.log
+	CHECK_STAGE=9_eco CHECK_MODE=shift CHECK_CELLS=1 $(LAYOUT) flow/checks.tcl 2>&1 | tee $(LOGS)/9_eco.checks.shift.log
+
+# Hand-off layout, netlist and GDS
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/9_eco.odb
+	@echo "flow: final views"
+	cp $(BUILD)/9_eco.def $(BUILD)/final.def
+	cp $(BUILD)/9_eco.spef $(BUILD)/final.spef
+	NETLIST_STAGE=9_eco NETLIST_DIR=$(BUILD)/final $(LAYOUT) flow/netlist.tcl 2>&1 | tee $(LOGS)/final.netlist.log
+	cp $(BUILD)/final/9_eco.v $(BUILD)/final.v
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef
+GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	@echo "flow: GDS"
+	klayout -zz -r flow/gds.py -rd layout_tech=$(PLATFORM)/KLayout/asap7.lyt -rd "lef_files=$(GDS_LEFS)" \
+	    -rd def_file=$(BUILD)/final.def -rd "cell_gds=$(GDS_CELLS)" -rd gds_file_out=$@ 2>&1 \
+	    | grep -v "purpose 'BLK'" | tee $(LOGS)/final.gds.log
+
+# Timing models and abstract for integration, one corner a session
+$(BUILD)/views/cgeq_slow.lib $(BUILD)/views/cgeq.lef &: $(BUILD)/9_eco.odb flow/views.tcl constraints/func.sdc
+	@echo "flow: slow view and abstract"
+	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views.slow.log
+
+$(BUILD)/views/cgeq_fast.lib: $(BUILD)/9_eco.odb flow/views.tcl constraints/func.sdc
+	@echo "flow: fast view"
+	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views.fast.log
+
+# Hand-off set: GDS, LEF, Liberty, netlist, SPEF and SDC
+HANDOFF_FILES := $(BUILD)/final.gds $(BUILD)/views/cgeq.lef $(BUILD)/views/cgeq_slow.lib $(BUILD)/views/cgeq_fast.lib \
+    $(BUILD)/final.v $(BUILD)/final.spef constraints/func.sdc constraints/shift.sdc
+handoff: $(HANDOFF_FILES)
+	@mkdir -p $(BUILD)/handoff
+	cp $(HANDOFF_FILES) $(BUILD)/handoff/
+	@echo "flow: hand-off views in $(BUILD)/handoff"
+
+# Whole sign-off, from a clean build
+# The project's own checks run also when sign-off fails, and any failure fails the target.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) final
+	signoff run signoff/cgeq.toml --out build/signoff/full; status=$$?; \
+	    $(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def || status=1; \
+	    $(MAKE) own-checks || status=1; \
+	    exit $$status
+
 # Flow through placement, with its checks
 # The keep-out and the pins are judged on the legalized placement, since global placement lets cells overlap the
 # keep-out's edge.
@@ -105,11 +192,14 @@ early: $(EARLY_DEF)
 
 $(BUILD)/5_place.def: $(BUILD)/5_place.odb
 
+# Equivalence of the scan-stitched, placed netlist with the RTL
+equiv: $(EQUIV_DIR)/$(EQUIV_STAGE).pass
+
 # Layout picture
-PICTURE_DEF ?= $(BUILD)/5_place.def
+PICTURE_DEF ?= $(BUILD)/final.def
 picture: $(PICTURE_DEF)
 	@mkdir -p runs
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=runs/cgeq_place.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=runs/cgeq_layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl 2>&1 | tail -3
 
 clean-flow:

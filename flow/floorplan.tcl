@@ -172,6 +172,7 @@ proc ports_matching {patterns} {
 set matched_filter_top 0.0
 set gram_left $core_urx
 foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
     if {[string match [dict get $macros matched_filter pattern] [$inst getName]]} {
         set matched_filter_top [to_um [[$inst getBBox] yMax]]
     }
@@ -200,13 +201,17 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+# Space the cuts of the stacks from the rails to M9 at 78 nm, because the grid's default puts the V6 cuts 34 nm apart
+# and the rule asks for 45 nm.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.078
 define_pdn_grid -name sram -voltage_domains Core -macro \
     -cells {fakeram_256x128 fakeram7_128x64} -halo [lrepeat 4 $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset 1.0
 add_pdn_stripe -grid sram -layer M8 -width $strap_width -spacing $strap_width -pitch $macro_m8_pitch -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+# Keep the stacks from M5 to M8 two cuts tall, because a stack as tall as the M8 strap closes the M6 tracks that are the
+# only horizontal way across a macro. Their cuts take the same 78 nm pitch as the core's.
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2 -cut_pitch 0.078
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
 

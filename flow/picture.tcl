@@ -9,5 +9,9 @@ foreach lef $cell_lefs {
 }
 read_def $env(PICTURE_DEF)
 
-# Draw it without the supply nets, which hide the cells
-save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(PICTURE_FILE)
+# Draw the cells and macros without the wires and fill, which hide them
+set options {}
+foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock {Instances/Physical/Fill cell}} {
+    lappend options -display_option [list $control false]
+}
+save_image -width 1000 {*}$options $env(PICTURE_FILE)

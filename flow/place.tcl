@@ -5,10 +5,12 @@ read_checkpoint 4_scan_stitch
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 
-# Buffer the ports and repair slew, capacitance and fanout
-# Repair also the nets of ports under case analysis, so that scan_en gets a buffer tree for shift mode.
+# Buffer the ports and repair slew, capacitance and fanout in both modes
+read_mode shift
 buffer_ports -buffer_cell $port_buffer
-repair_design -case_ports
+repair_design
+read_mode func
+repair_design
 
 # Legalize
 detailed_placement -max_displacement $max_displacement

@@ -11,14 +11,18 @@ set cell_lefs [list \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
     $platform/lef/fakeram_256x128.lef \
     $platform/lef/fakeram7_128x64.lef]
-set slow_libs {}
-foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+# The SRAMs have one typical view, which serves both corners.
+foreach {corner tag} {slow SS fast FF} {
+    set libs {}
+    foreach vt {LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+        }
+        lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
-    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    lappend libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_128x64.lib
+    set ${corner}_libs $libs
 }
-lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_128x64.lib
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc
 
@@ -89,3 +93,29 @@ set port_buffer BUFx4_ASAP7_75t_L
 
 # Detailed placement
 set max_displacement {50 20}
+
+# Clock tree
+# The tree is built from LVT buffers and estimated on M5, whose resistance is far below the platform's clock default.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set unit_gate_pattern *u_unit_gate.u_icg
+set sram_clock_lead 25
+set gate_offset_limit 12
+
+# Timing repair
+set setup_margin 10
+set hold_margin 5
+
+# Global route
+# Repair keeps a margin on slew and load, which the extracted wires take up.
+set slew_margin 10
+set cap_margin 10
+set layer_adjustments {M2 0.15 M3 0.20 M4 0.05 M5 0.15 M6 0.00 M7 0.10}
+
+# Detailed route
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO on the routed layout
+set routed_hold_margin 3

@@ -1,35 +1,72 @@
 Runs
 ====
 
-Each row is one run of the flow on the full RTL at LANES = 2. Timing is at the slow corner (SS, 0.63 V, 100 C)
-in mode func, with ideal clocks, 5% derates, 10% on the SRAMs and 28 ps of setup uncertainty, on wires estimated
-from the placement. Hold is not timed before the clock tree, and nothing is routed yet, so the DRC count is empty.
-Overflow is the global placer's final density overflow. Area is the design area after placement repair, macros
-included. Every figure that involves an SRAM rests on its typical-only view and is an estimate.
+Each row is one run of the flow on the full RTL at LANES = 2. Setup is timed at the slow corner (SS, 0.63 V, 100 C)
+and hold at both corners, in mode func, with 5% derates, 10% on the SRAMs and 28 ps of setup uncertainty. Up to
+placement the clocks are ideal, wires are estimated from the placement and hold is not timed. After the tree the
+clocks are propagated, and the wires are estimated from the placement (clock tree), from the global routes (global
+route) or extracted (detailed route, ECO). Overflow is the global placer's final density overflow up to placement,
+and the global router's overflow in tracks over the adjusted capacity after it. DRC is the router's own count. Area
+is the design area after the stage's repair, macros included. Every figure that involves an SRAM rests on its
+typical-only view and is an estimate.
 
-===== ================================= =========== ========= ========== ==== ======== ===== =========== ======
-Run   Change                            Stage       WNS (ps)  TNS (ps)   Hold Overflow DRC   Area (um2)  Util
-===== ================================= =========== ========= ========== ==== ======== ===== =========== ======
-A     first full RTL, scalar column at  placement   -3.1      -3.1       --   0.099    --    17,480      55.4%
+===== ================================= =========== ========= ========== ===== ======== ===== =========== ======
+Run   Change                            Stage       WNS (ps)  TNS (ps)   Hold  Overflow DRC   Area (um2)  Util
+===== ================================= =========== ========= ========== ===== ======== ===== =========== ======
+A     first full RTL, scalar column at  placement   -3.1      -3.1       --    0.099    --    17,480      55.4%
       0.48 and 0.727 of the core width
-B     A with the columns at 0.38, 0.60  placement   -92.4     -418.8     --   0.100    --    17,429      55.3%
-C     A with the columns at 0.42, 0.70  placement   -22.7     -95.6      --   0.099    --    17,461      55.4%
-D     later RTL, macros on the M4       placement   -46.7     -325.5     --   0.100    --    17,488      55.2%
+B     A with the columns at 0.38, 0.60  placement   -92.4     -418.8     --    0.100    --    17,429      55.3%
+C     A with the columns at 0.42, 0.70  placement   -22.7     -95.6      --    0.099    --    17,461      55.4%
+D     later RTL, macros on the M4       placement   -46.7     -325.5     --    0.100    --    17,488      55.2%
       track pitch, core margin 2.16 um
-E     D, synthesis with 10% late        placement   -45.3     -198.0     --   0.099    --    17,422      55.0%
+E     D, synthesis with 10% late        placement   -45.3     -198.0     --    0.099    --    17,422      55.0%
       derate
-F     D, synthesis with no clock        placement   -24.3     -200.4     --   0.099    --    17,472      55.6%
+F     D, synthesis with no clock        placement   -24.3     -200.4     --    0.099    --    17,472      55.6%
       latency (adopted)
-G     F and the 10% synthesis derate    placement   -91.1     -1,377.7   --   0.100    --    17,502      55.2%
-H     F, global placement seed 2        placement   -49.3     -520.4     --   0.100    --    17,491      55.6%
-I     F, global placement seed 3        placement   -133.0    -2,258.7   --   0.099    --    17,472      55.6%
-===== ================================= =========== ========= ========== ==== ======== ===== =========== ======
+G     F and the 10% synthesis derate    placement   -91.1     -1,377.7   --    0.100    --    17,502      55.2%
+H     F, global placement seed 2        placement   -49.3     -520.4     --    0.100    --    17,491      55.6%
+I     F, global placement seed 3        placement   -133.0    -2,258.7   --    0.099    --    17,472      55.6%
+J     F, tree with SRAMs on the nearest clock tree  +33.6     0.0        +8.7  --       --    19,306      60.9%
+      leaf, hold margin 15 ps
+K     J, scan chains reordered by clock clock tree  +26.8     0.0        +15.0 --       --    18,603      58.7%
+      leaf
+L     K, hold margin 5 ps               clock tree  +26.8     0.0        +6.1  --       --    18,196      57.4%
+M     L, SRAMs aimed at their writers   clock tree  +22.7     0.0        +5.9  --       --    18,151      57.3%
+N     M, adjustment 0.25 on M2 to M7    global      +22.5     0.0        +6.5  1,335    --    18,239      57%
+                                        route
+O     M, adjustments from N's map       global      +22.5     0.0        +5.9  113      --    18,253      57%
+                                        route
+P     O, upper layers eased further     global      +25.7     0.0        +5.8  136      --    18,239      57%
+                                        route
+Q     O, all layers eased               global      +23.3     0.0        +6.2  51       --    18,232      57%
+                                        route
+R     Q, macro grid stacks two cuts     global      +27.8     0.0        +5.6  9        --    18,074      57%
+      tall, new floorplan and tree      route
+S     R, M4 and M6 eased, M3 kept       detailed    +24.7     0.0        +5.1  2        0     18,073      57%
+                                        route
+T     S, ECO stage on its routed        ECO         +24.7     0.0        +5.6  2        0     18,100      57%
+      layout
+U     later RTL (14,808 flops), repair  clock tree  +28.4     0.0        +5.6  --       --    18,035      57%
+      in shift mode too, 78 nm grid
+      cuts, gates balanced to the mean
+U                                       global      +23.6     0.0        +5.4  2        --    18,151      58%
+                                        route
+U                                       detailed    +28.4     0.0        +5.5  2        0     18,151      58%
+                                        route
+U     sign-off of U after its ECO stage sign-off    +40.5     0.0        +5.4  2        0     18,163      57.7%
+===== ================================= =========== ========= ========== ===== ======== ===== =========== ======
 
-Util is the placer's figure after repair, taps and port buffers included. By the plan's definition (flops at the
-scan flop's area, before taps and repair) each floorplan started at 53.8% to 54.2%.
+Util is the placer's figure after repair, taps and port buffers included, and after the tree also the tree and hold
+buffers. The sign-off row gives sign-off's own figures (setup at SS and hold at FF over both modes on its own
+extraction, the count of its routing check and its utilisation_pct) beside the ECO stage's area. By the plan's definition (flops at the scan flop's area, before taps and repair) each floorplan started at
+53.8% to 54.2%.
 
 Records:
 
 * ``place_macro_columns.rst``: runs A to C, the place of the scalar unit's column.
 * ``place_synthesis_clock.rst``: runs D to G, how synthesis sees the port budgets.
 * ``place_seed_draws.rst``: runs F, H and I, how far one netlist moves between placement draws.
+* ``cts_hold_buffers.rst``: runs J to M, SRAM clock pins, scan order and the hold margin at the clock tree.
+* ``route_macro_grid.rst``: runs N to S, layer adjustments and the macro grid at global route.
+* ``signoff_first_layout.rst``: runs T and U, the first two whole sign-off runs, of which U passed.
+

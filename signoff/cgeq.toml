@@ -1,10 +1,14 @@
 include = "signoff/cgeq.limits.toml"
 design = "design.json"
 
+# The flow's build folder; another one is judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/cgeq.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/cgeq.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,365 @@
+# Clock tree
+
+source flow/load.tcl
+read_checkpoint 5_place {slow fast}
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Clock network queries
+proc center_of {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y
+}
+
+proc is_repeater {inst} {
+    string match {BUF*} [[$inst getMaster] getName]
+}
+
+proc tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            lappend nets {*}[tree_nets [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc fast_arrival {pin_name side} {
+    with_output_to_variable text {report_arrival -scene fast $pin_name}
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [set $side]
+    }
+    return ""
+}
+
+proc writing_registers {inst} {
+    set found {}
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    for {set level 0} {$level < 3 && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            set driver [driver_of $net]
+            if {$driver eq ""} continue
+            set source [$driver getInst]
+            if {[string match SDFH* [[$source getMaster] getName]]} {
+                dict set found [$source getName] 1
+                continue
+            }
+            foreach pin [$source getITerms] {
+                if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                    lappend next [$pin getNet]
+                }
+            }
+        }
+        set nets [lsort -unique $next]
+    }
+    dict keys $found
+}
+
+proc slow_arrival {pin_name} {
+    with_output_to_variable text {report_arrival -scene slow $pin_name}
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+proc clock_source {net} {
+    set driver [driver_of $net]
+    if {$driver ne "" && [is_repeater [$driver getInst]]} {
+        return [clock_source [[[$driver getInst] findITerm A] getNet]]
+    }
+    return $net
+}
+
+# Move each unit gate to the centre of its loads, so that it stands at the root of its subtree
+foreach inst [$block getInsts] {
+    if {![string match $unit_gate_pattern [$inst getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [center_of $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+    }
+    if {!$loads} continue
+    set box [$inst getBBox]
+    $inst setLocation [expr {$sum_x / $loads - [$box getDX] / 2}] [expr {$sum_y / $loads - [$box getDY] / 2}]
+    puts "Unit gate [$inst getName]: $loads loads"
+}
+detailed_placement -max_displacement $max_displacement
+
+# Take the SRAM clock pins off the clock nets, so that the tree is balanced over the registers alone
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    dict set sram_clocks [$inst getName] [$iterm getNet]
+    $iterm disconnect
+}
+
+# Build the tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# Hang each SRAM clock pin on its own clock's tree, ahead of the registers that write it
+# An SRAM needs 50 ps of hold at its inputs, while its outputs have most of the cycle to spare, so its pin goes on the
+# tree net whose arrival at the fast corner lies closest to a lead before the earliest of those registers, counting
+# 1 ps for each um of distance.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set net_arrival {}
+dict for {name net} $sram_clocks {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm clk]
+    lassign [center_of $iterm] pin_x pin_y
+    set earliest ""
+    foreach register [writing_registers $inst] {
+        set early [fast_arrival $register/CLK early]
+        if {$early ne "" && ($earliest eq "" || $early < $earliest)} {
+            set earliest $early
+        }
+    }
+    set aim [expr {$earliest - $sram_clock_lead}]
+    set best ""
+    foreach candidate [tree_nets $net] {
+        set driver [driver_of $candidate]
+        if {$driver eq ""} continue
+        set key [$candidate getName]
+        if {![dict exists $net_arrival $key]} {
+            dict set net_arrival $key [fast_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] late]
+        }
+        set late [dict get $net_arrival $key]
+        if {$late eq ""} continue
+        lassign [center_of $driver] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+        set cost [expr {abs($late - $aim) + $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+            lassign [list $candidate $cost $late $distance] best best_cost best_late best_distance
+        }
+    }
+    $iterm connect $best
+    puts [format "SRAM clock %s: writers from %.1f ps, on %s with its driver at %.1f ps and %.1f um" \
+        $name $earliest [$best getName] $best_late $best_distance]
+}
+
+# Move the clock pin of each gate whose registers stray from the mean arrival
+# Every register is on a port path in shift mode, through scan_en, so all must lie within 30 ps of the mean. A gate
+# whose registers' mean strays by more than the limit is hung on the net of its own clock's tree that gives the
+# correction, counting 1 ps for each um of distance.
+
+estimate_parasitics -placement
+set register_arrival {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set arrival [slow_arrival [$inst getName]/CLK]
+        if {$arrival ne ""} {
+            dict set register_arrival $inst $arrival
+        }
+    }
+}
+set register_mean [expr {[tcl::mathop::+ {*}[dict values $register_arrival]] / [dict size $register_arrival]}]
+set groups {}
+dict for {inst arrival} $register_arrival {
+    set source [clock_source [[$inst findITerm CLK] getNet]]
+    set driver [driver_of $source]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        dict lappend groups [$driver getInst] $arrival
+    }
+}
+set moved_gates 0
+dict for {gate arrivals} $groups {
+    set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $register_mean}]
+    if {abs($offset) <= $gate_offset_limit} continue
+    set clock_pin [$gate findITerm CLK]
+    set aim [expr {[slow_arrival [$gate getName]/CLK] - $offset}]
+    lassign [center_of $clock_pin] pin_x pin_y
+    set best ""
+    foreach candidate [tree_nets [clock_source [$clock_pin getNet]]] {
+        set driver [driver_of $candidate]
+        if {$driver eq ""} continue
+        set late [slow_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        if {$late eq ""} continue
+        lassign [center_of $driver] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+        set cost [expr {abs($late - $aim) + $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+            lassign [list $candidate $cost $late] best best_cost best_late
+        }
+    }
+    if {$best eq "" || $best eq [$clock_pin getNet]} continue
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved_gates
+    puts [format "Clock gate %s: %d registers %+.1f ps from the mean, clock pin moved to %s" \
+        [$gate getName] [llength $arrivals] $offset [$best getName]]
+}
+puts "Clock gates: $moved_gates moved, registers at [format %.1f $register_mean] ps on average"
+
+# Reorder each scan chain by clock leaf
+# Chains were stitched by place before the tree, so neighbours in a chain often hang on different gates and leaves,
+# and their skew costs a hold buffer on most shift paths. Each chain keeps its flops, and takes them leaf by leaf in
+# the order in which the stitch first met each leaf. A tail reached through buffers is the first buffer's input, so
+# that the port keeps its buffers.
+proc chain_readers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list iterm $iterm]
+        } elseif {[is_repeater $inst]} {
+            foreach reader [chain_readers [[$inst findITerm Y] getNet]] {
+                if {[lindex $reader 0] eq "tail"} {
+                    lappend found [list tail $iterm]
+                } else {
+                    lappend found $reader
+                }
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend found [list tail $bterm]
+        }
+    }
+    return $found
+}
+
+set moved 0
+for {set k 0} {$k < $scan_chains} {incr k} {
+    set head [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set net $head
+    set flops {}
+    set tail ""
+    while {$tail eq ""} {
+        set readers [chain_readers $net]
+        if {[llength $readers] != 1} {
+            error "scan chain $k: [llength $readers] chain readers after [llength $flops] flops"
+        }
+        lassign [lindex $readers 0] kind object
+        if {$kind eq "tail"} {
+            set tail $object
+            break
+        }
+        set flop [$object getInst]
+        lappend flops $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+
+    set first_seen {}
+    foreach flop $flops {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {![dict exists $first_seen $leaf]} {
+            dict set first_seen $leaf [dict size $first_seen]
+        }
+    }
+    set order {}
+    foreach flop $flops {
+        lappend order [list [dict get $first_seen [[[$flop findITerm CLK] getNet] getName]] $flop]
+    }
+    set order [lsort -integer -index 0 $order]
+
+    set previous $head
+    set index 0
+    foreach entry $order {
+        set flop [lindex $entry 1]
+        if {$flop ne [lindex $flops $index]} {
+            incr moved
+        }
+        set scan_input [$flop findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        incr index
+    }
+    $tail disconnect
+    $tail connect $previous
+    puts "Scan chain $k: [llength $flops] flops on [dict size $first_seen] clock leaves"
+}
+puts "Scan reorder: $moved flops took a new place"
+
+# Remove the buffers that the old chain order left without loads
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![is_repeater $inst]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+        set loads 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {!$loads} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+        }
+    }
+}
+
+# Read the constraints again, so that the port budgets count from the built tree and the SRAM pins
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the tree before repair
+set report $build_dir/reports/clock_tree
+report_clock_skew > $report.skew.rpt
+report_clock_latency > $report.latency.rpt
+report_worst_slack -max > $report.before.rpt
+report_worst_slack -min >> $report.before.rpt
+
+# Repair setup, then hold at both corners and in both modes
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+read_mode shift
+repair_timing -hold -hold_margin $hold_margin
+read_mode func
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+
+# Report the repaired timing at both corners
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 20 -format full_clock_expanded > $report.$corner.setup.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 20 -format full_clock_expanded > $report.$corner.hold.rpt
+}
+report_worst_slack -max > $report.summary.rpt
+report_tns >> $report.summary.rpt
+report_worst_slack -min >> $report.summary.rpt
+report_tns -min >> $report.summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.summary.rpt
+report_design_area >> $report.summary.rpt
+
+write_checkpoint 6_clock_tree
