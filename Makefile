@@ -15,7 +15,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 include verify.mk
 
-.PHONY: ci ci-flow synth floorplan place clock-tree global-route detailed-route eco final handoff signoff \
+.PHONY: views ci ci-flow synth floorplan place clock-tree global-route detailed-route eco final handoff signoff \
     check-floorplan early equiv picture clean-flow FORCE
 
 ci: model-tests cases-check function-checks ci-flow early equiv
@@ -156,6 +156,9 @@ $(BUILD)/views/cgeq_fast.lib: $(BUILD)/9_eco.odb flow/views.tcl constraints/func
 HANDOFF_FILES := $(BUILD)/final.gds $(BUILD)/views/cgeq.lef $(BUILD)/views/cgeq_slow.lib $(BUILD)/views/cgeq_fast.lib \
     $(BUILD)/final.v $(BUILD)/final.spef constraints/func.sdc constraints/shift.sdc
 handoff: $(HANDOFF_FILES)
+
+# Hand-off views under their customary name
+views: handoff
 	@mkdir -p $(BUILD)/handoff
 	cp $(HANDOFF_FILES) $(BUILD)/handoff/
 	@echo "flow: hand-off views in $(BUILD)/handoff"

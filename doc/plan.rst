@@ -245,6 +245,12 @@ latch, one edge under reset, and margin.
 Each unit has a unit gate, closed when the unit has no work, and the registers with a common enable share a
 fine gate behind it. The test enable of every gate is ``scan_en``. At least 90% of the flops are behind a gate.
 
+RTL freeze
+----------
+
+The RTL and the outline are frozen at commit 82c6c22, the RTL of the first full pass (run U, SIGNOFF PASS). From then
+on an RTL change needs a reason from a report, a review or a failing test.
+
 Scan
 ----
 
@@ -319,12 +325,23 @@ the macro grid down to the SRAMs' own supply pins, because full-width M8 straps 
 vias to the rails. Signals route on M1 to M7. The static drop
 is at most 2% per rail, with an estimate of 1.2 mW for each 256x128 macro and 0.7 mW for each 128x64 macro.
 
+Signals route on M2 to M7, and M1 serves only for pin access. Each macro's grid reaches down from M8 by via stacks
+only two cuts tall, because full stacks closed M6, the only horizontal layer across a macro column, and global
+routing overflowed by 1,335 tracks. Vias between straps use a cut pitch of 78 nm to meet the kit's via spacing.
+
 Clock tree
 ----------
 
-The tree is built from LVT clock buffers, with the SRAM clock pins on the register tree rather than on a tree of
-their own. Unit gates stand near the root of their subtrees. The registers at the ports are kept within 30 ps of the
-mean clock arrival, and the constraints are read again after the tree so that the port budgets follow it.
+The tree is built from LVT clock buffers, with clock wires estimated on M5 and the skew bounded at 30 ps. The SRAM
+clock pins hang on the register tree rather than on a tree of their own, 25 ps ahead of the registers that write
+them. Unit gates stand at the centre of their loads, and a gate whose registers stray more than 12 ps from the mean
+has its clock pin moved. The registers at the ports are kept within 30 ps of the mean clock arrival, and the
+constraints are read again after the tree so that the port budgets follow it. Timing is then repaired for setup and
+hold at the slow and fast corners in both modes.
+
+After the tree the scan chains are stitched again in the order of their clock leaves, so that shift paths run
+between neighbouring flops. The chains stitched before the tree needed 16,445 hold buffers, and reordered they need
+2,884.
 
 Verification
 ------------
@@ -332,3 +349,17 @@ Verification
 The reference model under model/ writes the bench's vectors into tests/cases/. The top-level testbench under tb/
 checks every output beat against them, and its ``workload`` run measures the throughput as ``FIGURE pass_cycles``.
 Its ``idle``, ``halfload`` and ``workload`` runs give the activity for the three power figures.
+
+Mutation testing (sign-off's draw at commit 3ac60d3) caught 45 of 51 mutants, with one proved equivalent. The five
+survivors change nothing at the ports, and each was probed on all twelve runs:
+
+=================================== ==========================================================================
+Survivor                            Why no port sees it
+=================================== ==========================================================================
+gain limit compared with 32832      A_kk.re is never below G_kk.re, because d is never negative, so the gain
+                                    before its limit never exceeds 32768
+extra write of a direction word     the word is rewritten by the next pair's product 0 before it is read again
+extra reload of rho                 the reload takes the same value, since nothing rewrites rho in between
+lane-array gate held open when idle every enable in the array is low when idle, so only power changes
+gain gate enable without one term   the gain feed always runs eight users in a row, so another term holds it
+=================================== ==========================================================================
