@@ -47,3 +47,6 @@ $(EQUIV_DIR)/$(EQUIV_STAGE).pass: $(BUILD)/$(EQUIV_STAGE).odb $(BUILD)/synth/cge
 	   echo "log_file: 'equiv/$(EQUIV_STAGE)/eqcheck.log'"; } > $(EQUIV_DIR)/$(EQUIV_STAGE)/job.yaml
 	cd $(realpath $(BUILD)) && eqcheck --config equiv/$(EQUIV_STAGE)/job.yaml 2>&1 | tee $(abspath $(LOGS))/$(EQUIV_STAGE).equiv.log
 	@touch $@
+
+# Poppy runs the four-state reset simulation, given the top module and then the sources
+FOUR_STATE_SIM = poppy sim --seed 1 --top
