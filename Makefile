@@ -152,9 +152,13 @@ $(BUILD)/views/cgeq_fast.lib: $(BUILD)/9_eco.odb flow/views.tcl constraints/func
 	@echo "flow: fast view"
 	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views.fast.log
 
+$(BUILD)/views/cgeq_typical.lib: $(BUILD)/9_eco.odb flow/views.tcl constraints/func.sdc
+	@echo "flow: typical view"
+	VIEW_CORNER=typical $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views.typical.log
+
 # Hand-off set: GDS, LEF, Liberty, netlist, SPEF and SDC
-HANDOFF_FILES := $(BUILD)/final.gds $(BUILD)/views/cgeq.lef $(BUILD)/views/cgeq_slow.lib $(BUILD)/views/cgeq_fast.lib \
-    $(BUILD)/final.v $(BUILD)/final.spef constraints/func.sdc constraints/shift.sdc
+HANDOFF_FILES := $(BUILD)/final.gds $(BUILD)/views/cgeq.lef $(BUILD)/views/cgeq_slow.lib $(BUILD)/views/cgeq_typical.lib \
+    $(BUILD)/views/cgeq_fast.lib $(BUILD)/final.v $(BUILD)/final.spef constraints/func.sdc constraints/shift.sdc
 handoff: $(HANDOFF_FILES)
 
 # Hand-off views under their customary name

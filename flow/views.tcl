@@ -11,6 +11,13 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
+# Take the typical Liberty like the two sign-off corners of the settings
+if {$corner eq "typical"} {
+    set typical_libs {}
+    foreach lib $slow_libs {
+        lappend typical_libs [string map {_SS_ _TT_} $lib]
+    }
+}
 foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }

@@ -1,0 +1,50 @@
+# Project checks
+
+# Layout to judge, and its extracted parasitics where the flow has written them
+CHECKS_DEF ?= $(BUILD)/final.def
+CHECKS_SPEF ?= $(wildcard $(BUILD)/final.spef)
+CHECKS_DIR := build/checks
+OWN_CHECKS := scan-shift reset-xprop vt-mix gated-flops port-skew power
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Run every check, also after one fails
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
+
+# Run a check under a time limit, and fail it if it stops without a verdict
+# Arguments: log name, time limit, command.
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@echo "check: $(1)"
+	@status=0; timeout $(2) $(3) 2>&1 | tee $(CHECKS_DIR)/$(1).log || status=$$?; \
+	if ! grep -Eq '^[A-Z ]+ (PASS|FAIL): ' $(CHECKS_DIR)/$(1).log; then \
+	    echo "$(1): FAIL, stopped with status $$status and no verdict"; \
+	    status=1; \
+	fi; \
+	exit $$status
+endef
+
+# The layout is not a prerequisite, so that a check never starts the flow; each check fails on a missing input.
+scan-shift:
+	$(call run_check,scan_shift,30m,tclsh scripts/scan_shift.tcl $(CHECKS_DEF))
+
+reset-xprop:
+	$(call run_check,reset_xprop,10m,env FOUR_STATE_SIM='$(FOUR_STATE_SIM)' tclsh scripts/reset_xprop.tcl $(RTL))
+
+vt-mix:
+	$(call run_check,vt_mix,5m,tclsh scripts/vt_mix.tcl $(CHECKS_DEF))
+
+gated-flops:
+	$(call run_check,gated_flops,10m,env LAYOUT_DEF=$(CHECKS_DEF) openroad -exit scripts/gated_flops.tcl)
+
+port-skew:
+	$(call run_check,port_skew,30m,tclsh scripts/port_skew.tcl $(CHECKS_DEF) $(CHECKS_SPEF))
+
+power:
+	$(call run_check,power,150m,tclsh scripts/power.tcl $(CHECKS_DEF) $(CHECKS_SPEF))
