@@ -26,11 +26,31 @@ are in runs/signoff.csv. The project's own checks are listed with the run that m
 | DRC, LVS | clean | 0 markers, pass | sign-off, run U |
 | Cells | at most 100,000 | 71,209 logic cells, 81,156 placed | sign-off, run U |
 | Utilization at the floorplan | 54% by the plan's definition | 54.2% | floorplan check |
-| SLVT share | at most 35% of cells | 16.4% | own check `vt-mix`, run U |
+| SLVT share | at most 35% of cells | 16.1% | own check `vt-mix`, run U |
 | Gated flops | at least 90% | 99.8% | own check `gated-flops`, run U |
-| Port registers from the mean clock arrival | 30 ps | 19.3 ps in func (sign-off's port skew over both modes: 30.7 ps, within its 5% limit) | own check `port-skew`, sign-off, run U |
-| Idle and half-load power | at most 15% and 60% of full load | see runs/own_checks.rst | own check `power` |
+| Scan shift through every chain | all eight chains | 8 chains of 1,851 flops | own check `scan-shift`, run U |
+| No control output unknown after reset | none | none from reset cycle 4 | own check `reset-xprop` |
+| Port registers from the mean clock arrival | 30 ps | 19.8 ps at SS, 12.4 ps at FF | own check `port-skew`, run U |
+| Idle power | at most 15% of full load | 7.3% (0.90 of 12.37 mW, estimate) | own check `power`, run U |
+| Half-load power | at most 60% of full load | **78.4%** (9.69 of 12.37 mW, estimate): open | own check `power`, run U |
 | Keep-out, pin sides, macro orientation, chains | as the floorplan | pass | floorplan check |
+
+## What is closed and what is open
+
+The whole sign-off passes on run U, so timing, layout, DRC, LVS, drop, equivalence and the bench are closed there.
+The design is **not signed off**, because one of the project's own checks fails: half-load standard-cell power is
+78.4% of full load against at most 60% (signoff/pending, runs/own_checks.rst). Also note:
+
+* `make signoff` has not yet been run as one command from a clean checkout. Each of its parts ran on its own: the
+  flow to GDS, the whole sign-off of that layout and the own checks (runs/runs.rst, run U).
+* Sign-off's DRC deck judged 69 of the layout's 345 windows, and found no marker beyond the rules that stock blocks
+  also break.
+* Sign-off's port skew, which in shift mode counts every register through scan_en, is 30.7 ps. Its own bar (5% of the
+  period) passes, and the functional port registers lie within 19.8 ps of the mean.
+* Hold slack is +5.4 ps, a thin margin.
+* Power and drop rest on the SRAMs' typical-only views and are estimates.
+
+The figures above come from the layout of run U, built by the flow of commit 9b058ed from the RTL frozen at 82c6c22.
 
 ## Using the repository
 
