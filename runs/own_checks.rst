@@ -23,6 +23,26 @@ operand isolation. The lanes and the scalar unit's per-user registers are clocke
 whatever the mask, so the next step is to gate them by the active-user mask. That is an RTL change after the freeze,
 with this report as its reason, and it is open.
 
+A breakdown by unit of the same two runs (OpenSTA's power of each instance over the same activity, at the typical
+corner, macros left out) shows where the power stays:
+
+================================== =========== =========== ========
+Cells                              Full (mW)   Half (mW)   Half
+================================== =========== =========== ========
+Matrix-vector array                4.46        2.60        58%
+Clock tree, hold and repair buffers 4.23       3.83        91%
+Scalar and update unit             2.46        2.08        85%
+Output unit                        0.46        0.45        96%
+Prior unit                         0.40        0.39        97%
+Everything else                    0.36        0.36        100%
+Total                              12.37       9.69        78%
+================================== =========== =========== ========
+
+The buffers, most of them the clock tree above the gates, cost nearly as much at half load as at full load, so half
+load can reach 60% only if the other cells fall to about 3.6 mW. That needs the lanes' pipeline registers gated in
+the cycles of inactive rows, the scalar unit's per-user registers gated by the mask, and those gates near the root
+of their subtrees so that the tree below them stops too.
+
 The reset check runs on the RTL, where an unknown ``if`` condition takes its else branch, so it can miss an unknown
 that a netlist simulation would show. The ungated 29 flops are the reset tree, the skid buffers' port registers and
 the SRAM read flags.
