@@ -78,3 +78,17 @@ functional ports, measured +19.3 ps at the slow corner and +12.1 ps at the fast 
 Power and drop rest on the SRAMs' typical views and are estimates. The drop is over all M9 pin shapes, with no bump
 plan given.
 
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` on a fresh clone of commit dfe5588, with an empty build folder, rebuilt the flow from synthesis to
+GDS in 13 minutes and ran the whole sign-off in 23 minutes more:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cgeq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup (+40.5 ps), hold (+5.4 ps), drop (1.27%), port skew (30.7 ps), power (36.6 mW) and the placed cell count
+(81,156) came out equal to run U's, so the flow repeats exactly at its fixed thread count.

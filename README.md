@@ -41,8 +41,8 @@ The whole sign-off passes on run U, so timing, layout, DRC, LVS, drop, equivalen
 The design is **not signed off**, because one of the project's own checks fails: half-load standard-cell power is
 78.4% of full load against at most 60% (signoff/pending, runs/own_checks.rst). Also note:
 
-* `make signoff` has not yet been run as one command from a clean checkout. Each of its parts ran on its own: the
-  flow to GDS, the whole sign-off of that layout and the own checks (runs/runs.rst, run U).
+* `make signoff` on a clean checkout of commit dfe5588 rebuilt the layout to GDS in 13 minutes and gave SIGNOFF PASS,
+  with every figure equal to run U's and the record check within runs/signoff.csv (runs/signoff_first_layout.rst).
 * Sign-off's DRC deck judged 69 of the layout's 345 windows, and found no marker beyond the rules that stock blocks
   also break.
 * Sign-off's port skew, which in shift mode counts every register through scan_en, is 30.7 ps. Its own bar (5% of the
