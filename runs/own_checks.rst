@@ -1,17 +1,25 @@
-Own checks on run U
-===================
+Own checks
+==========
 
-The project's own checks (``make own-checks``) ran on the routed layout of run U, the same one that gave SIGNOFF
-PASS, with the parasitics that its ECO stage extracted. Five passed and one failed:
+The project's own checks (``make own-checks``) first ran on the routed layout of run T, copied with its extracted
+parasitics while the flow moved on, and then again inside ``make signoff`` on a clean checkout, whose layout equals
+run U's. On run U five pass; the power check of that rebuild was still running when this record was written, so the
+power figures below are run T's:
 
 ::
 
-    SCAN SHIFT PASS: 8 chains of 1,851 flops each, inverting; 256 random bits checked per chain from a random start
+    run U (clean rebuild of commit dfe5588)
+    SCAN SHIFT PASS: 8 chains shift 256 bits each, lengths 1851 to 1851
     RESET XPROP PASS: control outputs known from reset cycle 4 of 8 and in all 200 cycles after
-    VT MIX PASS: SLVT 16.1% of 80,959 logic cells
-    GATED FLOPS PASS: 99.8% (14,779 of 14,808)
-    PORT SKEW PASS: worst +19.8 ps from the mean at SS (mean insertion 350 ps), +12.4 ps at FF; 241 port flops
+    VT MIX PASS: SLVT 16.4% of 81156 cells (limit 35%)
+    GATED FLOPS PASS: 99.8% of 14808 flops behind clock gates (limit 90%)
+    PORT SKEW PASS: slow +19.3 ps (mean insertion 325 ps, 241 port flops), fast +12.1 ps (mean insertion 189 ps, ...)
+
+    run T
     POWER FAIL: idle 7.3% (limit 15%) and half load 78.4% (limit 60%) of full load, 0.90 / 9.69 / 12.37 mW
+
+Run T's layout was built from an earlier state of the RTL with the same units and gating, so its power ratio is
+expected to hold for run U, but that is not yet measured.
 
 The power figures are standard-cell power at the typical corner over the bench's ``idle`` window and its whole
 ``halfload`` and ``workload`` runs on the routed netlist. They are estimates, because the SRAM pin loads come from

@@ -26,13 +26,13 @@ are in runs/signoff.csv. The project's own checks are listed with the run that m
 | DRC, LVS | clean | 0 markers, pass | sign-off, run U |
 | Cells | at most 100,000 | 71,209 logic cells, 81,156 placed | sign-off, run U |
 | Utilization at the floorplan | 54% by the plan's definition | 54.2% | floorplan check |
-| SLVT share | at most 35% of cells | 16.1% | own check `vt-mix`, run U |
+| SLVT share | at most 35% of cells | 16.4% of 81,156 | own check `vt-mix`, run U |
 | Gated flops | at least 90% | 99.8% | own check `gated-flops`, run U |
 | Scan shift through every chain | all eight chains | 8 chains of 1,851 flops | own check `scan-shift`, run U |
 | No control output unknown after reset | none | none from reset cycle 4 | own check `reset-xprop` |
-| Port registers from the mean clock arrival | 30 ps | 19.8 ps at SS, 12.4 ps at FF | own check `port-skew`, run U |
-| Idle power | at most 15% of full load | 7.3% (0.90 of 12.37 mW, estimate) | own check `power`, run U |
-| Half-load power | at most 60% of full load | **78.4%** (9.69 of 12.37 mW, estimate): open | own check `power`, run U |
+| Port registers from the mean clock arrival | 30 ps | 19.3 ps at SS, 12.1 ps at FF | own check `port-skew`, run U |
+| Idle power | at most 15% of full load | 7.3% (0.90 of 12.37 mW, estimate) | own check `power`, run T |
+| Half-load power | at most 60% of full load | **78.4%** (9.69 of 12.37 mW, estimate): open | own check `power`, run T (run U not yet measured) |
 | Keep-out, pin sides, macro orientation, chains | as the floorplan | pass | floorplan check |
 
 ## What is closed and what is open
@@ -46,7 +46,7 @@ The design is **not signed off**, because one of the project's own checks fails:
 * Sign-off's DRC deck judged 69 of the layout's 345 windows, and found no marker beyond the rules that stock blocks
   also break.
 * Sign-off's port skew, which in shift mode counts every register through scan_en, is 30.7 ps. Its own bar (5% of the
-  period) passes, and the functional port registers lie within 19.8 ps of the mean.
+  period) passes, and the functional port registers lie within 19.3 ps of the mean.
 * Hold slack is +5.4 ps, a thin margin.
 * Power and drop rest on the SRAMs' typical-only views and are estimates.
 
