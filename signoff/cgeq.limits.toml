@@ -93,3 +93,9 @@ load_ff = 8
 [[goal]]
 figure = "bench_pass_cycles"
 max = 96
+
+# outline fixed at RTL freeze: 222.75 x 148.50 um, 1.5:1, sized at 54% from the first synthesis
+[[goal]]
+figure = "die_area_um2"
+min = 33078.0
+max = 33079.0
