@@ -37,17 +37,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the die for the utilization target
-# The keep-out sits in the die's northeast corner, so the core loses the part of it inside the margin.
-set row_height 0.27
-set site_width 0.054
-set keepout_core [expr {($keepout_width - $core_margin) * ($keepout_height - $core_margin)}]
-set needed [expr {($cell_area + $macro_area) / $utilization + $keepout_core}]
+# Lay out the frozen die and its core
+set width $die_width
+set height $die_height
 set m $core_margin
-set height [expr {(2 * $m * ($aspect + 1) + sqrt(pow(2 * $m * ($aspect + 1), 2) - 4 * $aspect * (4 * $m * $m - $needed))) / (2 * $aspect)}]
-set step [expr {2 * $row_height}]
-set height [expr {round($height / $step) * $step}]
-set width [expr {$aspect * $height}]
+set keepout_core [expr {($keepout_width - $core_margin) * ($keepout_height - $core_margin)}]
 initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list $m $m [expr {$width - $m}] [expr {$height - $m}]] \
     -site $site
@@ -67,6 +61,7 @@ puts [format "Floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.
     $width $height $core_width $core_height $start_utilization]
 
 # Place the macros by zone
+set site_width 0.054
 foreach {role entry} $macros {
     set found {}
     foreach inst [$block getInsts] {

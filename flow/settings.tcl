@@ -29,12 +29,12 @@ set shift_sdc constraints/shift.sdc
 # Cells that repair must not use
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL*}
 
-# Floorplan outline
-# Utilization counts standard cells, every flop at the area of SDFHx1, and macros over the core less the keep-out.
-set utilization 0.54
-set aspect 1.5
-set site asap7sc7p5t
+# Floorplan outline, fixed at the RTL freeze
+# The die was sized at 54% utilization from the first synthesis; utilization is now a measured figure.
+set die_width 222.75
+set die_height 148.50
 set core_margin 2.16
+set site asap7sc7p5t
 set scan_flop_area_master SDFHx1_ASAP7_75t_L
 set keepout_width 18.0
 set keepout_height 24.0

@@ -17,8 +17,8 @@ proc overlaps {box llx lly urx ury} {
 
 # Hold the settings to the floorplan targets
 puts "Checking $settings"
-verdict settings/utilization [expr {$utilization == 0.54}] "target $utilization"
-verdict settings/aspect [expr {$aspect == 1.5}] "outline $aspect:1"
+verdict settings/die [expr {$die_width == 222.75 && $die_height == 148.50 && $core_margin == 2.16}] \
+    "$die_width x $die_height um, core margin $core_margin um"
 verdict settings/keepout [expr {$keepout_width == 18.0 && $keepout_height == 24.0 && $keepout_layers eq {M1 M2 M3 M4}}] \
     "$keepout_width x $keepout_height um on $keepout_layers"
 verdict settings/scan_chains [expr {$scan_chains == 8}] "$scan_chains chains"
@@ -55,7 +55,18 @@ set core [$block getCoreArea]
 set width [expr {[$die dx] / $unit}]
 set height [expr {[$die dy] / $unit}]
 puts "Checking $env(CHECK_DEF)"
-verdict outline/aspect [expr {abs($width / $height - $aspect) < 0.01}] [format "%.2f x %.2f um" $width $height]
+verdict outline/die [expr {abs($width - 222.75) < 1e-3 && abs($height - 148.50) < 1e-3}] \
+    [format "%.3f x %.3f um" $width $height]
+verdict outline/aspect [expr {abs($width / $height - 1.5) < 1e-6}] [format "%.4f:1" [expr {$width / $height}]]
+set margins [list [expr {([$core xMin] - [$die xMin]) / $unit}] [expr {([$core yMin] - [$die yMin]) / $unit}] \
+    [expr {([$die xMax] - [$core xMax]) / $unit}] [expr {([$die yMax] - [$core yMax]) / $unit}]]
+set ok 1
+foreach margin $margins {
+    if {abs($margin - 2.16) > 1e-3} {
+        set ok 0
+    }
+}
+verdict outline/core_margin $ok "margins $margins um"
 
 # Measure the utilization on the synthesized netlist, every flop at the scan flop's area
 set scan_master [$db findMaster $scan_flop_area_master]
@@ -79,8 +90,8 @@ set keepout_in_core [expr {(min($keepout_urx, [$core xMax] / $unit) - max($keepo
     * (min($keepout_ury, [$core yMax] / $unit) - max($keepout_lly, [$core yMin] / $unit))}]
 set free_core [expr {[$core dx] * [$core dy] / $unit / $unit - $keepout_in_core}]
 set measured [expr {100.0 * $area / $free_core}]
-verdict utilization [expr {abs($measured - 100.0 * $utilization) <= 0.5}] \
-    [format "%.2f%% (%.1f um2 of cells and macros over %.1f um2)" $measured $area $free_core]
+puts [format "info  utilization                  %.2f%% (%.1f um2 of cells and macros over %.1f um2)" \
+    $measured $area $free_core]
 
 # Keep the keep-out clear of cells and of shapes on the lower layers
 set k_llx [expr {round($keepout_llx * $unit)}]
