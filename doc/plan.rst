@@ -237,13 +237,60 @@ One clock, ``clk``, enters on the south edge. Mode ``func`` runs it at 941 ps wi
 ``shift`` runs it at 10 ns with ``scan_en`` free. There are no clock-domain crossings.
 
 ``rst_n`` is synchronous and active low. It is registered at the port and distributed by a pipelined tree of
-three more stages, and every control register resets from the last stage. Datapath registers have no reset. The
+two more stages, and every control register resets from the last stage. Datapath registers have no reset. The
 distributed reset is ORed into the enable of every clock gate at both levels, because a synchronous reset acts
-only on a clock edge. The minimum reset length of 8 cycles covers the three tree stages, the gate's enable
-latch, one edge under reset, and margin.
+only on a clock edge. The minimum reset length of 8 cycles covers the port register and the two tree stages,
+the gate's enable latch, one edge under reset, and margin.
 
 Each unit has a unit gate, closed when the unit has no work, and the registers with a common enable share a
 fine gate behind it. The test enable of every gate is ``scan_en``. At least 90% of the flops are behind a gate.
+
+Gating by user
+~~~~~~~~~~~~~~
+
+The schedule gives a pair the same 96 cycles a subcarrier whatever the mask, so power can follow the number of
+users only through the gates. The arithmetic of a user that the mask leaves out is known (its q, r, p and z are
+zero), so the lane array and the scalar unit clock none of its registers:
+
+* Lane array. Each lane has one gate for each of its operand, partial-product and product stages, open for a word
+  only when its entry is active, that is when the row's user and the column's user are both in the mask. The
+  accumulator stage has one gate for both lanes, open for every word of an active row, and an inactive entry adds
+  zero into it. The q of an inactive row is written into ``lane_q`` as zero. The activity and first-word flags of
+  each stage travel in the array's ungated control pipeline beside the word's position.
+* Scalar unit. A user gate for each of the eight users hangs on the unit gate, and every per-user gate of that user
+  (q entry, update operand, multiplier stages, residual, direction and the solutions of both halves) hangs on it.
+  User u's gate is open when u is in the mask of either subcarrier of the pair in the unit, and in the two cycles
+  in which the pair's warm starts are loaded (the pair start and the second subcarrier's context step). The factor
+  and the shift amount of an inactive user's update multipliers are held at zero, so that they don't follow the
+  shared step size.
+* Reciprocal. The six stages of the scalar unit's reciprocal are clocked only behind a value that is taken later:
+  sigma at step 38 and the new rho at its normalize step. A valid flag travels with the value.
+
+The masks are the registers that already select each subcarrier's data (A's loaded at the pair start, B's at step
+28 of A's first product), so every gate follows a mask change at the next pair, which is the next batch's first
+pair. A pair of the old batch and one of the new can overlap by one product, with A of the new pair in the lanes
+while B of the old one runs its recurrence, and each enable then uses the mask of the subcarrier whose data it
+clocks. A user gate's enable contains every enable below it.
+
+While a user is inactive its registers hold whatever they held, and no active result reads them: an inactive
+entry adds zero, an inactive row gives q = 0, which also zeroes its sigma term, rho's squares and the direction
+exponent take active users only, and the result mask zeroes an inactive user's outputs. Gating therefore changes
+no output bit, and the bench's outputs are compared bit for bit as before.
+
+With four users of eight, the operand, partial-product and product stages of the lanes are clocked in a quarter of
+a product's cycles and the accumulators in half, and half of the scalar unit's user subtrees stop. The design
+before this change gave 9.69 mW at half load against 12.37 mW at full load (78.4%) on the routed layout of run T.
+A breakdown of run U's netlist over the same activity put 1.33 mW at half load in the lanes' registers, which were
+clocked in every cycle of a product, 0.45 mW in the tree below the lane gate, 0.74 mW in the scalar unit's tree,
+whose largest group of sinks was the reciprocal's 205 ungated flops, and 1.2 mW in the scalar unit's logic, which
+followed the shared step size for every user.
+
+Clock tree split by user
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder gives each gate's output a tree of its own. The lane array's stage gates and the scalar unit's
+user gates stand at the centre of their registers, each user's registers being placed together by their common
+nets, so that below a closed gate the whole subtree stops and only the branch up to the gate keeps toggling.
 
 RTL freeze
 ----------

@@ -1,14 +1,20 @@
 // Complex multiply-accumulate lane
 module cgeq_lane (
-  input  logic               clk,
+  // Stage clocks, each gated by the activity of the word it takes
+  input  logic               operand_clk,
+  input  logic               partial_clk,
+  input  logic               product_clk,
+  input  logic               sum_clk,
 
   // Operand stage inputs
   input  logic [31:0]        gram_entry,
   input  logic               diagonal,
   input  logic signed [15:0] diagonal_load,
-  input  logic               entry_active,
   input  logic [31:0]        direction_entry,
-  input  logic               row_first,
+
+  // Flags of the word in the product registers
+  input  logic               product_first,
+  input  logic               product_active,
 
   // Loaded diagonal for the result capture
   output logic signed [15:0] diagonal_real,
@@ -25,19 +31,17 @@ module cgeq_lane (
   assign diagonal_real = (diagonal_wide > 17'sd32767) ? 16'sh7fff :
                          (diagonal_wide < -17'sd32768) ? 16'sh8000 : diagonal_wide[15:0];
 
-  // Operand registers, isolated for inactive users
+  // Operand registers, loaded only for active entries
   logic signed [15:0] a_real;
   logic signed [15:0] a_imaginary;
   logic signed [15:0] p_real;
   logic signed [15:0] p_imaginary;
-  logic               first_operand;
 
-  always_ff @(posedge clk) begin
-    a_real <= !entry_active ? 16'sd0 : diagonal ? diagonal_real : gram_entry[15:0];
-    a_imaginary <= entry_active ? gram_entry[31:16] : 16'sd0;
-    p_real <= entry_active ? direction_entry[15:0] : 16'sd0;
-    p_imaginary <= entry_active ? direction_entry[31:16] : 16'sd0;
-    first_operand <= row_first;
+  always_ff @(posedge operand_clk) begin
+    a_real <= diagonal ? diagonal_real : gram_entry[15:0];
+    a_imaginary <= gram_entry[31:16];
+    p_real <= direction_entry[15:0];
+    p_imaginary <= direction_entry[31:16];
   end
 
   // Multiplier stage 1: partial products on the direction bytes
@@ -49,9 +53,8 @@ module cgeq_lane (
   logic signed [23:0] real_imaginary_high;
   logic signed [23:0] imaginary_real_low;
   logic signed [23:0] imaginary_real_high;
-  logic               first_partial;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge partial_clk) begin
     real_real_low <= a_real * $signed({1'b0, p_real[7:0]});
     real_real_high <= a_real * $signed(p_real[15:8]);
     imaginary_imaginary_low <= a_imaginary * $signed({1'b0, p_imaginary[7:0]});
@@ -60,26 +63,30 @@ module cgeq_lane (
     real_imaginary_high <= a_real * $signed(p_imaginary[15:8]);
     imaginary_real_low <= a_imaginary * $signed({1'b0, p_real[7:0]});
     imaginary_real_high <= a_imaginary * $signed(p_real[15:8]);
-    first_partial <= first_operand;
   end
 
   // Multiplier stage 2: complex product
   logic signed [32:0] product_real;
   logic signed [32:0] product_imaginary;
-  logic               first_product;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     product_real <= 33'(real_real_low) + (33'(real_real_high) <<< 8)
                     - 33'(imaginary_imaginary_low) - (33'(imaginary_imaginary_high) <<< 8);
     product_imaginary <= 33'(real_imaginary_low) + (33'(real_imaginary_high) <<< 8)
                          + 33'(imaginary_real_low) + (33'(imaginary_real_high) <<< 8);
-    first_product <= first_partial;
   end
 
   // Accumulate, restarting on the first word of a row
-  always_ff @(posedge clk) begin
-    sum_real <= (first_product ? 36'sd0 : sum_real) + 36'(product_real);
-    sum_imaginary <= (first_product ? 36'sd0 : sum_imaginary) + 36'(product_imaginary);
+  // The product registers of an inactive entry hold an older product, so it is replaced by zero.
+  logic signed [32:0] addend_real;
+  logic signed [32:0] addend_imaginary;
+
+  assign addend_real = product_active ? product_real : 33'sd0;
+  assign addend_imaginary = product_active ? product_imaginary : 33'sd0;
+
+  always_ff @(posedge sum_clk) begin
+    sum_real <= (product_first ? 36'sd0 : sum_real) + 36'(addend_real);
+    sum_imaginary <= (product_first ? 36'sd0 : sum_imaginary) + 36'(addend_imaginary);
   end
 
 endmodule

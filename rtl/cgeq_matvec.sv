@@ -258,39 +258,109 @@ module cgeq_matvec
   logic       data_half;
   logic [2:0] data_row;
   logic [1:0] data_word;
-  logic       lane_enable;
-  logic       lane_clk;
 
   assign data_half = data_stage.position[5];
   assign data_row = data_stage.position[4:2];
   assign data_word = data_stage.position[1:0];
-  assign lane_enable = data_stage.valid | operand_stage.valid | partial_valid | product_valid;
 
-  cgeq_clock_gate u_lane_gate (
+  // Activity of each stage's word: the row's user, and for an entry also the column's user
+  logic       data_row_active;
+  logic [1:0] data_entry_active;
+  logic       operand_row_active;
+  logic       partial_row_active;
+  logic       product_row_active;
+  logic       sum_row_active;
+  logic [1:0] operand_entry_active;
+  logic [1:0] partial_entry_active;
+  logic [1:0] product_entry_active;
+  logic       operand_row_first;
+  logic       partial_row_first;
+  logic       product_row_first;
+
+  assign data_row_active = data_stage.valid & mask[data_half][data_row];
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      operand_row_active <= 1'b0;
+      partial_row_active <= 1'b0;
+      product_row_active <= 1'b0;
+      sum_row_active <= 1'b0;
+      operand_entry_active <= 2'b00;
+      partial_entry_active <= 2'b00;
+      product_entry_active <= 2'b00;
+    end else begin
+      operand_row_active <= data_row_active;
+      partial_row_active <= operand_row_active;
+      product_row_active <= partial_row_active;
+      sum_row_active <= product_row_active;
+      operand_entry_active <= data_entry_active;
+      partial_entry_active <= operand_entry_active;
+      product_entry_active <= partial_entry_active;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    operand_row_first <= (data_word == 2'd0);
+    partial_row_first <= operand_row_first;
+    product_row_first <= partial_row_first;
+  end
+
+  // Accumulator gate, open for every word of an active row
+  logic sum_clk;
+
+  cgeq_clock_gate u_sum_gate (
     .clk         (unit_clk),
-    .enable      (lane_enable | rst),
+    .enable      (product_row_active | rst),
     .test_enable (scan_en),
-    .gated_clk   (lane_clk)
+    .gated_clk   (sum_clk)
   );
 
-  logic [1:0]                    lane_diagonal;
-  logic [1:0]                    lane_active;
-  logic signed [15:0]            lane_diagonal_real [2];
-  logic signed [35:0]            lane_sum_real [2];
-  logic signed [35:0]            lane_sum_imaginary [2];
+  logic signed [15:0] lane_diagonal_real [2];
+  logic signed [35:0] lane_sum_real [2];
+  logic signed [35:0] lane_sum_imaginary [2];
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
-    assign lane_diagonal[l] = ({data_word, 1'(l)} == data_row);
-    assign lane_active[l] = mask[data_half][data_row] & mask[data_half][{data_word, 1'(l)}];
+    logic diagonal;
+    logic operand_clk;
+    logic partial_clk;
+    logic product_clk;
+
+    assign diagonal = ({data_word, 1'(l)} == data_row);
+    assign data_entry_active[l] = data_row_active & mask[data_half][{data_word, 1'(l)}];
+
+    // Stage gates, open only for an active entry
+    cgeq_clock_gate u_operand_gate (
+      .clk         (unit_clk),
+      .enable      (data_entry_active[l] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (operand_clk)
+    );
+
+    cgeq_clock_gate u_partial_gate (
+      .clk         (unit_clk),
+      .enable      (operand_entry_active[l] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (partial_clk)
+    );
+
+    cgeq_clock_gate u_product_gate (
+      .clk         (unit_clk),
+      .enable      (partial_entry_active[l] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (product_clk)
+    );
 
     cgeq_lane u_lane (
-      .clk             (lane_clk),
+      .operand_clk     (operand_clk),
+      .partial_clk     (partial_clk),
+      .product_clk     (product_clk),
+      .sum_clk         (sum_clk),
       .gram_entry      (gram_read_data[32 * l +: 32]),
-      .diagonal        (lane_diagonal[l]),
+      .diagonal        (diagonal),
       .diagonal_load   (diagonal_load[data_half][data_row]),
-      .entry_active    (data_stage.valid & lane_active[l]),
       .direction_entry (direction[data_half][data_word][l]),
-      .row_first       (data_word == 2'd0),
+      .product_first   (product_row_first),
+      .product_active  (product_entry_active[l]),
       .diagonal_real   (lane_diagonal_real[l]),
       .sum_real        (lane_sum_real[l]),
       .sum_imaginary   (lane_sum_imaginary[l])
@@ -366,8 +436,9 @@ module cgeq_matvec
     .gated_clk   (q_clk)
   );
 
+  // An inactive row's accumulators hold an older row, and its q is zero
   always_ff @(posedge q_clk) begin
-    lane_q <= {row_q[1], row_q[0]};
+    lane_q <= sum_row_active ? {row_q[1], row_q[0]} : 32'd0;
   end
 
   always_ff @(posedge unit_clk) begin

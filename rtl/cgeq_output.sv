@@ -369,6 +369,9 @@ module cgeq_output (
 
   cgeq_reciprocal u_reciprocal (
     .clk      (gain_clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .valid    (1'b1),
     .value    ({20'd0, reciprocal_value}),
     .mantissa (reciprocal_mantissa),
     .shift    (reciprocal_shift)

@@ -1,8 +1,13 @@
 // Reciprocal with seed table and Newton step
 module cgeq_reciprocal
   import cgeq_pkg::*;
-(
+#(
+  parameter bit GATED = 1'b0
+) (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        valid,
   input  logic [35:0] value,
   output logic [15:0] mantissa,
   output logic [5:0]  shift
@@ -27,6 +32,34 @@ module cgeq_reciprocal
   localparam logic [255:0][15:0] SEED = seed_table();
   localparam logic [255:0][22:0] OFFSET = offset_table();
 
+  // Stage clocks: free running, or gated so that each stage loads only behind a valid value
+  logic [5:0] stage_clk;
+
+  if (GATED) begin : g_gated
+    logic [4:0] stage_valid;
+    logic [5:0] stage_enable;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        stage_valid <= 5'd0;
+      else
+        stage_valid <= {stage_valid[3:0], valid};
+    end
+
+    assign stage_enable = {stage_valid, valid};
+
+    for (genvar k = 0; k < 6; k++) begin : g_stage_gate
+      cgeq_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (stage_enable[k] | rst),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk[k])
+      );
+    end
+  end else begin : g_free
+    assign stage_clk = {6{clk}};
+  end
+
   // Stage 1: bit length
   logic [5:0]  length_0;
   logic [35:0] value_1;
@@ -39,7 +72,7 @@ module cgeq_reciprocal
         length_0 = 6'(i + 1);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     value_1 <= value;
     length_1 <= length_0;
   end
@@ -48,7 +81,7 @@ module cgeq_reciprocal
   logic [14:0] fraction_2;
   logic [5:0]  length_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     fraction_2 <= 15'((value_1 << (6'd36 - length_1)) >> 20);
     length_2 <= length_1;
   end
@@ -59,7 +92,7 @@ module cgeq_reciprocal
   logic [6:0]  fine_3;
   logic [5:0]  length_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     seed_3 <= SEED[fraction_2[14:7]];
     offset_3 <= OFFSET[fraction_2[14:7]];
     fine_3 <= fraction_2[6:0];
@@ -71,7 +104,7 @@ module cgeq_reciprocal
   logic [15:0]        seed_4;
   logic [5:0]         length_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     error_4 <= $signed({1'b0, offset_3}) - $signed({1'b0, {16'b0, fine_3} * {7'b0, seed_3}});
     seed_4 <= seed_3;
     length_4 <= length_3;
@@ -83,7 +116,7 @@ module cgeq_reciprocal
   logic [15:0]        seed_5;
   logic [5:0]         length_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     low_5 <= seed_4 * error_4[11:0];
     high_5 <= $signed({1'b0, seed_4}) * $signed(error_4[23:12]);
     seed_5 <= seed_4;
@@ -96,7 +129,7 @@ module cgeq_reciprocal
   assign refined_5 = 17'(($signed({2'b0, seed_5, 31'h4000_0000}) + $signed({21'b0, low_5})
                           + (49'(high_5) <<< 12)) >>> 31);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     mantissa <= refined_5[16] ? 16'hffff : refined_5[15:0];
     shift <= length_5 + 6'd15;
   end

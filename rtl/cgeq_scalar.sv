@@ -179,6 +179,19 @@ module cgeq_scalar
   assign id = {second_id, first_id};
   assign mask = {second_mask, first_mask};
 
+  // User gates: every per-user gate of user u hangs below user u's gate
+  // Each enable below contains its user's mask term or a warm-start load, both of which open the user gate.
+  logic [7:0] user_clk;
+
+  for (genvar u = 0; u < USERS; u++) begin : g_user_gate
+    cgeq_clock_gate u_user_gate (
+      .clk         (unit_clk),
+      .enable      (mask[0][u] | mask[1][u] | pair_start | second_take | rst),
+      .test_enable (scan_en),
+      .gated_clk   (user_clk[u])
+    );
+  end
+
   // Events of the recurrence
   logic [1:0] q_take [7];
   logic       q_last;
@@ -323,7 +336,7 @@ module cgeq_scalar
     logic [31:0] entry;
 
     cgeq_clock_gate u_entry_gate (
-      .clk         (unit_clk),
+      .clk         (user_clk[k]),
       .enable      ((q_take[k][0] & mask[0][k]) | (q_take[k][1] & mask[1][k]) | rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -410,8 +423,14 @@ module cgeq_scalar
   logic [15:0] reciprocal_mantissa;
   logic [5:0]  reciprocal_shift;
 
-  cgeq_reciprocal u_reciprocal (
+  // Take sigma at its check and the new rho at its normalize step, the only values whose reciprocal is used
+  cgeq_reciprocal #(
+    .GATED (1'b1)
+  ) u_reciprocal (
     .clk      (unit_clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .valid    (sigma_check | normalize_length),
     .value    (sigma_check ? lane_sigma : rho_new),
     .mantissa (reciprocal_mantissa),
     .shift    (reciprocal_shift)
@@ -577,7 +596,7 @@ module cgeq_scalar
     logic [31:0] operand_value;
 
     cgeq_clock_gate u_operand_user_gate (
-      .clk         (unit_clk),
+      .clk         (user_clk[u]),
       .enable      (operand_take[u] | rst),
       .test_enable (scan_en),
       .gated_clk   (operand_user_clk)
@@ -632,18 +651,30 @@ module cgeq_scalar
   end
 
   for (genvar u = 0; u < USERS; u++) begin : g_update_user
-    logic partial_clk;
-    logic scaled_clk;
+    logic       partial_clk;
+    logic       scaled_clk;
+    logic       user_active;
+    logic [15:0] user_mantissa;
+    logic       user_square;
+    logic       user_round_down;
+    logic [5:0] user_right_shift;
+
+    // Hold an inactive user's multiplier inputs at zero, so that it does not follow the shared step size
+    assign user_active = mask[recurrence_half][u];
+    assign user_mantissa = user_active ? update_mantissa : 16'd0;
+    assign user_square = user_active & update_square;
+    assign user_round_down = user_active & round_down;
+    assign user_right_shift = user_active ? right_shift : 6'd0;
 
     cgeq_clock_gate u_partial_gate (
-      .clk         (unit_clk),
+      .clk         (user_clk[u]),
       .enable      ((update_partial & mask[recurrence_half][u]) | rst),
       .test_enable (scan_en),
       .gated_clk   (partial_clk)
     );
 
     cgeq_clock_gate u_scaled_gate (
-      .clk         (unit_clk),
+      .clk         (user_clk[u]),
       .enable      ((update_scaled_pending & mask[recurrence_half][u]) | rst),
       .test_enable (scan_en),
       .gated_clk   (scaled_clk)
@@ -654,10 +685,10 @@ module cgeq_scalar
         .partial_clk     (partial_clk),
         .scaled_clk      (scaled_clk),
         .operand         (operand[u][16 * part +: 16]),
-        .mantissa        (update_mantissa),
-        .square          (update_square),
-        .round_down      (round_down),
-        .right_shift     (right_shift),
+        .mantissa        (user_mantissa),
+        .square          (user_square),
+        .round_down      (user_round_down),
+        .right_shift     (user_right_shift),
         .partial_low     (partial_low[2 * u + part]),
         .partial_high    (partial_high[2 * u + part]),
         .scaled          (scaled[2 * u + part]),
@@ -724,7 +755,7 @@ module cgeq_scalar
     logic [31:0] residual_value;
 
     cgeq_clock_gate u_residual_gate (
-      .clk         (unit_clk),
+      .clk         (user_clk[u]),
       .enable      (((first_residual | residual_update) & mask[recurrence_half][u]) | rst),
       .test_enable (scan_en),
       .gated_clk   (residual_clk)
@@ -745,7 +776,7 @@ module cgeq_scalar
     logic [31:0] direction_value;
 
     cgeq_clock_gate u_direction_gate (
-      .clk         (unit_clk),
+      .clk         (user_clk[u]),
       .enable      (((first_square | direction_update) & mask[recurrence_half][u]) | rst),
       .test_enable (scan_en),
       .gated_clk   (direction_clk)
@@ -774,7 +805,7 @@ module cgeq_scalar
       assign solution_step = solution_update & !last[h] & (recurrence_half == 1'(h)) & mask[h][u];
 
       cgeq_clock_gate u_solution_gate (
-        .clk         (unit_clk),
+        .clk         (user_clk[u]),
         .enable      (solution_load | solution_step | rst),
         .test_enable (scan_en),
         .gated_clk   (solution_clk)
