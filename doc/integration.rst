@@ -1,46 +1,142 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro of 222.75 x 148.50 um. ``make views`` writes the hand-off set into
-``build/flow/handoff``: the GDS, the LEF abstract, Liberty timing models at the slow, typical and fast corners, the
-routed netlist, the SPEF and the constraints of both modes.
+Damavand-CGEQ is delivered as a flat ASAP7 hard macro of 222.75 x 148.50 um with one clock, ``clk``, at 941 ps. Its
+core sits 2.16 um inside the outline on every side, and six SRAMs stand along its north and south core edges. The
+ports, packets and reset are specified in Damavand-CGEQ interface.
 
-Pins and power
+Pins
+----
+
+Signal pins stand at the outline, on M4 on the west and east edges and on M5 on the north and south edges. The
+floorplan holds each stream to a span of its edge, and the LEF abstract gives every pin's exact place.
+
+================================ ====== ===== =====================================================================
+Pins                             Edge   Layer Span
+================================ ====== ===== =====================================================================
+``gram_*``                       west   M4    y = 88.16 to 144.34 um, above the matched-filter SRAM
+``prior_*``                      north  M5    x = 4.16 to 105.03 um, west of the Gram SRAMs
+``dmap_*``                       east   M4    y = 4.16 to 122.50 um, below the keep-out
+``clk``, ``rst_n``, ``scan_en``  south  M5    near the middle of the edge, in the gap between two SRAMs
+``scan_in[n]``, ``scan_out[n]``  south  M5    side by side near x = (n + 0.5) * 27.84 um, clear of the SRAMs
+================================ ====== ===== =====================================================================
+
+Supply grid
+-----------
+
+The supply pins ``VDD`` and ``VSS`` are the block's own M9 straps. They run north to south over the whole core
+(y = 2.15 to 146.35 um), 1.6 um wide, every 10.8 um for each net, with each ``VSS`` strap 3.2 um west of a ``VDD``
+strap. Stacked vias take them straight down to the M1 and M2 rails. The block's M8 straps (1.6 um wide, east to west,
+8.64 um apart for each net) stand only over the six SRAMs, where they join M9 to an M5 grid that reaches each SRAM's
+own supply pins. Signals route on M2 to M7, and M1 serves only for pin access.
+
+M8 over the block belongs to the block, whose straps over the SRAMs and via stacks from M9 to the rails use it, and
+the LEF abstract obstructs M1 to M8 over the whole outline. On M9 the abstract shows only the supply pins. Your grid
+must reach every strap, on M9 along the strap's own track or from the pad layer through V9. Place no wire or via of
+your own on M8 over the block, and nothing on M9 there but the joins of your grid to the straps.
+
+The block's own static drop was 1.27% of the supply on run U, against the specification's 2% per rail. It is an
+estimate that rests on 1.2 mW for each 256x128 SRAM and 0.7 mW for each 128x64 SRAM. The drop in your grid adds to
+it, so the two levels must share the 2%.
+
+Keep-out
+--------
+
+The northeast corner holds an 18 x 24 um keep-out (x = 204.75 to 222.75 um, y = 124.50 to 148.50 um) for the SoC's
+process and thermal monitor. The block places no cell there, its rows and rails stop short of it, and it draws no
+wire or via on M1 to M4 there. Its M5 to M7 signals and its M9 straps may cross the corner, and no SRAM stands within
+10 um of it. In the LEF abstract the obstructions on M1 to M8 cover the whole outline, the keep-out
+included.
+
+Clock and port timing
+---------------------
+
+Each port budget of the specification is the part of the cycle that the path outside the block may take, counted
+from the mean clock arrival at the block's registers. For an input it runs from that clock edge to the pin, and for
+an output from the pin to the next edge. Hold is checked against an outside delay of zero, so an input must not
+change before the block's mean clock arrival.
+
+======================================= ====== ============== ==============
+Ports                                   Edge   Functional     Scan shift
+======================================= ====== ============== ==============
+``gram_*``                              west   376 ps         3 ns
+``prior_*``                             north  518 ps         3 ns
+``dmap_*``                              east   423 ps         3 ns
+``rst_n``                               south  470.5 ps       3 ns
+``scan_en``, ``scan_in``, ``scan_out``  south  282.3 ps       3 ns
+======================================= ====== ============== ==============
+
+The budgets hold in both directions of each stream, ``tready`` included. ``rst_n`` has half the period, and the scan
+ports have 30% of the period in either mode. In functional mode ``scan_en`` is held low.
+
+On run U the mean clock insertion at the block's registers was 325 ps at the slow corner and 189 ps at the fast one,
+and every functional port register lay within 19.3 ps (slow) and 12.1 ps (fast) of that mean, against the
+specification's 30 ps bar for these registers. These are run U's figures and will be updated to the release layout.
+To use the budgets as they stand, clock your registers on each interface at the block's mean arrival, which lies
+that insertion after the edge at the ``clk`` pin. The Liberty views carry the insertion in their arcs, so a
+top-level timing run with them sees it at each corner.
+
+Sign-off's port-skew figure of 30.7 ps on run U is taken in shift mode, where ``scan_en`` reaches every register, so
+it counts every register of the block and not only the functional port registers.
+
+The SRAMs have only a typical view, so the constraints derate their delays by 10% at both corners.
+
+Scan test
+---------
+
+The flops form eight chains, from ``scan_in[n]`` to ``scan_out[n]``. On run U each chain holds 1,851 flops, 14,808
+in all. The chains are stitched by placement and reordered by clock leaf after the tree, so their order is given by
+the netlist, not by the RTL. Each scan flop passes its inverted output to the next one, so a chain of odd length
+inverts. With 1,851 flops a bit that enters ``scan_in[n]`` leaves ``scan_out[n]`` complemented, 1,851 cycles later.
+
+To shift, hold ``scan_en`` high and run ``clk`` at 10 ns. While ``scan_en`` is high every clock gate is open and
+every SRAM holds its chip enable low, so a shift keeps the SRAM contents. Shift mode is timed at 10 ns with
+``scan_en`` free, so a capture edge at the shift clock is timed too. A capture at the functional clock is not part
+of either mode. A shift leaves the control registers with chain data, so hold ``rst_n`` low for at least 8 cycles
+before functional traffic.
+
+Hand-off views
 --------------
 
-The gram stream enters on the west edge, the prior stream on the north edge west of the Gram macros, and the dmap
-stream leaves on the east edge below the keep-out. ``clk``, ``rst_n`` and the scan ports stand on the south edge.
-Signal pins are on M4 and M5. The supply pins ``VDD`` and ``VSS`` are the M9 straps, 1.6 um wide at a 10.8 um pitch,
-which your grid should reach at every strap. The block routes signals on M2 to M7 and uses no M8 signal track, so
-M8 and M9 above it belong to your grid.
+``make views`` builds the set below from the routed layout after its ECO and copies it into
+``build/flow/handoff``.
 
-The northeast corner holds an 18 x 24 um keep-out for the process and thermal monitor. The block places no cell in it
-and draws nothing on M1 to M4 there.
+================================== ================================================================================
+File                               Content and how it is built
+================================== ================================================================================
+``final.gds``                      The routed layout with the kit's drawn cells merged in. The SRAMs stay as their
+                                   abstracts, because the kit has no layout for them.
+``cgeq.lef``                       Abstract of the routed layout, with the signal pins on M4 and M5, the supply
+                                   pins on M9, and obstructions over the whole outline on M1 to M8, which make the
+                                   keep-out an obstruction on M1 to M4.
+``cgeq_CORNER.lib``                Timing models at the slow corner (SS, 0.63 V, 100 C), the typical one (TT,
+                                   0.70 V, 25 C) and the fast one (FF, 0.77 V, 0 C), named for CORNER ``slow``,
+                                   ``typical`` and ``fast``. They are written from the routed layout with its
+                                   extracted parasitics and propagated clocks. Each corner is written in a
+                                   session of its own, because a session with several corners gives the fast view
+                                   slow delays. Each reads a copy of the functional SDC without its
+                                   ``set_driving_cell`` lines, because the port driver would otherwise count into
+                                   every arc.
+``final.v``                        Netlist of the routed layout, scan chains included.
+``final.spef``                     Parasitics extracted from the routed layout.
+``func.sdc``, ``shift.sdc``        Constraints of the functional and scan shift modes, as signed off.
+================================== ================================================================================
 
-Timing
-------
+Both SDC files take the mean clock arrival from the sign-off command's SDC helper (``at_mean_arrival``), so your
+timing session must be able to source it.
 
-Each stream's budget holds in both directions and counts from the mean clock arrival at the block's registers, so
-your clock should reach ``clk`` with the block's insertion delay in mind. On the routed layout of run U that mean
-insertion is about 350 ps at the slow corner and 200 ps at the fast one. The Liberty models were written without the
-port driver, so they hold the block's own delays only.
+Power figures
+-------------
 
-============= ============ =============
-Interface     Edge         Budget
-============= ============ =============
-gram_*        west         376 ps
-prior_*       north        518 ps
-dmap_*        east         423 ps
-rst_n         south        half the period
-scan_*        south        30% of the period
-============= ============ =============
+The power figures are standard-cell power at the typical corner (TT, 0.70 V, 25 C) on the routed layout with its
+extracted parasitics. The activity comes from the bench's idle window and the steady-state windows of its halfload
+and workload runs, with four and eight users active. The SRAMs' own power is left out, and their pin loads come from
+their typical-only views, so every figure below is an estimate.
 
-Hold ``scan_en`` low in functional operation. In scan shift the clock runs at 10 ns, and every port has 30% of
-that period.
-
-Memories and power figures
---------------------------
-
-The six SRAMs are the kit's fakeram cells, which have one typical view. Sign-off derates their timing by 10%, and
-every power and drop figure that includes them is an estimate, using 1.2 mW for each 256x128 macro and 0.7 mW for
-each 128x64 macro in the drop analysis.
+======================= ========================================== ==========================
+Activity                Standard-cell power                        Specification's limit
+======================= ========================================== ==========================
+Idle                    not yet measured on the release layout     at most 15% of full load
+Half load, four users   not yet measured on the release layout     at most 60% of full load
+Full load, eight users  not yet measured on the release layout     none, the reference
+======================= ========================================== ==========================

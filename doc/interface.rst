@@ -1,209 +1,289 @@
 Damavand-CGEQ interface
 =======================
 
-The block has one clock, one synchronous reset, three AXI4-Stream interfaces and the scan ports. Every
-stream is 64 bits wide, carries packets that begin with a header beat and end with ``tlast``, and follows
-the AXI4-Stream rules: a beat moves in a cycle in which ``tvalid`` and ``tready`` are both high, and a
-source never drops ``tvalid`` or changes a beat while it waits.
+Damavand-CGEQ has one clock, one synchronous reset, three 64-bit AXI4-Stream interfaces and eight scan chains. The
+gram stream brings configuration, Gram and matched-filter packets, the prior stream brings the decoder's priors,
+and the dmap stream carries one output packet for each subcarrier and pass. Every port is sampled and driven at
+the rising edge of ``clk``. A beat moves at an edge at which its ``tvalid`` and ``tready`` are both high, and a
+packet runs from a header beat to the beat whose ``tlast`` is high.
 
 Ports
 -----
 
-======================= ===== ===== ====== ==============================================================
-Port                    Dir   Width Edge   Function
-======================= ===== ===== ====== ==============================================================
-clk                     in    1     south  functional clock, 941 ps; 10 ns in scan shift
-rst_n                   in    1     south  synchronous reset, active low
-gram_tdata              in    64    west   configuration, Gram and matched-filter packets
-gram_tvalid             in    1     west
-gram_tlast              in    1     west
-gram_tready             out   1     west   from a flop of the ingress skid buffer
-prior_tdata             in    64    north  prior packets from the decoder
-prior_tvalid            in    1     north
-prior_tlast             in    1     north
-prior_tready            out   1     north  from a flop of the prior skid buffer
-dmap_tdata              out   64    east   output packets to the demapper
-dmap_tvalid             out   1     east
-dmap_tlast              out   1     east
-dmap_tready             in    1     east
-scan_en                 in    1     south  scan shift enable, held low in functional mode
-scan_in                 in    8     south  scan chain inputs
-scan_out                out   8     south  scan chain outputs
-======================= ===== ===== ====== ==============================================================
+The Edge column gives the side of the block on which the pin stands.
 
-Every output comes from a flop. Every input is registered in the block before any logic, with two exceptions that
-the stream protocol forces: ``dmap_tready`` enables the output register's load in the same cycle, because the block
-must know at once whether its beat was taken, and each input ``tvalid`` also enables the clock gate of its port
-register.
+=============== ===== ===== ====== ===================================================================
+Port            Dir   Width Edge   Meaning
+=============== ===== ===== ====== ===================================================================
+clk             in    1     south  clock, 941 ps in functional mode and 10 ns in scan shift
+rst_n           in    1     south  synchronous reset, active low
+gram_tdata      in    64    west   configuration, Gram and matched-filter packets
+gram_tvalid     in    1     west   gram beat offered
+gram_tlast      in    1     west   last beat of a gram packet
+gram_tready     out   1     west   gram beat can be taken
+prior_tdata     in    64    north  prior packets from the decoder
+prior_tvalid    in    1     north  prior beat offered
+prior_tlast     in    1     north  last beat of a prior packet
+prior_tready    out   1     north  prior beat can be taken
+dmap_tdata      out   64    east   output packets to the demapper
+dmap_tvalid     out   1     east   output beat offered
+dmap_tlast      out   1     east   last beat of an output packet
+dmap_tready     in    1     east   output beat can be taken
+scan_en         in    1     south  scan shift enable, low in functional mode
+scan_in         in    8     south  scan chain inputs, bit n feeds chain n
+scan_out        out   8     south  scan chain outputs, bit n ends chain n
+=============== ===== ===== ====== ===================================================================
 
-Packet header
--------------
+Every output comes from a flop. Every stream input and ``rst_n`` are registered before any logic, except that
+``dmap_tready`` enables the output register's load in the same cycle, because the block must know at once whether
+its beat was taken, and each input ``tvalid`` also enables the clock gate of its port register. ``scan_en`` drives
+the scan enable of every flop, the test enable of every clock gate and the SRAMs' chip enables, and ``scan_in``
+drives the first flop of its chain.
 
-Bits 63 to 60 of every header give the packet type. A type that is not listed here is malformed.
+Packets
+-------
 
-====== ======== ============== ================================================
-Type   Value    Stream         Length in beats, header included
-====== ======== ============== ================================================
-CFG    4'h1     gram           2
-GRAM   4'h2     gram           33
-MF     4'h3     gram           49
-PRIOR  4'h4     prior          1 + 3 * (12 * RBS) of the slot that it matches
-OUT    4'h8     dmap           7, or 1 for an abort packet
-====== ======== ============== ================================================
+Bits 63 to 60 of a header give the packet type. Data beats are counted from 0 after the header.
 
-Header bits that a table below does not name are reserved. They are ignored on input and zero on output.
-A packet type that belongs to the other stream is malformed on this one. A dropped packet is counted in DROPS
-whatever its cause, and a timeout is not a drop.
+====== ====== ====== ==========================================================
+Type   Value  Stream Length in beats, header included
+====== ====== ====== ==========================================================
+CFG    4'h1   gram   2
+GRAM   4'h2   gram   33
+MF     4'h3   gram   49
+PRIOR  4'h4   prior  1 + 36 * RBS, with the RBS of the batch that it matches
+OUT    4'h8   dmap   7, or 1 for an abort packet
+====== ====== ====== ==========================================================
+
+A packet of any other type, or of a type that belongs to the other stream, is dropped. Header bits that no table
+below names are reserved. They are ignored on input and zero on output. A dropped packet is taken at full rate up
+to its ``tlast`` and counted in DROPS (see the output header), whatever the cause. A held packet keeps its header at
+the head of its stream's skid buffer, which takes at most one more beat, so the stream stops until the hold ends.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
 
-The header names the slot in bit 56. The second beat carries the configuration of the batch.
+===== ======= ========= ==========================================================================
+Beat  Bits    Field     Meaning and legal values
+===== ======= ========= ==========================================================================
+0     56      SLOT      slot that the batch opens, 0 or 1
+1     7:0     TAG       batch tag, any value, returned in every output header and matched by priors
+1     23:8    N0        noise variance, unsigned with 12 fraction bits, any value
+1     31:24   MASK      active users, bit k for user k, any value (0 gives all-zero results)
+1     34:32   K         iterations per pass, 1 to 4
+1     38:36   RBS       resource blocks in the batch, 1 to 4 (12 to 48 subcarriers)
+1     41:40   PASSES    passes, 1 to 3
+1     55:48   TIMEOUT   a load or a wait for priors aborts after (TIMEOUT + 1) * 1024 cycles
+===== ======= ========= ==========================================================================
 
-========= ========= ============================================================================
-Bits      Field     Meaning
-========= ========= ============================================================================
-7:0       TAG       batch tag, returned in every output header and matched by prior headers
-23:8      N0        noise variance, unsigned, 4 integer and 12 fraction bits
-31:24     MASK      active users, bit k for user k
-34:32     K         iterations per pass, 1 to 4
-38:36     RBS       resource blocks in the batch, 1 to 4 (12 to 48 subcarriers)
-41:40     PASSES    passes, 1 to 3
-55:48     TIMEOUT   a load or a wait for priors is aborted after (TIMEOUT + 1) * 1024 cycles
-========= ========= ============================================================================
-
-A configuration header that names a slot that is not free is held in the ingress skid buffer until the
-slot frees, so ``gram_tready`` falls and the gram stream waits. A configuration packet of the wrong length,
-or with K, RBS or PASSES out of range, is dropped and leaves the slot free. A well-formed one opens the slot
+A configuration whose header names a slot that is not free is held until the slot frees. The hold is decided on
+the header alone, so a malformed configuration for a busy slot waits as well. A configuration of the wrong length,
+or with K, RBS or PASSES out of range, is then dropped and leaves the slot free. A well-formed one opens the slot
 for loading and starts its timeout.
 
-Gram packet
-~~~~~~~~~~~
+Gram and matched-filter packets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The header names the slot in bit 56 and the resource block in bits 49 and 48. The 32 data beats carry the
-8x8 Gram matrix row by row, four beats a row. Beat ``4*k + w`` (k the row, w from 0 to 3) carries entry
-``G[k][2w]`` in bits 31 to 0 and ``G[k][2w+1]`` in bits 63 to 32. An entry holds its real part in its low 16
-bits and its imaginary part in its high 16 bits, both two's complement with 12 fraction bits.
+Both headers carry SLOT in bit 56 and the resource block RB in bits 49 and 48.
 
-Matched-filter packet
-~~~~~~~~~~~~~~~~~~~~~
+A Gram packet carries the 8x8 Gram matrix of the resource block row by row, four data beats a row. Data beat
+``4k + w`` carries ``G[k][2w]`` in bits 31 to 0 and ``G[k][2w+1]`` in bits 63 to 32. An entry holds its real part
+in its low 16 bits and its imaginary part in its high 16 bits, both two's complement with 12 fraction bits.
 
-The header names the slot in bit 56 and the resource block in bits 49 and 48. The 48 data beats carry the
-matched-filter vectors y of the resource block's 12 subcarriers in order, four beats a subcarrier. Beat
-``4*i + j`` carries users 2j (bits 31 to 0) and 2j+1 (bits 63 to 32) of subcarrier i, with the entry layout of
-the Gram packet.
+A matched-filter packet carries the vectors y of the resource block's 12 subcarriers in order, four data beats a
+subcarrier. Data beat ``4i + j`` carries users 2j (bits 31 to 0) and 2j+1 (bits 63 to 32) of subcarrier
+``12 * RB + i`` of the batch, in the entry layout of the Gram packet.
 
-A Gram or matched-filter packet that names a slot which is not loading is dropped and has no other effect.
-One that names a loading slot but has the wrong length, or a resource block at or beyond the slot's RBS, is
-dropped and aborts the slot. A packet that is too long is treated like one that is too short. A resource block that is sent twice is overwritten. Loading completes when every
-resource block of the batch has had one Gram and one matched-filter packet, in any order.
+Every value of an entry is legal, and the block does not check that G is Hermitian.
+
+=============================================================== ==========================================
+Packet                                                          Outcome
+=============================================================== ==========================================
+names a slot that is not loading                                dropped, no other effect
+names a loading slot, right length, RB below the slot's RBS     stored, and a repeated RB overwrites
+names a loading slot, wrong length or RB at or above RBS        dropped, and the slot aborts
+=============================================================== ==========================================
+
+A packet that is too long is treated like one that is too short. Loading completes when every resource block of
+the batch has had one Gram and one matched-filter packet, in any order.
 
 Prior packet
 ~~~~~~~~~~~~
 
-The header carries the batch tag in bits 55 to 48 and the pass number in bits 47 and 46 (1 or 2: pass 0 has
-no priors). The data beats carry three beats a subcarrier for each subcarrier of the batch in order.
+The header carries TAG in bits 55 to 48 and the pass number PASS in bits 47 and 46. Pass 0 has no priors, so a
+legal PASS is 1 or 2 and below the batch's PASSES. The data beats hold three beats for each subcarrier of the
+batch, in order.
 
 =========== ===================================================================================
-Beat        Contents
+Data beat   Contents of subcarrier i
 =========== ===================================================================================
-3i          soft means of users 0 to 3: user u in bits 16u+15 to 16u, real part low byte, imaginary high
+3i          soft means of users 0 to 3, user u in bits 16u+15 to 16u, real part in the low byte
 3i + 1      soft means of users 4 to 7, in the same layout
-3i + 2      variances of users 0 to 7: user u in bits 8u+7 to 8u
+3i + 2      variances of users 0 to 7, user u in bits 8u+7 to 8u
 =========== ===================================================================================
 
-A soft-mean component is two's complement with 7 fraction bits. A variance is unsigned with 7 fraction bits,
-so 128 is 1.0, the variance with no prior.
+A soft-mean component is two's complement with 7 fraction bits. A variance is unsigned with 7 fraction bits, so
+128 is 1.0, the variance with no prior. Every value is legal, and the fields of inactive users are ignored.
 
-A prior header is matched against the slots by tag and pass:
+A prior header is matched against the slots by tag and pass, in this order:
 
-* If a slot with that tag waits for priors of that pass, the packet is taken for it. One of the wrong length
-  is dropped and aborts the slot.
-* Else, if a slot with that tag still runs the pass before that pass, the header is held in the prior skid buffer
-  until that pass has ended, so ``prior_tready`` falls. Priors can therefore never overwrite the ones that a running
-  pass still reads.
-* Else the packet is dropped and has no other effect. This takes stale priors after a reset, priors with a
-  corrupted tag or pass, and a prior packet with pass 0.
+1. If a slot with that tag waits for the priors of that pass, the packet is taken for it, slot 0 first when both
+   match. A taken packet of the wrong length is dropped and aborts the slot.
+2. Otherwise, if a slot with that tag still runs the pass before, the header is held until that pass has ended and
+   is then matched again. Priors therefore never overwrite the ones that a running pass reads.
+3. Otherwise the packet is dropped with no other effect. This covers stale priors after a reset or an abort,
+   priors with a corrupted tag or pass, and priors that come too early, for a batch that still loads, runs an
+   earlier pass or has not been configured.
 
-A decoder sends the priors of a pass after it has received outputs of the pass before, so the hold covers the
-case in which the priors overtake the end of that pass. Priors that come earlier, for a batch that still loads or
-runs an earlier pass, or whose configuration has not been taken yet, are dropped. A prior packet for a pass at or
-beyond the batch's PASSES is held while the last pass runs and then dropped.
-
-If both slots carry the same tag, slot 0 is matched first.
+A decoder sends the priors of a pass once it has outputs of the pass before, so the hold covers priors that
+overtake the end of that pass. A packet for pass PASSES, one past the batch's last pass, is held while the last
+pass runs and is then dropped.
 
 Output packet
 ~~~~~~~~~~~~~
 
-Every equalized subcarrier of every pass gives one output packet of seven beats.
+============ ========= =======================================================================================
+Bits         Field     Meaning
+============ ========= =======================================================================================
+63:60        TYPE      4'h8
+59           ABORT     1 in an abort packet
+56           SLOT      slot of the batch
+55:48        TAG       TAG of the batch
+47:46        PASS      pass, 0 to 2
+45:40        SC        subcarrier, 0 to 12 * RBS - 1
+39:32        DROPS     packets dropped on either input since reset, saturating at 255
+============ ========= =======================================================================================
 
-============ ========================================================================================
-Bits         Header field
-============ ========================================================================================
-63:60        4'h8
-59           ABORT
-56           slot
-55:48        TAG of the batch
-47:46        pass, 0 to 2
-45:40        subcarrier, 0 to 47
-39:32        DROPS, the number of packets dropped since reset on either input, saturating at 255
-============ ========================================================================================
+Data beats 0 to 3 carry the solution z in the layout of a matched-filter subcarrier (data beat j carries users 2j
+and 2j+1). Data beats 4 and 5 carry the gain estimates, data beat ``4 + j`` users ``4j`` to ``4j + 3``, user
+``4j + u`` in bits 16u+15 to 16u. A gain is unsigned with 15 fraction bits, so 16'h8000 is 1.0 and the largest
+value. Inactive users give zero in both. The reference model gives every beat bit for bit.
 
-Beats 1 to 4 carry the solution z in the layout of a matched-filter subcarrier (beat ``1+j`` carries users
-2j and 2j+1). Beats 5 and 6 carry the gain estimates, users 4j to 4j+3 in beat ``5+j``, user ``4j+u`` in bits
-16u+15 to 16u. A gain is unsigned with 15 fraction bits, so 16'h8000 is 1.0. Inactive users give zero in both.
+DROPS is the count at the moment the header enters the output buffer. A subcarrier's header enters once its pair
+has left the lanes, so a drop that completes while a pair is in flight may or may not be counted in that pair's
+headers.
 
-DROPS is the count at the moment the header enters the output buffer, and an abort packet's DROPS includes the drop that caused it. A subcarrier's header enters the buffer
-after the pair that holds it has left the lanes, so a drop that completes while a pair is in flight may or may
-not be counted in that pair's headers.
-
-An aborted slot sends one header-only packet with ABORT set, the slot, the tag, the pass that was due (0
-while loading) and subcarrier 0, in place of all its remaining output. The slot then frees. A slot aborts
-only while it loads or waits for priors, never while a pass runs.
+An aborted slot sends one header-only packet with ABORT set, its slot and tag, the pass that was due (0 while
+loading) and SC 0, in place of all its remaining output. Its DROPS includes the drop that caused the abort. The slot
+then frees. A slot aborts only while it loads or waits for priors, never while a pass runs.
 
 Order and timing
 ----------------
 
-The outputs of one pass of one slot leave in subcarrier order. Passes of the two slots can follow each other
-in either order, as their loads and priors arrive, and an abort packet can fall between two passes of the other
-slot. A checker matches output packets by slot, tag, pass and subcarrier.
+A pass starts when its slot's load completes (pass 0) or its priors are complete. Its subcarriers are equalized in
+pairs (0 and 1, 2 and 3, and so on), and the outputs of one pass leave in subcarrier order. A pass that has started
+runs to its end. The other slot's pass goes next if it is ready, otherwise the same slot's next pass. A checker
+should match output packets by slot, tag, pass and subcarrier, because the order between the two slots' passes and
+the place of an abort packet follow the arrival of loads and priors.
 
-A pass starts when the slot's load completes (pass 0) or when its priors for the pass are complete, and its
-subcarriers are equalized in pairs (0 and 1, 2 and 3, ...). A pair starts when the lanes are free and the output
-buffer has room for the pair's 14 beats, so back-pressure on ``dmap_tready`` stops the schedule only between
-pairs. With K = 2, eight users and both slots kept busy, a pair takes 192 cycles in the lanes and pairs follow
-each other with no gap, which is 96 cycles a subcarrier and pass.
+A pair starts when the lanes are free and the output buffer has room for its 14 beats, so back-pressure on
+``dmap_tready`` stops the schedule only between pairs. A pair takes ``64 (K + 1)`` cycles in the lanes, and with
+both slots kept busy pairs follow each other with no gap. At K = 2 this is 96 cycles a subcarrier and pass. A pass
+that starts while the lanes are idle starts its first pair about 32 cycles later, while its operands are fetched.
 
-Where two requests meet
------------------------
+Where requests meet
+-------------------
 
-============================ ===============================================================================
-Resource                     Outcome
-============================ ===============================================================================
-slot                         a configuration for a busy slot waits; Gram and MF packets only fill a loading
-                             slot; priors only fill a waiting slot; the rest is dropped as above
-Gram macro of a slot         written only while the slot loads, read only while it runs, never both
-matched-filter macro         the pair prefetch read wins; an ingress write waits a cycle in the skid buffer
-priors macro                 the pair prefetch read wins; a prior write waits a cycle in the skid buffer
-warm-start macro             the solution write of a finished subcarrier wins; the prefetch of z0 waits
-residual macro               used only by the scalar unit, at fixed cycles of each product
-output buffer                subcarrier results and abort packets enter in the order in which they are made
-============================ ===============================================================================
+Each slot has its own Gram macro and its own region (words 0 to 95 and 96 to 191) of the matched-filter, priors and
+warm-start macros. Requests from the two slots therefore never share an address, and where they share a port the
+order is free, because it changes timing only.
+
+========================================= ==========================================================================
+Requests                                  Outcome
+========================================= ==========================================================================
+Gram load of one slot, pass of the other  Both go ahead in the same cycle, on different Gram macros. A slot's own
+                                          macro is written only while it loads and read only while it runs.
+MF write and a pair's operand fetch       The fetch reads four words in a row and wins. The write waits, and the
+                                          gram stream can stop meanwhile.
+prior write and a pair's operand fetch    The fetch wins. The write waits, and the prior stream can stop meanwhile.
+z write and a fetch of z0                 The write of a finished subcarrier wins, and the fetch waits.
+configuration for a draining slot         The configuration waits until the slot frees, which is the second cycle
+                                          after its final beat (the last beat of its last pass, or its abort
+                                          packet) is taken. Every beat of the old batch leaves before any of the
+                                          new one, and the rest of the gram stream waits behind the configuration.
+abort packet and pair start               The abort packet takes the cycle and one beat of credit. The pair starts
+                                          later, when the credit is 14 or more again, so the abort packet leaves
+                                          ahead of the pair's outputs.
+abort packet and a result being written   The abort packet waits, so packets never interleave.
+aborts of both slots at once              Slot 0's abort packet goes first.
+drops on both streams in one cycle        DROPS grows by two.
+malformed prior packet, then more priors  The slot aborts at once, so no later packet is taken for it, even one
+                                          matched in the next cycle.
+========================================= ==========================================================================
+
+Timeout races
+~~~~~~~~~~~~~
+
+A slot's timer counts every cycle in LOAD and WAIT, also while a packet for the slot is streaming, and expires in
+its ``(TIMEOUT + 1) * 1024``-th cycle there, called cycle X below. An abort in cycle X wins over a load or priors
+that complete in the same cycle. At the ports, with each beat reaching the parser in the cycle after it is taken
+(empty skid buffer, no macro stall):
+
+* LOAD begins in the third cycle after the configuration's last beat is taken, so X comes
+  ``(TIMEOUT + 1) * 1024 + 2`` cycles after that beat.
+* WAIT begins in the cycle before the pass's last output beat is taken, when ``dmap_tready`` is high for it, so X
+  comes ``(TIMEOUT + 1) * 1024 - 2`` cycles after that beat.
+
+=================== ================ ================================================================================
+Beat                Taken in cycle   Outcome
+=================== ================ ================================================================================
+last beat of load   X - 3 or earlier the load completes and pass 0 runs
+last beat of load   X - 2 or later   the slot aborts
+last prior beat     X - 3 or earlier the priors complete and the pass runs
+last prior beat     X - 2 or later   the slot aborts
+prior header        X - 1 or earlier matched one cycle before X or in X itself, so the packet is taken. If the slot
+                                     aborts, the rest of the packet is still taken and written into the slot's
+                                     priors region, and its end is ignored apart from a drop for a wrong length.
+prior header        X or later       matched one cycle after X, and dropped
+=================== ================ ================================================================================
+
+The same holds for a Gram or matched-filter header in LOAD. One matched in X or earlier is taken, and one matched
+after X is dropped.
 
 Reset
 -----
 
-``rst_n`` is registered at the port and distributed by a pipelined tree of three more stages, so the logic enters
-and leaves reset four cycles after ``rst_n`` falls and rises at the port. The reset must be held low for at least 8
-cycles of ``clk``. From the fourth cycle of the low pulse until the third cycle after ``rst_n`` rises, every
-``tready`` and ``dmap_tvalid`` is low, so no port accepts or offers a transfer while the logic behind it is in reset.
-A beat offered in the first cycle after ``rst_n`` rises is taken at the earliest in the fourth. A reset frees both
-slots, empties every buffer, clears the drop count, and leaves the macros' contents as they were. The block has one
-clock, so it has no reset of one domain alone.
+``rst_n`` passes three registers (the port register and two stages of the distribution tree), so the pulse reaches
+the logic three cycles late but whole. Every clock gate is opened by the distributed reset. Below, cycle n of the
+pulse is the n-th rising edge at which ``rst_n`` is sampled low, and cycle n after the pulse is the n-th at which it
+is sampled high again.
+
+================================== ===============================================================================
+Port                               Behaviour
+================================== ===============================================================================
+``gram_tready``, ``prior_tready``  as usual in cycles 1 to 3 of the pulse, low from cycle 4 of the pulse to cycle 3
+                                   after it, and high again from cycle 4 after it
+``dmap_tvalid``                    as usual in cycles 1 to 3 of the pulse, then low from cycle 4 of the pulse, even
+                                   if its beat was not taken, until the first result after the reset
+``dmap_tlast``                     low from cycle 5 of the pulse
+``dmap_tdata``                     keeps its value (unknown after power-up) until the first beat after the reset
+``scan_out``                       zero in the RTL, where the chains do not exist. In the netlist it follows the
+                                   last flop of each chain.
+stream inputs                      ignored from cycle 4 of the pulse to cycle 3 after it
+================================== ===============================================================================
+
+No port therefore accepts or offers a transfer while the logic behind it is in reset. A beat offered in cycle 1
+after the pulse is taken in cycle 4 at the earliest. Input beats taken in cycles 1 to 3 of the pulse leave no trace
+at the outputs, and neither does the rest of a packet that the reset cuts. A source must restart at a packet
+header, because the block parses the first beat after the reset as one. An output packet cut by the reset is never
+completed.
+
+A reset frees both slots, clears every timer, empties the skid buffers and the output buffer, returns the output
+credit to 32 and clears DROPS. It keeps the SRAM contents, the slots' configuration registers and the datapath
+registers. None of these reaches an output before it is written again, because a batch runs only after its whole
+load, pass 0 starts from z0 = 0, and a later pass reads only priors and solutions written for its batch after the
+reset. The block has
+one clock and one reset, so there is no reset of one domain alone.
+
+``rst_n`` must be held low for at least 8 cycles. Four of them cover the three reset registers and a first
+edge at which every register is reset, so that the whole block is in reset before ``rst_n`` rises. The other four
+are margin. The clock must run throughout the reset, and ``scan_en`` must be low.
 
 Scan
 ----
 
-In shift mode, with ``scan_en`` high, the flops form eight chains from ``scan_in[n]`` to ``scan_out[n]``. The
-chains invert, because the kit's scan flop has only an inverted output. Every clock gate is open while
-``scan_en`` is high, and every SRAM holds its chip enable low.
+With ``scan_en`` high the flops form eight chains from ``scan_in[n]`` to ``scan_out[n]``, every clock gate is open,
+and every SRAM holds its chip enable low, so a shift keeps the SRAM contents. The kit's scan flop has only an
+inverted output, so a chain of odd length inverts, as every chain of the current layout does. A shift leaves the
+control registers with chain data, so apply a reset before functional traffic. The chain lengths and the shift
+protocol are given in Integration notes, section Scan test.
