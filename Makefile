@@ -144,28 +144,46 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 	    | grep -v "purpose 'BLK'" | tee $(LOGS)/final.gds.log
 
 # Timing models and abstract for integration, one corner a session
-$(BUILD)/views/cgeq_slow.lib $(BUILD)/views/cgeq.lef &: $(BUILD)/9_eco.odb flow/views.tcl constraints/func.sdc
+VIEWS := $(BUILD)/views
+VIEW_INPUTS := $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef flow/views.tcl $(FLOW_SETUP) constraints/func.sdc
+
+$(VIEWS)/cgeq_slow.lib $(VIEWS)/cgeq.lef &: $(VIEW_INPUTS)
 	@echo "flow: slow view and abstract"
 	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views.slow.log
 
-$(BUILD)/views/cgeq_fast.lib: $(BUILD)/9_eco.odb flow/views.tcl constraints/func.sdc
-	@echo "flow: fast view"
-	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views.fast.log
+$(VIEWS)/cgeq_typical.lib $(VIEWS)/cgeq_fast.lib: $(VIEWS)/cgeq_%.lib: $(VIEW_INPUTS)
+	@echo "flow: $* view"
+	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views.$*.log
 
-$(BUILD)/views/cgeq_typical.lib: $(BUILD)/9_eco.odb flow/views.tcl constraints/func.sdc
-	@echo "flow: typical view"
-	VIEW_CORNER=typical $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views.typical.log
+# Read the abstract back
+$(VIEWS)/cgeq.lef.pass: $(VIEWS)/cgeq.lef flow/views_check.tcl flow/settings.tcl
+	@echo "flow: abstract check"
+	CHECK_LEF=$< openroad -threads 1 -exit flow/views_check.tcl 2>&1 | grep -v '^\[INFO' | tee $(LOGS)/views.check.log
+	@touch $@
 
 # Hand-off set: GDS, LEF, Liberty, netlist, SPEF and SDC
-HANDOFF_FILES := $(BUILD)/final.gds $(BUILD)/views/cgeq.lef $(BUILD)/views/cgeq_slow.lib $(BUILD)/views/cgeq_typical.lib \
-    $(BUILD)/views/cgeq_fast.lib $(BUILD)/final.v $(BUILD)/final.spef constraints/func.sdc constraints/shift.sdc
-handoff: $(HANDOFF_FILES)
+HANDOFF_FILES := $(BUILD)/final.gds $(VIEWS)/cgeq.lef $(VIEWS)/cgeq_slow.lib $(VIEWS)/cgeq_typical.lib \
+    $(VIEWS)/cgeq_fast.lib $(BUILD)/final.v $(BUILD)/final.spef constraints/func.sdc constraints/shift.sdc
+handoff: $(HANDOFF_FILES) $(VIEWS)/cgeq.lef.pass
 
 # Hand-off views under their customary name
 views: handoff
 	@mkdir -p $(BUILD)/handoff
 	cp $(HANDOFF_FILES) $(BUILD)/handoff/
+	cmp $(BUILD)/final.gds $(BUILD)/handoff/final.gds
 	@echo "flow: hand-off views in $(BUILD)/handoff"
+
+# Trial of the hand-off set as an integrator takes it, one corner a session
+# The fast corner compares its clock-to-output with the slow one's, so the slow corner runs first.
+.PHONY: views-trial
+views-trial: views
+	@mkdir -p $(VIEWS)/trial
+	rm -f $(VIEWS)/trial/*.dmap
+	for corner in slow typical fast; do \
+	    echo "flow: integration trial at the $$corner corner"; \
+	    VIEW_CORNER=$$corner HANDOFF_DIR=$(BUILD)/handoff TRIAL_DIR=$(VIEWS)/trial openroad -threads 1 -exit \
+	        flow/views_trial.tcl 2>&1 | grep -v '^\[INFO' | tee $(LOGS)/views.trial.$$corner.log || exit 1; \
+	done
 
 # Whole sign-off, from a clean build
 # The project's own checks run also when sign-off fails, and any failure fails the target.
