@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the statement of work before design work started, by reading only. The reviews
 worked concrete cases through the plan and recomputed its budgets. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Rows C1 and C2 come from a
-second review of the plan.
+second review of the plan. Rows P1 to P5 come from the review of the gating by user, a change made after the RTL
+freeze to meet the half-load power limit, which was reviewed from the statement of work and the changed
+specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -93,3 +95,41 @@ second review of the plan.
      - A dropped packet aborts a slot only when it belongs to that slot's current batch and pass; any other packet
        is dropped with no effect. A slot that stays in load or in wait for priors past its configured timeout aborts.
      - bench runs ``malformed`` and ``timeout``
+   * - P1
+     - The figures quoted for the change do not show 60%: cutting three quarters of the lanes' registers and tree
+       and half of the scalar unit's logic and tree leaves half load near 63% of full load for plausible splits,
+       and the reciprocal's gating also lowers full load.
+     - high
+     - Measure idle, half and full load on the routed layout of the change before adopting it, and add cuts that
+       don't rest on those figures where it misses (the prior unit's and the output unit's work for inactive users).
+     - own check ``power`` on each routed run of the change (runs/own_checks.rst)
+   * - P2
+     - The zero of an inactive entry, of an inactive row's q and of an inactive user's factor and shift are selects
+       on single-cycle paths of the recurrence (the accumulator, the q rounding path, the update bank).
+     - medium
+     - The selects stay; each is one gate level beside an existing one (the clear of the first word, the
+       saturation), and the cycle table is unchanged. Timing of each run judges the paths.
+     - placed and routed timing at SS of each run (runs/runs.rst)
+   * - P3
+     - After reset an inactive user's r, p and direction registers are unknown and never loaded, so the direction
+       link carries unknowns into the array and the sigma term p times 0 is unknown in four-state simulation.
+     - medium
+     - The sigma stage takes zero in place of an inactive user's direction entry. (The lanes never load an
+       inactive entry, and rho's squares and the direction exponent already take active users only.)
+     - assertion on the array's inactive rows; four-state simulation of the bench's ``sigma`` run (masks 0x01
+       and 0x03)
+   * - P4
+     - When a pair of a batch with mask 0x0F follows one with mask 0xFF, the old B's last updates run while the new
+       A's mask is loaded. A zero factor taken from A's mask would freeze the old B's users 4 to 7.
+     - medium
+     - Every mask-driven enable and select uses the mask of the subcarrier whose data it processes, in the scalar
+       unit the mask of the half in the recurrence, as the specification now says.
+     - bench runs ``limits`` (masks 0xFF, 0x80, 0x00) and ``sigma`` (0x01, 0x03, 0xFF), bit for bit; assertion
+       that no user gate opens outside its batch's mask
+   * - P5
+     - The old B's final result and B's mask reload meet near step 28 of the new A, with the margin not stated.
+     - low
+     - The specification states it: the old B's last use of its mask is at the new A's step 27 and the reload takes
+       effect from step 29.
+     - bench runs ``limits`` and ``gapless`` (pairs of different batches back to back)
+

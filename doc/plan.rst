@@ -266,16 +266,24 @@ zero), so the lane array and the scalar unit clock none of its registers:
 * Reciprocal. The six stages of the scalar unit's reciprocal are clocked only behind a value that is taken later:
   sigma at step 38 and the new rho at its normalize step. A valid flag travels with the value.
 
-The masks are the registers that already select each subcarrier's data (A's loaded at the pair start, B's at step
-28 of A's first product), so every gate follows a mask change at the next pair, which is the next batch's first
-pair. A pair of the old batch and one of the new can overlap by one product, with A of the new pair in the lanes
-while B of the old one runs its recurrence, and each enable then uses the mask of the subcarrier whose data it
-clocks. A user gate's enable contains every enable below it.
+The masks are the registers that already select each subcarrier's data (A's loaded at the pair start, B's at the
+end of step 28 of A's first product), so every gate follows a mask change at the next pair, which is the next
+batch's first pair. A pair of the old batch and one of the new can overlap by one product, with A of the new pair
+in the lanes while B of the old one runs its recurrence. Every enable and every select that a mask drives then uses
+the mask of the subcarrier whose data it processes, in the scalar unit the mask of the half in the recurrence. The
+old B's last use of its mask is its result at its own step 59, which is step 27 of the new A, one cycle before B's
+mask register is reloaded. A user gate's enable contains every enable below it.
 
-While a user is inactive its registers hold whatever they held, and no active result reads them: an inactive
-entry adds zero, an inactive row gives q = 0, which also zeroes its sigma term, rho's squares and the direction
-exponent take active users only, and the result mask zeroes an inactive user's outputs. Gating therefore changes
-no output bit, and the bench's outputs are compared bit for bit as before.
+While a user is inactive its registers hold whatever they held, and after reset they are unknown. No active result
+reads them: an inactive entry adds zero, an inactive row gives q = 0, the sigma stage takes zero in place of an
+inactive user's direction entry, rho's squares and the direction exponent take active users only, and the result
+mask zeroes an inactive user's outputs. Gating therefore changes no output bit, and the bench's outputs are
+compared bit for bit as before.
+
+The zeros of an inactive entry and row are selects in front of the accumulator's adder (beside the clear of the
+first word) and in front of ``lane_q``, and the zero factor and shift of an inactive user's multipliers are selects
+between the step-size registers and the update bank. None adds a register, so the cycle table below is unchanged;
+each adds one gate level to a path that the placed timing of each run judges.
 
 With four users of eight, the operand, partial-product and product stages of the lanes are clocked in a quarter of
 a product's cycles and the accumulators in half, and half of the scalar unit's user subtrees stop. The design

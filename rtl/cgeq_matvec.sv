@@ -468,9 +468,15 @@ module cgeq_matvec
   logic signed [23:0] sigma_imaginary_high;
   logic signed [32:0] sigma_term;
 
+  // An inactive user's direction entry comes from scalar registers that its closed gate never loads, so it is
+  // replaced by zero to keep the sigma term known
+  logic [31:0] sigma_entry;
+
+  assign sigma_entry = direction[sum_position[5]][sum_position[4:3]][sum_position[2]];
+
   always_ff @(posedge q_clk) begin
-    sigma_p_real <= direction[sum_position[5]][sum_position[4:3]][sum_position[2]][15:0];
-    sigma_p_imaginary <= direction[sum_position[5]][sum_position[4:3]][sum_position[2]][31:16];
+    sigma_p_real <= sum_row_active ? sigma_entry[15:0] : 16'sd0;
+    sigma_p_imaginary <= sum_row_active ? sigma_entry[31:16] : 16'sd0;
   end
 
   always_ff @(posedge unit_clk) begin
