@@ -155,6 +155,12 @@ $(VIEWS)/cgeq_typical.lib $(VIEWS)/cgeq_fast.lib: $(VIEWS)/cgeq_%.lib: $(VIEW_IN
 	@echo "flow: $* view"
 	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views.$*.log
 
+# Constraints of each mode as the timer holds them on the final layout
+$(VIEWS)/cgeq_func.sdc $(VIEWS)/cgeq_shift.sdc: $(VIEWS)/cgeq_%.sdc: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef \
+    flow/views_sdc.tcl $(FLOW_SETUP) constraints/%.sdc
+	@echo "flow: $* constraints"
+	VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views.$*.sdc.log
+
 # Read the abstract back
 $(VIEWS)/cgeq.lef.pass: $(VIEWS)/cgeq.lef flow/views_check.tcl flow/settings.tcl
 	@echo "flow: abstract check"
@@ -163,7 +169,7 @@ $(VIEWS)/cgeq.lef.pass: $(VIEWS)/cgeq.lef flow/views_check.tcl flow/settings.tcl
 
 # Hand-off set: GDS, LEF, Liberty, netlist, SPEF and SDC
 HANDOFF_FILES := $(BUILD)/final.gds $(VIEWS)/cgeq.lef $(VIEWS)/cgeq_slow.lib $(VIEWS)/cgeq_typical.lib \
-    $(VIEWS)/cgeq_fast.lib $(BUILD)/final.v $(BUILD)/final.spef constraints/func.sdc constraints/shift.sdc
+    $(VIEWS)/cgeq_fast.lib $(BUILD)/final.v $(BUILD)/final.spef $(VIEWS)/cgeq_func.sdc $(VIEWS)/cgeq_shift.sdc
 handoff: $(HANDOFF_FILES) $(VIEWS)/cgeq.lef.pass
 
 # Hand-off views under their customary name
