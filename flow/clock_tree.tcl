@@ -95,9 +95,16 @@ proc clock_source {net} {
     return $net
 }
 
-# Move each unit gate to the centre of its loads, so that it stands at the root of its subtree
+# Move each gate that roots a subtree to the centre of its loads, so that only the branch up to it keeps toggling
+# when it is closed
 foreach inst [$block getInsts] {
-    if {![string match $unit_gate_pattern [$inst getName]]} continue
+    set root_gate 0
+    foreach pattern $root_gate_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            set root_gate 1
+        }
+    }
+    if {!$root_gate} continue
     set sum_x 0
     set sum_y 0
     set loads 0
@@ -111,7 +118,7 @@ foreach inst [$block getInsts] {
     if {!$loads} continue
     set box [$inst getBBox]
     $inst setLocation [expr {$sum_x / $loads - [$box getDX] / 2}] [expr {$sum_y / $loads - [$box getDY] / 2}]
-    puts "Unit gate [$inst getName]: $loads loads"
+    puts "Root gate [$inst getName]: $loads loads"
 }
 detailed_placement -max_displacement $max_displacement
 
