@@ -120,9 +120,10 @@ module cgeq_ingress (
                      & (~slot_free[head_slot] | (config_valid & (config_slot == head_slot)));
 
   // A slot opened in the last cycle loads already, and a slot whose load has
-  // just completed does not, though its state and configuration registers
-  // follow a cycle later.
-  assign loading     = (slot_loading & ~load_complete) | ({2{config_valid}} & (config_slot ? 2'b10 : 2'b01));
+  // just completed or aborted does not, though its state and configuration
+  // registers follow a cycle later.
+  assign loading     = (slot_loading & ~load_complete & ~ingress_abort)
+                     | ({2{config_valid}} & (config_slot ? 2'b10 : 2'b01));
   assign block_count = (config_valid && (config_slot == head_slot)) ? config_word[37:35] : slot_rbs[head_slot];
 
   // A matched-filter write that lost the macro to the prefetch holds the parser.

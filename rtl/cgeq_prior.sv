@@ -61,6 +61,7 @@ module cgeq_prior (
   logic             stall;
   parse_state_t     state;
   logic             packet_slot;
+  logic             packet_current;
   logic             packet_aborts;
   logic [1:0]       beat_in_subcarrier;
   logic [5:0]       subcarrier;
@@ -191,7 +192,6 @@ module cgeq_prior (
   assign header_hold = (head_data[63:60] == TYPE_PRIOR) & (take == 2'b00) & (hold != 2'b00);
 
   // Packet length
-  assign last_subcarrier    = 6'(slot_rbs[packet_slot]) * 6'd12 - 6'd1;
   assign last_beat_expected = (subcarrier == last_subcarrier) & (beat_in_subcarrier == 2'd2);
 
   // A priors write that lost the macro to the prefetch holds the parser.
@@ -211,13 +211,13 @@ module cgeq_prior (
       end
       DATA: begin
         write_now    = (beat_in_subcarrier != 2'd0);
-        complete_now = head_last & last_beat_expected;
+        complete_now = head_last & last_beat_expected & packet_current;
         drop_now     = head_last & ~last_beat_expected;
-        abort_now    = drop_now;
+        abort_now    = drop_now & packet_current;
       end
       default: begin
         drop_now  = head_last;
-        abort_now = head_last & packet_aborts;
+        abort_now = head_last & packet_aborts & packet_current;
       end
     endcase
   end
@@ -260,6 +260,30 @@ module cgeq_prior (
           end
         end
       endcase
+    end
+  end
+
+  // A taken packet belongs to its batch only while that batch waits. Once the
+  // slot aborts, the rest of the packet is still taken and written, but its
+  // end neither completes nor aborts the next batch that opens in the slot.
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      packet_current <= 1'b0;
+    end else if (head_pop && (state == HEADER)) begin
+      packet_current <= header_take;
+    end else if (!slot_waiting[packet_slot]) begin
+      packet_current <= 1'b0;
+    end
+  end
+
+  // The length follows the batch only while the packet is current, so that a
+  // batch opened in the slot afterwards cannot change it. It is loaded in the
+  // cycle after the header, ahead of data beat 2, the first beat compared with it.
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      last_subcarrier <= 6'd0;
+    end else if (packet_current) begin
+      last_subcarrier <= 6'(slot_rbs[packet_slot]) * 6'd12 - 6'd1;
     end
   end
 
