@@ -455,6 +455,69 @@ def case_tie():
     return gram, prior, notes
 
 
+def case_load_abort():
+    rng = random.Random(1014)
+    gram_abort = Batch(rng, 0, 0xC1, q12(0.1), 0xFF, 1, 1, 1)
+    mf_abort = Batch(rng, 1, 0xC2, q12(0.1), 0xFF, 1, 2, 1)
+    batch = Batch(rng, 1, 0xC3, q12(0.1), 0xFF, 1, 1, 1)
+
+    # Follow a short load packet at once with a full one for the same slot
+    short_gram = gram_abort.gram(0)
+    gram = gram_abort.config()
+    gram += short_gram[:-2] + [(short_gram[-2][0], 1)]
+    gram += gram_abort.gram(0)
+    short_mf = mf_abort.mf(0)
+    gram += mf_abort.config() + mf_abort.gram(0)
+    gram += short_mf[:-2] + [(short_mf[-2][0], 1)]
+    gram += mf_abort.mf(0)
+
+    # Run a clean batch once slot 1 frees
+    gram += batch.load()
+
+    notes = [
+        "Batch c1 in slot 0 (RBS 1) gets a Gram packet one beat short, which is dropped and aborts it (abort "
+        "packet with pass 0, DROPS 1). A full Gram packet for slot 0 follows on the next beat. The slot no "
+        "longer loads, so that packet is dropped with no other effect.",
+        "Batch c2 in slot 1 (RBS 2) gets a Gram packet and then an MF packet one beat short, which aborts it "
+        "(abort packet with pass 0, DROPS 3). A full MF packet for slot 1 follows on the next beat and is "
+        "dropped as well.",
+        "Batch c3 then runs in slot 1 (RBS 1, K 1, PASSES 1) with DROPS 4. Its configuration waits until batch "
+        "c2 frees the slot.",
+        "Send the gram stream with no gaps, so that each full packet reaches the block in the cycle after the "
+        "short one. Every drop happens before the next output, so DROPS is exact in every header.",
+    ]
+    return gram, [], notes
+
+
+def case_stale_priors():
+    rng = random.Random(1015)
+    first = Batch(rng, 0, 0xB1, q12(0.1), 0xFF, 1, 1, 2, timeout=0)
+    second = Batch(rng, 0, 0xB2, q12(0.12), 0xFF, 1, 1, 2)
+    third = Batch(rng, 0, 0xB3, q12(0.08), 0xFF, 1, 2, 2, timeout=0)
+    fourth = Batch(rng, 0, 0xB4, q12(0.15), 0xFF, 1, 1, 2)
+    gram = first.load() + second.load() + third.load() + fourth.load()
+    prior = first.prior(1) + second.prior(1) + third.prior(1) + fourth.prior(1)
+
+    # The packets of batches b1 and b3 are cut off by their timeouts, and the rest that arrives later has
+    # no effect at the ports, so the model is run as if they were never sent.
+    model_prior = second.prior(1) + fourth.prior(1)
+
+    notes = [
+        "Four batches in slot 0, each with K 1 and PASSES 2: b1 (RBS 1, TIMEOUT 0), b2 (RBS 1, TIMEOUT 255), "
+        "b3 (RBS 2, TIMEOUT 0) and b4 (RBS 1, TIMEOUT 255). Each configuration waits until the batch before "
+        "frees the slot.",
+        "The testbench stops the prior stream once data beat 0 of the packet of b1, and later that of b3, has "
+        "been taken, and starts it again when every output packet of pass 0 of the next batch (b2, b4) has "
+        "arrived. Batches b1 and b3 therefore time out in WAIT while their priors stream (abort packets with "
+        "pass 1). The rest of each packet reaches the block while the next batch in the slot waits for its own "
+        "pass-1 priors, and must have no effect. It completes no pass, aborts no batch and counts no drop, also "
+        "where the new batch has another RBS, so b2 and b4 run pass 1 on their own priors.",
+        "No packet is dropped, so DROPS is exactly 0 in every header.",
+        PRIOR_NOTE,
+    ]
+    return gram, prior, notes, model_prior
+
+
 CASES = {
     "workload": case_workload,
     "halfload": case_halfload,
@@ -469,6 +532,8 @@ CASES = {
     "drops": case_drops,
     "gapless": case_gapless,
     "tie": case_tie,
+    "load_abort": case_load_abort,
+    "stale_priors": case_stale_priors,
 }
 
 
@@ -484,8 +549,9 @@ def write_lines(path, lines):
 
 
 def write_case(folder, name):
-    gram, prior, notes = CASES[name]()
-    block = model.run_block(gram, prior)
+    # A case may give the model its own view of the prior stream
+    gram, prior, notes, *model_view = CASES[name]()
+    block = model.run_block(gram, model_view[0] if model_view else prior)
     expect = block.output_beats
     path = os.path.join(folder, name)
     os.makedirs(path, exist_ok=True)
