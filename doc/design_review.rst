@@ -6,7 +6,7 @@ worked concrete cases through the plan and recomputed its budgets. Each row give
 severity, the fix or the reason for none, and the test or run that covers it. Rows C1 and C2 come from a
 second review of the plan. Rows P1 to P5 come from the review of the gating by user, a change made after the RTL
 freeze to meet the half-load power limit, which was reviewed from the statement of work and the changed
-specification alone.
+specification alone. Rows S1 and S2 are faults of the RTL found later by simulating it against the model.
 
 .. list-table::
    :header-rows: 1
@@ -132,4 +132,16 @@ specification alone.
      - The specification states it: the old B's last use of its mask is at the new A's step 27 and the reload takes
        effect from step 29.
      - bench runs ``limits`` and ``gapless`` (pairs of different batches back to back)
+   * - S1
+     - A Gram or matched-filter packet for a slot right after a malformed one that aborted the slot was still taken
+       and written for one cycle and not counted, so every later DROPS field was one short of the model's.
+     - medium
+     - The ingress parser stops treating the slot as loading in the cycle in which its abort is flagged.
+     - case ``load_abort`` in bench run ``malformed``
+   * - S2
+     - A priors packet cut off by its slot's timeout completed the pass of the next batch that opened in the slot,
+       which then ran on the old batch's priors (the failing case of row C2 by another route).
+     - high
+     - A taken priors packet counts only while its slot stays in WAIT, and its length comes from its own batch.
+     - case ``stale_priors`` in bench run ``timeout``
 
