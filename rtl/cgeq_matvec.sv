@@ -552,4 +552,98 @@ module cgeq_matvec
         else $error("product of half %0d started %0d cycles after the previous one", product_half, since_product);
   end
 
+  // Arm the gating checks at the first reset
+  // A random start state can hold any value before the reset arrives, so the checks wait for two edges in reset.
+  logic check_reset_before = 1'b0;
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge unit_clk) begin
+    check_reset_before <= rst;
+    if (rst && check_reset_before)
+      check_armed <= 1'b1;
+  end
+
+  // Find a word's activity from its position: the row's user, and for an entry also the column's user
+  function automatic logic row_active(input logic [1:0][7:0] masks, input logic valid, input logic [5:0] position);
+    return valid & masks[position[5]][position[4:2]];
+  endfunction
+
+  function automatic logic entry_active(input logic [1:0][7:0] masks, input logic valid, input logic [5:0] position,
+                                        input logic lane);
+    return row_active(masks, valid, position) & masks[position[5]][{position[1:0], lane}];
+  endfunction
+
+  // Check the accumulator gate and the q of inactive rows
+  logic [143:0] sum_registers;
+  logic [143:0] sum_before;
+  logic         sum_closed_before;
+  logic         q_row_inactive;
+  logic         q_half;
+
+  assign sum_registers = {lane_sum_real[0], lane_sum_imaginary[0], lane_sum_real[1], lane_sum_imaginary[1]};
+
+  always_ff @(posedge unit_clk) begin
+    sum_closed_before <= check_armed & !rst & !u_sum_gate.enable;
+    sum_before <= sum_registers;
+    q_row_inactive <= !row_active(mask, sum_valid, sum_position);
+    q_half <= sum_position[5];
+    if (check_armed && !rst) begin
+      assert (u_sum_gate.enable == row_active(mask, product_valid, product_position))
+        else $error("accumulator gate enable %b for row %0d of half %0d, masks %02h and %02h", u_sum_gate.enable,
+                    product_position[4:2], product_position[5], mask[0], mask[1]);
+      if (q_valid)
+        assert (!q_row_inactive || lane_q == 32'd0)
+          else $error("lane_q %h for inactive row %0d of half %0d", lane_q, q_row, q_half);
+    end
+    if (check_armed && !rst && sum_closed_before)
+      assert (sum_registers == sum_before)
+        else $error("an accumulator changed while its gate was closed");
+  end
+
+  // Check the operand, partial-product and product gates of each lane
+  for (genvar l = 0; l < 2; l++) begin : g_lane_check
+    logic [2:0]   stage_enable;
+    logic [2:0]   stage_expected;
+    logic [2:0]   closed_before;
+    logic [63:0]  operand_registers;
+    logic [191:0] partial_registers;
+    logic [65:0]  product_registers;
+    logic [63:0]  operand_before;
+    logic [191:0] partial_before;
+    logic [65:0]  product_before;
+
+    assign stage_enable = {g_lane[l].u_product_gate.enable, g_lane[l].u_partial_gate.enable,
+                           g_lane[l].u_operand_gate.enable};
+    assign stage_expected = {entry_active(mask, partial_valid, partial_position, 1'(l)),
+                             entry_active(mask, operand_stage.valid, operand_stage.position, 1'(l)),
+                             entry_active(mask, data_stage.valid, data_stage.position, 1'(l))};
+    assign operand_registers = {g_lane[l].u_lane.a_real, g_lane[l].u_lane.a_imaginary, g_lane[l].u_lane.p_real,
+                                g_lane[l].u_lane.p_imaginary};
+    assign partial_registers = {g_lane[l].u_lane.real_real_low, g_lane[l].u_lane.real_real_high,
+                                g_lane[l].u_lane.imaginary_imaginary_low, g_lane[l].u_lane.imaginary_imaginary_high,
+                                g_lane[l].u_lane.real_imaginary_low, g_lane[l].u_lane.real_imaginary_high,
+                                g_lane[l].u_lane.imaginary_real_low, g_lane[l].u_lane.imaginary_real_high};
+    assign product_registers = {g_lane[l].u_lane.product_real, g_lane[l].u_lane.product_imaginary};
+
+    always_ff @(posedge unit_clk) begin
+      closed_before <= {3{check_armed & !rst}} & ~stage_enable;
+      operand_before <= operand_registers;
+      partial_before <= partial_registers;
+      product_before <= product_registers;
+      if (check_armed && !rst)
+        assert (stage_enable == stage_expected)
+          else $error("lane %0d: product, partial and operand gate enables %b, expected %b, masks %02h and %02h", l,
+                      stage_enable, stage_expected, mask[0], mask[1]);
+      if (check_armed && !rst && closed_before[0])
+        assert (operand_registers == operand_before)
+          else $error("lane %0d: an operand register changed while its gate was closed", l);
+      if (check_armed && !rst && closed_before[1])
+        assert (partial_registers == partial_before)
+          else $error("lane %0d: a partial product changed while its gate was closed", l);
+      if (check_armed && !rst && closed_before[2])
+        assert (product_registers == product_before)
+          else $error("lane %0d: a product register changed while its gate was closed", l);
+    end
+  end
+
 endmodule

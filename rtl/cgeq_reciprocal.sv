@@ -134,4 +134,46 @@ module cgeq_reciprocal
     shift <= length_5 + 6'd15;
   end
 
+  // Check that each stage loads only behind a valid value
+  // A random start state can hold any value before the reset arrives, so the checks wait for two edges in reset.
+  if (GATED) begin : g_gated_check
+    logic             reset_before = 1'b0;
+    logic             armed = 1'b0;
+    logic [4:0]       valid_before;
+    logic [5:0]       stage_enable;
+    logic [5:0]       closed_before;
+    logic [5:0][77:0] stage_registers;
+    logic [5:0][77:0] registers_before;
+
+    for (genvar k = 0; k < 6; k++) begin : g_stage
+      assign stage_enable[k] = g_gated.g_stage_gate[k].u_stage_gate.enable;
+    end
+
+    assign stage_registers[0] = 78'({value_1, length_1});
+    assign stage_registers[1] = 78'({fraction_2, length_2});
+    assign stage_registers[2] = 78'({seed_3, offset_3, fine_3, length_3});
+    assign stage_registers[3] = 78'({error_4, seed_4, length_4});
+    assign stage_registers[4] = 78'({low_5, high_5, seed_5, length_5});
+    assign stage_registers[5] = 78'({mantissa, shift});
+
+    always_ff @(posedge clk) begin
+      reset_before <= rst;
+      if (rst && reset_before)
+        armed <= 1'b1;
+      if (rst)
+        valid_before <= 5'd0;
+      else
+        valid_before <= {valid_before[3:0], valid};
+      closed_before <= {6{armed & !rst}} & ~stage_enable;
+      registers_before <= stage_registers;
+      if (armed && !rst)
+        assert (stage_enable == {valid_before, valid})
+          else $error("reciprocal stage enables %b, valid values in stages %b", stage_enable, {valid_before, valid});
+      for (int k = 0; k < 6; k++)
+        if (armed && !rst && closed_before[k])
+          assert (stage_registers[k] == registers_before[k])
+            else $error("reciprocal stage %0d changed while its gate was closed", k + 1);
+    end
+  end
+
 endmodule

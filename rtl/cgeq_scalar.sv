@@ -1038,4 +1038,189 @@ module cgeq_scalar
   assign result_load = result_take;
   assign result_load_half = recurrence_half;
 
+  // Arm the gating checks at the first reset
+  // A random start state can hold any value before the reset arrives, so the checks wait for two edges in reset.
+  logic check_reset_before = 1'b0;
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge unit_clk) begin
+    check_reset_before <= rst;
+    if (rst && check_reset_before)
+      check_armed <= 1'b1;
+  end
+
+  // Check each user gate against the masks of both subcarriers and the warm-start loads
+  logic       warm_start_load;
+  logic [7:0] user_enable;
+
+  assign warm_start_load = pair_start | second_take;
+
+  for (genvar u = 0; u < USERS; u++) begin : g_user_check
+    logic         selected;
+    logic [7:0]   child_enable;
+    logic [335:0] user_registers;
+    logic [335:0] registers_before;
+    logic         closed_before;
+
+    assign user_enable[u] = g_user_gate[u].u_user_gate.enable;
+    assign selected = mask[0][u] | mask[1][u];
+    assign child_enable[0] = g_operand[u].u_operand_user_gate.enable;
+    assign child_enable[1] = g_update_user[u].u_partial_gate.enable;
+    assign child_enable[2] = g_update_user[u].u_scaled_gate.enable;
+    assign child_enable[3] = g_residual[u].u_residual_gate.enable;
+    assign child_enable[4] = g_direction[u].u_direction_gate.enable;
+    assign child_enable[5] = g_solution_half[0].g_solution_user[u].u_solution_gate.enable;
+    assign child_enable[6] = g_solution_half[1].g_solution_user[u].u_solution_gate.enable;
+    assign user_registers[303:0] = {operand[u], partial_low[2 * u], partial_low[2 * u + 1], partial_high[2 * u],
+                                    partial_high[2 * u + 1], scaled[2 * u], scaled[2 * u + 1], scaled_big[2 * u +: 2],
+                                    scaled_negative[2 * u +: 2], residual[u], direction_new[u], solution[0][u],
+                                    solution[1][u]};
+
+    // User 7 takes its q straight from the lanes
+    if (u < 7) begin : g_entry
+      assign child_enable[7] = g_q_buffer[u].u_entry_gate.enable;
+      assign user_registers[335:304] = q_buffer[u];
+    end else begin : g_no_entry
+      assign child_enable[7] = 1'b0;
+      assign user_registers[335:304] = 32'd0;
+    end
+
+    always_ff @(posedge unit_clk) begin
+      closed_before <= check_armed & !rst & !user_enable[u];
+      registers_before <= user_registers;
+      if (check_armed && !rst) begin
+        assert (user_enable[u] == (selected | warm_start_load))
+          else $error("user %0d: gate enable %b with masks %02h and %02h and warm-start load %b", u, user_enable[u],
+                      mask[0], mask[1], warm_start_load);
+        assert ((child_enable & ~{8{user_enable[u]}}) == 8'd0)
+          else $error("user %0d: enables %b open below the closed user gate", u, child_enable);
+      end
+      if (check_armed && !rst && closed_before)
+        assert (user_registers == registers_before)
+          else $error("user %0d: a register changed while the user gate was closed", u);
+    end
+  end
+
+  // Label the subcarrier in each half with its batch, counted from reset
+  logic            batch_first_pair;
+  logic            batch_slot;
+  logic [7:0]      batch_count;
+  logic [1:0][7:0] slot_batch;
+  logic [1:0][7:0] slot_mask;
+  logic [1:0]      half_known;
+  logic [1:0]      half_slot;
+  logic [1:0][7:0] half_batch;
+  logic            pending_slot;
+  logic [7:0]      pending_batch;
+  logic            batch_alone;
+  logic            alone_slot;
+
+  assign batch_slot = pair_id[6];
+  assign batch_first_pair = pair_start & (pair_id[8:7] == 2'd0) & (pair_id[5:1] == 5'd0);
+  assign batch_alone = (half_known == 2'b11) & (half_batch[0] == half_batch[1]);
+  assign alone_slot = half_slot[0];
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      batch_count <= 8'd0;
+      half_known <= 2'b00;
+    end else begin
+      if (pair_start) begin
+        half_known[0] <= 1'b1;
+        half_slot[0] <= batch_slot;
+        half_batch[0] <= batch_first_pair ? batch_count : slot_batch[batch_slot];
+        pending_slot <= batch_slot;
+        pending_batch <= batch_first_pair ? batch_count : slot_batch[batch_slot];
+      end
+      if (second_take) begin
+        half_known[1] <= half_known[0];
+        half_slot[1] <= pending_slot;
+        half_batch[1] <= pending_batch;
+      end
+      if (batch_first_pair) begin
+        batch_count <= batch_count + 8'd1;
+        slot_batch[batch_slot] <= batch_count;
+        slot_mask[batch_slot] <= pair_mask;
+      end
+    end
+  end
+
+  // Count the open user gates in the cycles in which both halves hold one batch, leaving out warm-start loads
+  logic [1:0][19:0]      batch_cycles;
+  logic [1:0][7:0][19:0] open_cycles;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      batch_cycles <= '0;
+      open_cycles <= '0;
+    end else begin
+      if (batch_alone) begin
+        batch_cycles[alone_slot] <= batch_cycles[alone_slot] + 20'd1;
+        for (int u = 0; u < USERS; u++)
+          if (user_enable[u] && !warm_start_load)
+            open_cycles[alone_slot][u] <= open_cycles[alone_slot][u] + 20'd1;
+      end
+      if (batch_first_pair) begin
+        batch_cycles[batch_slot] <= 20'd0;
+        open_cycles[batch_slot] <= '0;
+      end
+    end
+  end
+
+  // Check the masks within a batch, and the counts at its last result
+  logic       batch_done;
+  logic       done_slot;
+  logic [7:0] outside_open;
+  logic [7:0] inside_closed;
+
+  assign batch_done = result_valid & result_id[0] & result_id[9] & result_id[10];
+  assign done_slot = result_id[6];
+
+  always_comb begin
+    for (int u = 0; u < USERS; u++) begin
+      outside_open[u] = !slot_mask[done_slot][u] && open_cycles[done_slot][u] != 20'd0;
+      inside_closed[u] = slot_mask[done_slot][u] && open_cycles[done_slot][u] == 20'd0;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (check_armed && !rst) begin
+      if (pair_start && !batch_first_pair)
+        assert (pair_mask == slot_mask[batch_slot])
+          else $error("pair of slot %0d has mask %02h inside a batch of mask %02h", batch_slot, pair_mask,
+                      slot_mask[batch_slot]);
+      if (batch_alone)
+        assert (mask[0] == slot_mask[alone_slot] && mask[1] == slot_mask[alone_slot])
+          else $error("masks %02h and %02h in a cycle of batch %0d, whose mask is %02h", mask[0], mask[1],
+                      half_batch[0], slot_mask[alone_slot]);
+      if (batch_done) begin
+        assert (outside_open == 8'd0)
+          $info("batch %0d, slot %0d, mask %02h: user gates 0 to 7 open %0d %0d %0d %0d %0d %0d %0d %0d of %0d cycles",
+                slot_batch[done_slot], done_slot, slot_mask[done_slot], open_cycles[done_slot][0],
+                open_cycles[done_slot][1], open_cycles[done_slot][2], open_cycles[done_slot][3],
+                open_cycles[done_slot][4], open_cycles[done_slot][5], open_cycles[done_slot][6],
+                open_cycles[done_slot][7], batch_cycles[done_slot]);
+        else
+          $error("batch %0d in slot %0d, mask %02h: gates of users %b outside the mask opened", slot_batch[done_slot],
+                 done_slot, slot_mask[done_slot], outside_open);
+        assert (inside_closed == 8'd0 && batch_cycles[done_slot] != 20'd0)
+          else $error("batch %0d in slot %0d, mask %02h: gates of users %b in the mask never opened in %0d cycles",
+                      slot_batch[done_slot], done_slot, slot_mask[done_slot], inside_closed, batch_cycles[done_slot]);
+      end
+    end
+  end
+
+  // Check that the reciprocal is taken from a value that entered it six cycles before
+  logic [RECIPROCAL_LATENCY-1:0] reciprocal_history;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst)
+      reciprocal_history <= '0;
+    else
+      reciprocal_history <= {reciprocal_history[RECIPROCAL_LATENCY-2:0], u_reciprocal.valid};
+    if (check_armed && !rst && (alpha_partial || rho_reciprocal_take))
+      assert (reciprocal_history[RECIPROCAL_LATENCY-1])
+        else $error("reciprocal taken %0d cycles after no valid value", RECIPROCAL_LATENCY);
+  end
+
 endmodule

@@ -99,6 +99,7 @@ module cgeq_tb;
   int          received_by_key [int];
   int          packets_checked;
   int          last_drops;
+  int          batches_started;
   int          drops_base;
 
   // Stream drivers
@@ -426,6 +427,12 @@ module cgeq_tb;
     received_by_key[key] = received_by_key.exists(key) ? received_by_key[key] + 1 : 1;
     arrived_by_pass[tag][pass]++;
 
+    // Number the batches from reset in the order of their first results, as the gate counts are numbered
+    if (!header[59] && pass == 0 && subcarrier == 0) begin
+      $display("tb: %s: batch %0d since reset is tag %02h in slot %0d", run_label(), batches_started, tag, header[56]);
+      batches_started++;
+    end
+
     // Record pass progress and timing
     if (header[59]) begin
       check_abort_timing(tag, pass);
@@ -569,6 +576,7 @@ module cgeq_tb;
     monitor_active = 1'b0;
     packet_length = 0;
     reset_started = 1'b1;
+    batches_started = 0;
     trigger_stream = 0;
     trigger_all_streams = 1'b0;
   endtask
@@ -844,6 +852,8 @@ module cgeq_tb;
     end else begin
       $display("FIGURE pass_cycles %0.2f", figure);
     end
+    $display("FIGURE load_start_ns %0.3f", $realtime / 1ns - (cycle - pass_start_cycle[1]) * period_ns);
+    $display("FIGURE load_end_ns %0.3f", $realtime / 1ns - (cycle - pass_start_cycle[7]) * period_ns);
   endtask
 
   // Runs
@@ -1127,6 +1137,7 @@ module cgeq_tb;
     expect_remaining = 0;
     last_drops = 0;
     drops_base = 0;
+    batches_started = 0;
     final_drops = 0;
     dmap_previous = '0;
     dmap_was_waiting = 1'b0;
