@@ -55,6 +55,7 @@ module cgeq_matvec
 
   logic        start_pending;
   logic        issue_active;
+  logic [7:0]  issue_mask;
   logic [5:0]  issue_position;
   logic [2:0]  issue_frame;
   logic [2:0]  issue_iterations;
@@ -125,6 +126,7 @@ module cgeq_matvec
       issue_iterations <= context_iterations;
       issue_slot <= context_slot;
       issue_rb <= context_rb;
+      issue_mask <= pending_mask;
     end else if (issue_active) begin
       issue_position <= issue_position + 6'd1;
       if (issue_position == 6'd63)
@@ -132,7 +134,8 @@ module cgeq_matvec
     end
   end
 
-  assign gram_read_enable = issue_active;
+  // Read only the rows of active users; the lanes take nothing from an inactive row
+  assign gram_read_enable = issue_active & issue_mask[issue_position[4:2]];
   assign gram_read_slot = issue_slot;
   assign gram_read_address = {issue_rb, issue_position[4:0]};
 
@@ -379,7 +382,7 @@ module cgeq_matvec
 
       cgeq_clock_gate u_capture_gate (
         .clk         (unit_clk),
-        .enable      ((data_stage.valid & data_stage.first & (data_half == 1'(h)) & (data_row == 3'(u))
+        .enable      ((data_row_active & data_stage.first & (data_half == 1'(h)) & (data_row == 3'(u))
                        & (data_word == 2'(u / 2))) | rst),
         .test_enable (scan_en),
         .gated_clk   (capture_clk)

@@ -735,6 +735,10 @@ module cgeq_scalar
         base[u] = solution[recurrence_half][u];
       if (residual_update && u < 4)
         base[u] = residual_low[u];
+
+      // Hold an inactive user's update inputs at zero, so that its adders don't follow the shared selects
+      if (!mask[recurrence_half][u])
+        base[u] = 32'd0;
       for (int part = 0; part < 2; part++) begin
         if (first_residual)
           update_result[u][16 * part +: 16] = update_part(base[u][16 * part +: 16],
