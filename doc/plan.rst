@@ -263,6 +263,11 @@ zero), so the lane array and the scalar unit clock none of its registers:
   in which the pair's warm starts are loaded (the pair start and the second subcarrier's context step). The factor
   and the shift amount of an inactive user's update multipliers are held at zero, so that they don't follow the
   shared step size.
+* Gram reads. The array reads the Gram macro only for the rows of active users, so that the read data, and all
+  that follows it, stands still through an inactive row. The mask of the pair being issued travels with the issue
+  context, and the diagonal of an inactive user is not captured (its gain is zero whatever it holds).
+* Scalar unit's update inputs. The base of an inactive user's update (b, the stored r or p, or its own registers)
+  is held at zero, so that its adders don't follow the shared selects.
 * Reciprocal. The six stages of the scalar unit's reciprocal are clocked only behind a value that is taken later:
   sigma at step 38 and the new rho at its normalize step. A valid flag travels with the value.
 
