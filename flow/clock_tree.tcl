@@ -132,7 +132,8 @@ foreach inst [$block getInsts] {
 }
 
 # Build the tree
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # Hang each SRAM clock pin on its own clock's tree, ahead of the registers that write it
 # An SRAM needs 50 ps of hold at its inputs, while its outputs have most of the cycle to spare, so its pin goes on the

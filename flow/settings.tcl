@@ -100,6 +100,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
+# Leaf clusters of at most 30 sinks within 60 um, so that short leaf nets take small buffers
+set clock_cluster_size 30
+set clock_cluster_diameter 60
 # Gates at the root of a subtree: the unit gates, the scalar unit's user gates and the lane array's stage gates
 set root_gate_patterns {*u_unit_gate.u_icg u_scalar.g_user_gate*.u_user_gate.u_icg u_matvec.g_lane*.u_*_gate.u_icg
     u_matvec.u_sum_gate.u_icg}
