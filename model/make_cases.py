@@ -52,6 +52,10 @@ def random_gram(rng, antennas=64):
     return gram
 
 
+def scale_matrix(gram, level):
+    return [[entry * level for entry in row] for row in gram]
+
+
 def quantize_matrix(gram):
     matrix = []
     for k in range(model.USERS):
@@ -71,7 +75,7 @@ def qpsk(rng):
 
 
 class Batch:
-    def __init__(self, rng, slot, tag, n0, mask, k, rbs, passes, timeout=255):
+    def __init__(self, rng, slot, tag, n0, mask, k, rbs, passes, timeout=255, level=1.0):
         self.slot = slot
         self.tag = tag
         self.n0 = n0
@@ -82,7 +86,7 @@ class Batch:
         self.timeout = timeout
         self.subcarriers = model.SUBCARRIERS_PER_RB * rbs
         self.rng = rng
-        self.float_grams = [random_gram(rng) for _ in range(rbs)]
+        self.float_grams = [scale_matrix(random_gram(rng), level) for _ in range(rbs)]
         self.grams = [quantize_matrix(g) for g in self.float_grams]
         self.symbols = [[qpsk(rng) for _ in range(model.USERS)] for _ in range(self.subcarriers)]
         self.vectors = [self.matched_filter(sc) for sc in range(self.subcarriers)]
@@ -518,6 +522,49 @@ def case_stale_priors():
     return gram, prior, notes, model_prior
 
 
+def case_mask_change():
+    rng = random.Random(1016)
+    full = Batch(rng, 0, 0xE1, q12(0.1), 0xFF, 2, 1, 2)
+    lower = Batch(rng, 1, 0xE2, q12(0.15), 0x0F, 2, 1, 2)
+    upper = Batch(rng, 0, 0xE3, q12(0.08), 0xF0, 2, 1, 1)
+    gram = full.load() + lower.load() + upper.load()
+    prior = full.prior(1) + lower.prior(1)
+    notes = [
+        "Batch e1 in slot 0 (MASK ff), batch e2 in slot 1 (MASK 0f) and then batch e3 in slot 0 (MASK f0), "
+        "each with RBS 1 and K 2. Batches e1 and e2 have PASSES 2 and batch e3 has PASSES 1. Batch e3's "
+        "configuration waits until batch e1 frees slot 0.",
+        "Both slots stay busy, so the passes alternate with no gap between the last pair of one batch and the "
+        "first pair of the next: masks ff to 0f, 0f to ff, ff to 0f and 0f to f0. At each change the last "
+        "subcarrier of the old pair runs its updates while the first subcarrier of the new pair is in the lanes "
+        "under the new mask.",
+        "No packet is dropped, so DROPS is exactly 0 in every header.",
+        PRIOR_NOTE,
+    ]
+    return gram, prior, notes
+
+
+def case_weak_channel():
+    rng = random.Random(1017)
+    batch = Batch(rng, 0, 0xD1, 20, 0xFF, 2, 1, 2, level=1 / 12)
+
+    # The output unit's reciprocal must see a diagonal with its leading one in bit 8
+    for gram in batch.grams:
+        for k in range(model.USERS):
+            loaded = gram[k][k][0] + batch.n0
+            if not 256 <= loaded <= 511:
+                raise ValueError("weak_channel: A[%d][%d] is %d, outside 256 to 511" % (k, k, loaded))
+
+    notes = [
+        "Batch d1 in slot 0 (RBS 1, K 2, PASSES 2, MASK ff, N0 20 LSB) has Gram matrices and y at 1/12 of the "
+        "usual level, so that every user's loaded diagonal A_kk lies between 256 and 511 LSB in pass 0 and "
+        "its gain reciprocal starts from a value whose leading one is bit 8. The pass-1 priors raise some "
+        "diagonals above that range.",
+        "No packet is dropped, so DROPS is exactly 0 in every header.",
+        PRIOR_NOTE,
+    ]
+    return batch.load(), batch.prior(1), notes
+
+
 CASES = {
     "workload": case_workload,
     "halfload": case_halfload,
@@ -534,6 +581,8 @@ CASES = {
     "tie": case_tie,
     "load_abort": case_load_abort,
     "stale_priors": case_stale_priors,
+    "mask_change": case_mask_change,
+    "weak_channel": case_weak_channel,
 }
 
 

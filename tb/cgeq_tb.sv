@@ -161,6 +161,21 @@ module cgeq_tb;
   int          gram_held [$];
   int          prior_held [$];
 
+  // Prior packets cut off by their batch's abort, after a number of beats set for each case
+  int          prior_cut_beats;
+  bit          prior_cut [MAX_BEATS];
+  bit          prior_paused;
+  int          cut_tag;
+  int          cut_pass;
+  int          resume_tag;
+  int          resume_pass;
+  int          cuts_planned;
+  int          cuts_made;
+
+  // Unknown output bits
+  int          beats_taken;
+  int          unknown_cycles;
+
   // Random numbers
   function automatic logic [31:0] next_random();
     random_state = random_state ^ (random_state << 13);
@@ -318,10 +333,32 @@ module cgeq_tb;
     end
     expect_remaining = expect_packets;
     received_by_key.delete();
+
+    // Mark a cut in each prior packet whose pass ends in an abort in the model
+    cuts_planned = 0;
+    cuts_made = 0;
+    prior_paused = 1'b0;
+    for (int i = 0; i < prior_count; i++) begin
+      prior_cut[i] = 1'b0;
+    end
+    for (int i = 0; prior_cut_beats > 0 && i + prior_cut_beats < prior_count; i++) begin
+      if (prior_offset[i] == 0 && aborted_in(int'(prior_beats[i][55:48]), int'(prior_beats[i][47:46]))
+          && prior_offset[i + prior_cut_beats] == prior_cut_beats) begin
+        prior_cut[i + prior_cut_beats - 1] = 1'b1;
+        cuts_planned++;
+      end
+    end
+    beats_taken = 0;
+    unknown_cycles = 0;
     drops_exact = name != "malformed";
     $display("tb: %s: case %s loaded, %0d gram beats, %0d prior beats, %0d output packets expected, %0d drops",
              test_name, name, gram_count, prior_count, expect_packets, final_drops);
   endtask
+
+  // Tell whether the expected output of a pass is its abort packet alone
+  function automatic bit aborted_in(int tag, int pass);
+    return listed_by_pass[tag][pass] > 0 && expected_by_pass[tag][pass] == 0;
+  endfunction
 
   // Output checking
   function automatic int saturate_drops(int count);
@@ -531,6 +568,20 @@ module cgeq_tb;
                  dmap_tdata[55:48], window_pass, window_subcarrier);
       end
 
+      // Check that no output bit is unknown while the streams run
+      if (monitor_active) begin
+        if ($isunknown({gram_tready, prior_tready, dmap_tvalid, dmap_tlast})
+            || (dmap_tvalid && $isunknown(dmap_tdata))) begin
+          unknown_cycles++;
+          report_error($sformatf("unknown output bit: gram_tready %b prior_tready %b dmap_tvalid %b dmap_tlast %b %s",
+                                 gram_tready, prior_tready, dmap_tvalid, dmap_tlast,
+                                 $sformatf("dmap_tdata %h", dmap_tdata)));
+        end
+        if (dmap_moved) begin
+          beats_taken++;
+        end
+      end
+
       // Collect output beats
       if (dmap_moved && monitor_active) begin
         if (packet_length == 0) begin
@@ -683,15 +734,63 @@ module cgeq_tb;
     return arrived_by_pass[tag][pass - 1] > 0;
   endfunction
 
+  // Stop the prior stream after a cut beat, until the next packet's batch has all outputs of the pass before,
+  // or, with no such packet, until the cut batch's abort packet has arrived
+  task automatic stop_prior_stream(int index);
+    int header;
+    int next_tag;
+    int next_pass;
+
+    header = index - prior_offset[index];
+    cut_tag = int'(prior_beats[header][55:48]);
+    cut_pass = int'(prior_beats[header][47:46]);
+    resume_tag = -1;
+    resume_pass = 0;
+    for (int i = index + 1; i < prior_count; i++) begin
+      if (prior_offset[i] == 0) begin
+        next_tag = int'(prior_beats[i][55:48]);
+        next_pass = int'(prior_beats[i][47:46]);
+        if (next_pass > 0 && expected_by_pass[next_tag][next_pass - 1] > 0) begin
+          resume_tag = next_tag;
+          resume_pass = next_pass - 1;
+        end
+        break;
+      end
+    end
+    prior_paused = 1'b1;
+    cuts_made++;
+    if (resume_tag < 0) begin
+      $display("tb: %s: prior stream stopped after beat %0d of tag %02h pass %0d, until its abort", run_label(),
+               prior_offset[index], cut_tag, cut_pass);
+    end else begin
+      $display("tb: %s: prior stream stopped after beat %0d of tag %02h pass %0d, until tag %02h pass %0d is done",
+               run_label(), prior_offset[index], cut_tag, cut_pass, resume_tag, resume_pass);
+    end
+  endtask
+
+  function automatic bit prior_resume_due();
+    if (resume_tag < 0) begin
+      return arrived_by_pass[cut_tag][cut_pass] > 0;
+    end
+    return received_by_pass[resume_tag][resume_pass] == expected_by_pass[resume_tag][resume_pass];
+  endfunction
+
   task automatic drive_prior();
     if (prior_moved) begin
       prior_moved = 1'b0;
       prior_tvalid = 1'b0;
       if (!streams_frozen) begin
+        if (prior_cut[prior_next]) begin
+          stop_prior_stream(prior_next);
+        end
         prior_next++;
       end
     end
-    if (streams_frozen || prior_tvalid) begin
+    if (prior_paused && prior_resume_due()) begin
+      prior_paused = 1'b0;
+      $display("tb: %s: prior stream resumed at cycle %0d", run_label(), cycle);
+    end
+    if (streams_frozen || prior_tvalid || prior_paused) begin
       return;
     end
     if (prior_running && prior_next < prior_count && !prior_gate[prior_next] && prior_ready(prior_next)
@@ -801,8 +900,13 @@ module cgeq_tb;
     if (packet_length != 0) begin
       report_error($sformatf("%s: output packet left unfinished", case_name));
     end
+    if (cuts_made != cuts_planned) begin
+      report_error($sformatf("%s: prior stream stopped %0d times, expected %0d", case_name, cuts_made, cuts_planned));
+    end
     $display("tb: %s: case %s complete, %0d packets checked in %0d cycles, last DROPS %0d", test_name, case_name,
              packets_checked, cycle - start, last_drops);
+    $display("tb: %s: case %s: %0d output beats taken, %0d cycles with an unknown output bit", test_name, case_name,
+             beats_taken, unknown_cycles);
   endtask
 
   // Queue a case to start on the falling edge after the sampled one
@@ -1152,6 +1256,12 @@ module cgeq_tb;
     idle_window = 1'b0;
     abort_timing_check = 1'b0;
     hold_round_beats = 1'b0;
+    prior_cut_beats = 0;
+    prior_paused = 1'b0;
+    cuts_planned = 0;
+    cuts_made = 0;
+    beats_taken = 0;
+    unknown_cycles = 0;
 
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
@@ -1170,20 +1280,30 @@ module cgeq_tb;
       "halfload": run_free("halfload", 1'b1);
       "idle": run_idle();
       "backpressure": run_backpressure();
-      "sigma": run_free(test_name, 1'b0);
+      "sigma": begin
+        run_free(test_name, 1'b0);
+        run_next("weak_channel", 1'b0);
+      end
       "malformed": begin
         run_free(test_name, 1'b0);
         run_next("drops", 1'b0);
+        run_next("load_abort", 1'b0);
       end
       "limits": begin
         junk_remaining = 300;
         $display("tb: limits: 300 one-beat packets of type f go ahead of the case");
         run_free(test_name, 1'b0);
         run_next("gapless", 1'b1);
+        run_next("mask_change", 1'b1);
       end
       "timeout": begin
         abort_timing_check = 1'b1;
         run_free(test_name, 1'b0);
+
+        // Cut each aborted batch's priors after data beat 0, so that the batch times out while they stream
+        prior_cut_beats = 2;
+        run_next("stale_priors", 1'b0);
+        prior_cut_beats = 0;
         abort_timing_check = 1'b0;
         run_tie();
       end
