@@ -599,7 +599,7 @@ module cgeq_matvec
           else $error("lane_q %h for inactive row %0d of half %0d", lane_q, q_row, q_half);
     end
     if (check_armed && !rst && sum_closed_before)
-      assert (sum_registers == sum_before)
+      assert (sum_registers === sum_before)
         else $error("an accumulator changed while its gate was closed");
   end
 
@@ -638,13 +638,13 @@ module cgeq_matvec
           else $error("lane %0d: product, partial and operand gate enables %b, expected %b, masks %02h and %02h", l,
                       stage_enable, stage_expected, mask[0], mask[1]);
       if (check_armed && !rst && closed_before[0])
-        assert (operand_registers == operand_before)
+        assert (operand_registers === operand_before)
           else $error("lane %0d: an operand register changed while its gate was closed", l);
       if (check_armed && !rst && closed_before[1])
-        assert (partial_registers == partial_before)
+        assert (partial_registers === partial_before)
           else $error("lane %0d: a partial product changed while its gate was closed", l);
       if (check_armed && !rst && closed_before[2])
-        assert (product_registers == product_before)
+        assert (product_registers === product_before)
           else $error("lane %0d: a product register changed while its gate was closed", l);
     end
   end

@@ -171,7 +171,7 @@ module cgeq_reciprocal
           else $error("reciprocal stage enables %b, valid values in stages %b", stage_enable, {valid_before, valid});
       for (int k = 0; k < 6; k++)
         if (armed && !rst && closed_before[k])
-          assert (stage_registers[k] == registers_before[k])
+          assert (stage_registers[k] === registers_before[k])
             else $error("reciprocal stage %0d changed while its gate was closed", k + 1);
     end
   end

@@ -168,12 +168,25 @@ module cgeq_scalar
 
   always_ff @(posedge pending_clk) begin
     first_id <= pair_id & ~18'd1;
-    first_mask <= pair_mask;
   end
 
   always_ff @(posedge second_clk) begin
     second_id <= {pending_id, 1'b1};
-    second_mask <= pending_mask;
+  end
+
+  // Clear the masks at reset, because they open the user gates
+  always_ff @(posedge pending_clk) begin
+    if (rst)
+      first_mask <= 8'd0;
+    else
+      first_mask <= pair_mask;
+  end
+
+  always_ff @(posedge second_clk) begin
+    if (rst)
+      second_mask <= 8'd0;
+    else
+      second_mask <= pending_mask;
   end
 
   assign id = {second_id, first_id};
@@ -1100,7 +1113,7 @@ module cgeq_scalar
           else $error("user %0d: enables %b open below the closed user gate", u, child_enable);
       end
       if (check_armed && !rst && closed_before)
-        assert (user_registers == registers_before)
+        assert (user_registers === registers_before)
           else $error("user %0d: a register changed while the user gate was closed", u);
     end
   end
