@@ -116,22 +116,23 @@ specification alone. Rows S1 and S2 are faults of the RTL found later by simulat
      - medium
      - The sigma stage takes zero in place of an inactive user's direction entry. (The lanes never load an
        inactive entry, and rho's squares and the direction exponent already take active users only.)
-     - assertion on the array's inactive rows; four-state simulation of the bench's ``sigma`` run (masks 0x01
-       and 0x03)
+     - own check ``xprop-bench``: the bench's ``sigma`` run (masks 0x01 and 0x03) in four states with every
+       assertion, no unknown output bit
    * - P4
      - When a pair of a batch with mask 0x0F follows one with mask 0xFF, the old B's last updates run while the new
        A's mask is loaded. A zero factor taken from A's mask would freeze the old B's users 4 to 7.
      - medium
      - Every mask-driven enable and select uses the mask of the subcarrier whose data it processes, in the scalar
        unit the mask of the half in the recurrence, as the specification now says.
-     - bench runs ``limits`` (masks 0xFF, 0x80, 0x00) and ``sigma`` (0x01, 0x03, 0xFF), bit for bit; assertion
-       that no user gate opens outside its batch's mask
+     - case ``mask_change`` in bench run ``limits`` (masks ff, 0f and f0 with pairs back to back), bit for bit,
+       which fails on a scalar unit that takes A's mask for both halves; assertion that no user gate opens outside
+       its batch's mask
    * - P5
      - The old B's final result and B's mask reload meet near step 28 of the new A, with the margin not stated.
      - low
      - The specification states it: the old B's last use of its mask is at the new A's step 27 and the reload takes
        effect from step 29.
-     - bench runs ``limits`` and ``gapless`` (pairs of different batches back to back)
+     - case ``mask_change`` in bench run ``limits``
    * - S1
      - A Gram or matched-filter packet for a slot right after a malformed one that aborted the slot was still taken
        and written for one cycle and not counted, so every later DROPS field was one short of the model's.

@@ -410,7 +410,7 @@ The reference model under model/ writes the bench's vectors into tests/cases/. T
 checks every output beat against them, and its ``workload`` run measures the throughput as ``FIGURE pass_cycles``.
 Its ``idle``, ``halfload`` and ``workload`` runs give the activity for the three power figures.
 
-Mutation testing (sign-off's draw at commit 3ac60d3) caught 45 of 51 mutants, with one proved equivalent. The five
+Mutation testing (sign-off's draw on the tree of commit 1252b04) caught 45 of 50 mutants. The five
 survivors change nothing at the ports, and each was probed on all twelve runs:
 
 =================================== ==========================================================================
