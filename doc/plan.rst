@@ -411,7 +411,8 @@ checks every output beat against them, and its ``workload`` run measures the thr
 Its ``idle``, ``halfload`` and ``workload`` runs give the activity for the three power figures.
 
 Mutation testing (sign-off's draw on the tree of commit 1252b04) caught 45 of 50 mutants. The five
-survivors change nothing at the ports, and each was probed on all twelve runs:
+survivors change nothing at the ports. They are the five of the draw at commit 3ac60d3, where each was probed on
+all twelve runs:
 
 =================================== ==========================================================================
 Survivor                            Why no port sees it
