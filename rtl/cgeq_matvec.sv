@@ -134,8 +134,9 @@ module cgeq_matvec
     end
   end
 
-  // Read only the rows of active users; the lanes take nothing from an inactive row
-  assign gram_read_enable = issue_active & issue_mask[issue_position[4:2]];
+  // Read only the words of active entries; the lanes take nothing from a word whose two entries are inactive
+  assign gram_read_enable = issue_active & issue_mask[issue_position[4:2]]
+                            & (issue_mask[{issue_position[1:0], 1'b0}] | issue_mask[{issue_position[1:0], 1'b1}]);
   assign gram_read_slot = issue_slot;
   assign gram_read_address = {issue_rb, issue_position[4:0]};
 
@@ -234,8 +235,16 @@ module cgeq_matvec
   assign mask = {second_mask, first_mask};
   assign diagonal_load = {second_load, first_load};
 
-  // Direction registers, two entries a write
+  // Direction registers, two entries a write, below one gate for every write
   logic [1:0][3:0][1:0][31:0] direction;
+  logic                       direction_clk;
+
+  cgeq_clock_gate u_direction_gate (
+    .clk         (unit_clk),
+    .enable      (direction_write | rst),
+    .test_enable (scan_en),
+    .gated_clk   (direction_clk)
+  );
 
   for (genvar h = 0; h < 2; h++) begin : g_direction_half
     for (genvar w = 0; w < 4; w++) begin : g_direction_word
@@ -243,7 +252,7 @@ module cgeq_matvec
       logic [1:0][31:0]  word_value;
 
       cgeq_clock_gate u_word_gate (
-        .clk         (unit_clk),
+        .clk         (direction_clk),
         .enable      ((direction_write & (direction_half == 1'(h)) & (direction_word == 2'(w))) | rst),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
@@ -375,13 +384,23 @@ module cgeq_matvec
   logic [1:0][7:0][15:0] loaded_diagonal;
 
   for (genvar h = 0; h < 2; h++) begin : g_capture_half
+    logic half_capture_clk;
+
+    // Open for the diagonal word of an active row in product 0, below which each user's capture gate hangs
+    cgeq_clock_gate u_half_capture_gate (
+      .clk         (unit_clk),
+      .enable      ((data_row_active & data_stage.first & (data_half == 1'(h)) & (data_word == data_row[2:1])) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (half_capture_clk)
+    );
+
     for (genvar u = 0; u < USERS; u++) begin : g_capture_user
       logic        capture_clk;
       logic [15:0] gram_value;
       logic [15:0] loaded_value;
 
       cgeq_clock_gate u_capture_gate (
-        .clk         (unit_clk),
+        .clk         (half_capture_clk),
         .enable      ((data_row_active & data_stage.first & (data_half == 1'(h)) & (data_row == 3'(u))
                        & (data_word == 2'(u / 2))) | rst),
         .test_enable (scan_en),

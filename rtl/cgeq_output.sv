@@ -367,11 +367,14 @@ module cgeq_output (
     reciprocal_value    <= feed_a;
   end
 
-  cgeq_reciprocal u_reciprocal (
+  // Take only the diagonals of active users, since an inactive user's gain is zero
+  cgeq_reciprocal #(
+    .GATED (1'b1)
+  ) u_reciprocal (
     .clk      (gain_clk),
     .rst      (rst),
     .scan_en  (scan_en),
-    .valid    (1'b1),
+    .valid    (feed_tag.valid & feed_tag.active),
     .value    ({20'd0, reciprocal_value}),
     .mantissa (reciprocal_mantissa),
     .shift    (reciprocal_shift)
