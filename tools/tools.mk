@@ -48,5 +48,10 @@ $(EQUIV_DIR)/$(EQUIV_STAGE).pass: $(BUILD)/$(EQUIV_STAGE).odb $(BUILD)/synth/cge
 	cd $(realpath $(BUILD)) && eqcheck --config equiv/$(EQUIV_STAGE)/job.yaml 2>&1 | tee $(abspath $(LOGS))/$(EQUIV_STAGE).equiv.log
 	@touch $@
 
-# Poppy runs the four-state reset simulation, given the top module and then the sources
+# Poppy runs the four-state reset simulations, given the top module and then the sources
+# A layout netlist runs with the cell models' specify blocks off, because the check judges values, not timing.
 FOUR_STATE_SIM = poppy sim --seed 1 --top
+FOUR_STATE_NETLIST_SIM = poppy sim --seed 1 -nospecify --top
+
+# Poppy runs the bench in four states on one thread, with the bench's time scale, assertions included
+FOUR_STATE_BENCH_SIM = poppy sim --seed 1 --threads 1 --timescale 1ns/1ps --top
