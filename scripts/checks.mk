@@ -3,8 +3,8 @@
 # Layout to judge, and its extracted parasitics where the flow has written them
 CHECKS_DEF ?= $(BUILD)/final.def
 CHECKS_SPEF ?= $(wildcard $(BUILD)/final.spef)
-CHECKS_DIR := build/checks
-OWN_CHECKS := scan-shift reset-xprop vt-mix gated-flops port-skew power
+CHECKS_DIR ?= build/checks
+OWN_CHECKS := scan-shift reset-xprop reset-netlist xprop-bench vt-mix gated-flops port-skew power
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -37,6 +37,15 @@ scan-shift:
 reset-xprop:
 	$(call run_check,reset_xprop,10m,env FOUR_STATE_SIM='$(FOUR_STATE_SIM)' tclsh scripts/reset_xprop.tcl $(RTL))
 
+reset-netlist:
+	$(call run_check,reset_netlist,10m,env FOUR_STATE_NETLIST_SIM='$(FOUR_STATE_NETLIST_SIM)' \
+	    tclsh scripts/reset_netlist.tcl $(CHECKS_DEF))
+
+# Run the bench's sigma run on the RTL in four states; it needs no layout
+xprop-bench:
+	$(call run_check,xprop_bench,10m,env FOUR_STATE_BENCH_SIM='$(FOUR_STATE_BENCH_SIM)' \
+	    CHECK_WORK=$(CHECKS_DIR)/xprop_bench tclsh scripts/xprop_bench.tcl $(RTL))
+
 vt-mix:
 	$(call run_check,vt_mix,5m,tclsh scripts/vt_mix.tcl $(CHECKS_DEF))
 
@@ -47,4 +56,4 @@ port-skew:
 	$(call run_check,port_skew,30m,tclsh scripts/port_skew.tcl $(CHECKS_DEF) $(CHECKS_SPEF))
 
 power:
-	$(call run_check,power,150m,tclsh scripts/power.tcl $(CHECKS_DEF) $(CHECKS_SPEF))
+	$(call run_check,power,80m,tclsh scripts/power.tcl $(CHECKS_DEF) $(CHECKS_SPEF))

@@ -66,7 +66,8 @@ int main(int argc, char** argv) {
     top->final();
 
     // Report the window in ticks, which the trace file's durations need
-    if (traced) std::printf("power_main: traced ticks %llu to %llu\n", (unsigned long long)opened,
-                            (unsigned long long)closed);
+    if (traced)
+        std::printf("power_main: traced ticks %llu to %llu of %.0f per ns\n", (unsigned long long)opened,
+                    (unsigned long long)closed, ticks_per_ns);
     return context->gotFinish() ? 0 : 1;
 }

@@ -8,9 +8,15 @@ proc verdict {passed figure} {
     exit [expr {$passed ? 0 : 1}]
 }
 
+# Name the tool of a command line, also behind taskset -c CORES
+proc tool_name {command} {
+    return [file tail [lindex $command [expr {[lindex $command 0] eq "taskset" ? 3 : 0}]]]
+}
+
 # Run one tool with its output in a log, and return its exit status
 proc run_status {log args} {
-    puts "$::check_name: running [file tail [lindex $args 0]], log in $log"
+    set tool [tool_name $args]
+    puts "$::check_name: running $tool, log in $log"
     set started [clock seconds]
     set status 0
     if {[catch {exec {*}$args > $log 2>@1} message options]} {
@@ -23,12 +29,12 @@ proc run_status {log args} {
                 set status "killed by [lindex $code 2]"
             }
             default {
-                puts "$::check_name: [file tail [lindex $args 0]] did not start: $message"
-                verdict 0 "could not run [file tail [lindex $args 0]]"
+                puts "$::check_name: $tool did not start: $message"
+                verdict 0 "could not run $tool"
             }
         }
     }
-    puts "$::check_name: [file tail [lindex $args 0]] ended with status $status after [expr {[clock seconds] - $started}] s"
+    puts "$::check_name: $tool ended with status $status after [expr {[clock seconds] - $started}] s"
     return $status
 }
 
@@ -41,7 +47,7 @@ proc run_logged {log args} {
         foreach line [lrange $lines end-9 end] {
             puts "    $line"
         }
-        verdict 0 "[file tail [lindex $args 0]] failed, see $log"
+        verdict 0 "[tool_name $args] failed, see $log"
     }
 }
 
