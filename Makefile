@@ -193,10 +193,12 @@ views-trial: views
 
 # Whole sign-off, from a clean build
 # The project's own checks run also when sign-off fails, and any failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final
-	signoff run signoff/cgeq.toml --out build/signoff/full; status=$$?; \
+	signoff run signoff/cgeq.toml $(SIGNOFF_FLAGS) --out build/signoff/full; status=$$?; \
 	    $(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def || status=1; \
 	    $(MAKE) own-checks || status=1; \
 	    exit $$status
