@@ -322,7 +322,8 @@ Size
 
 The first synthesis at LANES = 2 (slow corner, LVT base) counted 71,869 cells, 14,736 of them flops, for 9,464 um2
 of standard cells, against the planned 50,000 placed instances. The planned size is corrected to this count, and the
-design is neither padded nor cut.
+design is neither padded nor cut. The table gives that synthesis by unit; the RTL with the gating by user counts
+73,093 cells and 14,840 flops for 9,581 um2, most of the difference in the scalar unit (39,932 cells).
 
 =========================== ========= ========= ===========
 Unit                        Cells     Flops     Area (um2)
@@ -351,10 +352,15 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide as it is tall. Utilization is the area of the standard cells and the
 macros over the core area less the keep-out, with every flop counted at the area of its scan flop (SDFHx1), before
-taps, clock tree and repair. The core is sized at 54% on that count from the first synthesis: 10,538 um2 of cells
-and 6,340 um2 of macros give a core of 218.43 x 144.18 um (54.2%) inside a die of 222.75 x 148.50 um, with a
-margin of 2.16 um. This differs from the
-sign-off tool's utilization, which counts taps and the keep-out, so the project's floorplan check reports it.
+taps, clock tree and repair. The core was sized at 54% on that count from the first synthesis: 10,538 um2 of cells
+and 6,340 um2 of macros gave a core of 218.43 x 144.18 um (54.2%) inside a die of 222.75 x 148.50 um, with a
+margin of 2.16 um. This differs from the sign-off tool's utilization, which counts taps and the keep-out, so the
+project's floorplan check reports it.
+
+The outline is fixed at the RTL freeze, so the floorplan takes the die and the margin as numbers, and the floorplan
+check fails when the die, its 1.5:1 ratio, the margin or the keep-out differ. Utilization is then a measured figure
+on the fixed core, and it rises as later RTL adds cells. The RTL with the gating by user (73,093 cells, 14,840 flops)
+gives 54.6%, 0.4 points above the first synthesis.
 
 The four 256x128 macros are 16.72 x 84 um, two thirds of the core's height, and each walls off a column. Their pins
 are all on one side edge (M4), so each stands at R0 or MY with its pins towards the unit that uses it. The two
