@@ -309,7 +309,13 @@ RTL freeze
 ----------
 
 The RTL and the outline are frozen at commit 82c6c22, the RTL of the first full pass (run U, SIGNOFF PASS). From then
-on an RTL change needs a reason from a report, a review or a failing test.
+on an RTL change needs a reason from a report, a review or a failing test. Three changes have been made since:
+
+* the gating by user, whose reason is the half-load power check of runs T and U (78.4% and 78.6% of full load),
+  with review rows P1 to P5;
+* the ingress and prior faults of review rows S1 and S2, whose reason is a simulation against the model, with
+  their cases;
+* the clearing of the scalar unit's masks at reset, whose reason is the four-state run of the bench (review row P3).
 
 Scan
 ----
