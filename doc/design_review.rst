@@ -102,7 +102,8 @@ specification alone. Rows S1 and S2 are faults of the RTL found later by simulat
      - high
      - Measure idle, half and full load on the routed layout of the change before adopting it, and add cuts that
        don't rest on those figures where it misses (the prior unit's and the output unit's work for inactive users).
-     - own check ``power`` on each routed run of the change (runs/own_checks.rst)
+     - own check ``power`` on runs V and W and on the layout that ``make signoff`` rebuilds (runs/power_half_load.rst,
+       runs/own_checks.rst)
    * - P2
      - The zero of an inactive entry, of an inactive row's q and of an inactive user's factor and shift are selects
        on single-cycle paths of the recurrence (the accumulator, the q rounding path, the update bank).

@@ -54,6 +54,19 @@ U                                       global      +23.6     0.0        +5.4  2
 U                                       detailed    +28.4     0.0        +5.5  2        0     18,151      58%
                                         route
 U     sign-off of U after its ECO stage sign-off    +40.5     0.0        +5.4  2        0     18,163      57.7%
+V     RTL gated by user (73,886 cells), placement   -43.8     -505.4     --    --       --    17,608      56%
+      fixed outline, root gates moved
+V                                       clock tree  +25.1     0.0        +5.9  --       --    18,346      58%
+V                                       global      +11.9     0.0        +7.9  2        --    18,492      59%
+                                        route
+V                                       ECO         +21.2     0.0        +7.5  2        0     18,508      59%
+W     V with Gram rows of active users  placement   -105.4    -3,299.5   --    --       --    17,562      56%
+      only, update inputs held, tree
+      clusters of 30 within 60 um
+W                                       clock tree  +27.9     0.0        +5.3  --       --    18,389      58%
+W                                       global      +15.4     0.0        +6.2  1        --    18,484      59%
+                                        route
+W                                       ECO         +14.7     0.0        +6.3  1        0     18,512      59%
 ===== ================================= =========== ========= ========== ===== ======== ===== =========== ======
 
 Util is the placer's figure after repair, taps and port buffers included, and after the tree also the tree and hold
@@ -69,4 +82,6 @@ Records:
 * ``cts_hold_buffers.rst``: runs J to M, SRAM clock pins, scan order and the hold margin at the clock tree.
 * ``route_macro_grid.rst``: runs N to S, layer adjustments and the macro grid at global route.
 * ``signoff_first_layout.rst``: runs T and U, the first two whole sign-off runs, of which U passed.
+* ``power_half_load.rst``: runs V and W and the tree builds on V's placement, the half-load power of the gating
+  by user.
 
