@@ -146,7 +146,7 @@ module cgeq_reciprocal
     logic [5:0][77:0] registers_before;
 
     for (genvar k = 0; k < 6; k++) begin : g_stage
-      assign stage_enable[k] = g_gated.g_stage_gate[k].u_stage_gate.enable;
+      assign stage_enable[k] = g_gated.stage_enable[k];
     end
 
     assign stage_registers[0] = 78'({value_1, length_1});

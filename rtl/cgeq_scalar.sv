@@ -197,9 +197,13 @@ module cgeq_scalar
   logic [7:0] user_clk;
 
   for (genvar u = 0; u < USERS; u++) begin : g_user_gate
+    logic enable;
+
+    assign enable = mask[0][u] | mask[1][u] | pair_start | second_take;
+
     cgeq_clock_gate u_user_gate (
       .clk         (unit_clk),
-      .enable      (mask[0][u] | mask[1][u] | pair_start | second_take | rst),
+      .enable      (enable | rst),
       .test_enable (scan_en),
       .gated_clk   (user_clk[u])
     );
@@ -348,9 +352,13 @@ module cgeq_scalar
     logic        entry_clk;
     logic [31:0] entry;
 
+    logic enable;
+
+    assign enable = (q_take[k][0] & mask[0][k]) | (q_take[k][1] & mask[1][k]);
+
     cgeq_clock_gate u_entry_gate (
       .clk         (user_clk[k]),
-      .enable      ((q_take[k][0] & mask[0][k]) | (q_take[k][1] & mask[1][k]) | rst),
+      .enable      (enable | rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -437,13 +445,17 @@ module cgeq_scalar
   logic [5:0]  reciprocal_shift;
 
   // Take sigma at its check and the new rho at its normalize step, the only values whose reciprocal is used
+  logic reciprocal_valid;
+
+  assign reciprocal_valid = sigma_check | normalize_length;
+
   cgeq_reciprocal #(
     .GATED (1'b1)
   ) u_reciprocal (
     .clk      (unit_clk),
     .rst      (rst),
     .scan_en  (scan_en),
-    .valid    (sigma_check | normalize_length),
+    .valid    (reciprocal_valid),
     .value    (sigma_check ? lane_sigma : rho_new),
     .mantissa (reciprocal_mantissa),
     .shift    (reciprocal_shift)
@@ -608,9 +620,13 @@ module cgeq_scalar
     logic        operand_user_clk;
     logic [31:0] operand_value;
 
+    logic enable;
+
+    assign enable = operand_take[u];
+
     cgeq_clock_gate u_operand_user_gate (
       .clk         (user_clk[u]),
-      .enable      (operand_take[u] | rst),
+      .enable      (enable | rst),
       .test_enable (scan_en),
       .gated_clk   (operand_user_clk)
     );
@@ -666,6 +682,8 @@ module cgeq_scalar
   for (genvar u = 0; u < USERS; u++) begin : g_update_user
     logic       partial_clk;
     logic       scaled_clk;
+    logic       partial_enable;
+    logic       scaled_enable;
     logic       user_active;
     logic [15:0] user_mantissa;
     logic       user_square;
@@ -679,16 +697,19 @@ module cgeq_scalar
     assign user_round_down = user_active & round_down;
     assign user_right_shift = user_active ? right_shift : 6'd0;
 
+    assign partial_enable = update_partial & mask[recurrence_half][u];
+    assign scaled_enable = update_scaled_pending & mask[recurrence_half][u];
+
     cgeq_clock_gate u_partial_gate (
       .clk         (user_clk[u]),
-      .enable      ((update_partial & mask[recurrence_half][u]) | rst),
+      .enable      (partial_enable | rst),
       .test_enable (scan_en),
       .gated_clk   (partial_clk)
     );
 
     cgeq_clock_gate u_scaled_gate (
       .clk         (user_clk[u]),
-      .enable      ((update_scaled_pending & mask[recurrence_half][u]) | rst),
+      .enable      (scaled_enable | rst),
       .test_enable (scan_en),
       .gated_clk   (scaled_clk)
     );
@@ -771,9 +792,13 @@ module cgeq_scalar
     logic        residual_clk;
     logic [31:0] residual_value;
 
+    logic enable;
+
+    assign enable = (first_residual | residual_update) & mask[recurrence_half][u];
+
     cgeq_clock_gate u_residual_gate (
       .clk         (user_clk[u]),
-      .enable      (((first_residual | residual_update) & mask[recurrence_half][u]) | rst),
+      .enable      (enable | rst),
       .test_enable (scan_en),
       .gated_clk   (residual_clk)
     );
@@ -792,9 +817,13 @@ module cgeq_scalar
     logic        direction_clk;
     logic [31:0] direction_value;
 
+    logic enable;
+
+    assign enable = (first_square | direction_update) & mask[recurrence_half][u];
+
     cgeq_clock_gate u_direction_gate (
       .clk         (user_clk[u]),
-      .enable      (((first_square | direction_update) & mask[recurrence_half][u]) | rst),
+      .enable      (enable | rst),
       .test_enable (scan_en),
       .gated_clk   (direction_clk)
     );
@@ -821,9 +850,13 @@ module cgeq_scalar
       assign solution_load = (h == 0) ? pair_start : second_take;
       assign solution_step = solution_update & !last[h] & (recurrence_half == 1'(h)) & mask[h][u];
 
+      logic enable;
+
+      assign enable = solution_load | solution_step;
+
       cgeq_clock_gate u_solution_gate (
         .clk         (user_clk[u]),
-        .enable      (solution_load | solution_step | rst),
+        .enable      (enable | rst),
         .test_enable (scan_en),
         .gated_clk   (solution_clk)
       );
@@ -1079,15 +1112,15 @@ module cgeq_scalar
     logic [335:0] registers_before;
     logic         closed_before;
 
-    assign user_enable[u] = g_user_gate[u].u_user_gate.enable;
+    assign user_enable[u] = g_user_gate[u].enable;
     assign selected = mask[0][u] | mask[1][u];
-    assign child_enable[0] = g_operand[u].u_operand_user_gate.enable;
-    assign child_enable[1] = g_update_user[u].u_partial_gate.enable;
-    assign child_enable[2] = g_update_user[u].u_scaled_gate.enable;
-    assign child_enable[3] = g_residual[u].u_residual_gate.enable;
-    assign child_enable[4] = g_direction[u].u_direction_gate.enable;
-    assign child_enable[5] = g_solution_half[0].g_solution_user[u].u_solution_gate.enable;
-    assign child_enable[6] = g_solution_half[1].g_solution_user[u].u_solution_gate.enable;
+    assign child_enable[0] = g_operand[u].enable;
+    assign child_enable[1] = g_update_user[u].partial_enable;
+    assign child_enable[2] = g_update_user[u].scaled_enable;
+    assign child_enable[3] = g_residual[u].enable;
+    assign child_enable[4] = g_direction[u].enable;
+    assign child_enable[5] = g_solution_half[0].g_solution_user[u].enable;
+    assign child_enable[6] = g_solution_half[1].g_solution_user[u].enable;
     assign user_registers[303:0] = {operand[u], partial_low[2 * u], partial_low[2 * u + 1], partial_high[2 * u],
                                     partial_high[2 * u + 1], scaled[2 * u], scaled[2 * u + 1], scaled_big[2 * u +: 2],
                                     scaled_negative[2 * u +: 2], residual[u], direction_new[u], solution[0][u],
@@ -1095,7 +1128,7 @@ module cgeq_scalar
 
     // User 7 takes its q straight from the lanes
     if (u < 7) begin : g_entry
-      assign child_enable[7] = g_q_buffer[u].u_entry_gate.enable;
+      assign child_enable[7] = g_q_buffer[u].enable;
       assign user_registers[335:304] = q_buffer[u];
     end else begin : g_no_entry
       assign child_enable[7] = 1'b0;
@@ -1234,7 +1267,7 @@ module cgeq_scalar
     if (rst)
       reciprocal_history <= '0;
     else
-      reciprocal_history <= {reciprocal_history[RECIPROCAL_LATENCY-2:0], u_reciprocal.valid};
+      reciprocal_history <= {reciprocal_history[RECIPROCAL_LATENCY-2:0], reciprocal_valid};
     if (check_armed && !rst && (alpha_partial || rho_reciprocal_take))
       assert (reciprocal_history[RECIPROCAL_LATENCY-1])
         else $error("reciprocal taken %0d cycles after no valid value", RECIPROCAL_LATENCY);
