@@ -202,12 +202,10 @@ dict for {inst arrival} $register_arrival {
         dict lappend groups [$driver getInst] $arrival
     }
 }
-set moved_gates 0
-dict for {gate arrivals} $groups {
-    set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $register_mean}]
-    if {abs($offset) <= $gate_offset_limit} continue
-    set clock_pin [$gate findITerm CLK]
-    set aim [expr {[slow_arrival [$gate getName]/CLK] - $offset}]
+
+# Hang a clock pin on the net of its own clock's tree that moves its arrival by the offset, and return that net
+proc move_clock_pin {clock_pin offset} {
+    set aim [expr {[slow_arrival [[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]] - $offset}]
     lassign [center_of $clock_pin] pin_x pin_y
     set best ""
     foreach candidate [tree_nets [clock_source [$clock_pin getNet]]] {
@@ -219,16 +217,43 @@ dict for {gate arrivals} $groups {
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
         set cost [expr {abs($late - $aim) + $distance}]
         if {$best eq "" || $cost < $best_cost} {
-            lassign [list $candidate $cost $late] best best_cost best_late
+            lassign [list $candidate $cost] best best_cost
         }
     }
-    if {$best eq "" || $best eq [$clock_pin getNet]} continue
+    if {$best eq "" || $best eq [$clock_pin getNet]} {
+        return ""
+    }
     $clock_pin disconnect
     $clock_pin connect $best
+    return $best
+}
+
+set moved_gates 0
+dict for {gate arrivals} $groups {
+    set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $register_mean}]
+    if {abs($offset) <= $gate_offset_limit} continue
+    set best [move_clock_pin [$gate findITerm CLK] $offset]
+    if {$best eq ""} continue
     incr moved_gates
     puts [format "Clock gate %s: %d registers %+.1f ps from the mean, clock pin moved to %s" \
         [$gate getName] [llength $arrivals] $offset [$best getName]]
 }
+
+# Move the clock pin of each register on the root's tree that strays from the mean arrival
+# These are the skid buffers' port registers and the reset tree, which stand at the edges, far from the root.
+set moved_registers 0
+dict for {inst arrival} $register_arrival {
+    set clock_pin [$inst findITerm CLK]
+    set driver [driver_of [clock_source [$clock_pin getNet]]]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    set offset [expr {$arrival - $register_mean}]
+    if {abs($offset) <= $gate_offset_limit} continue
+    set best [move_clock_pin $clock_pin $offset]
+    if {$best eq ""} continue
+    incr moved_registers
+    puts [format "Register %s: %+.1f ps from the mean, clock pin moved to %s" [$inst getName] $offset [$best getName]]
+}
+puts "Registers on the root's tree: $moved_registers moved"
 puts "Clock gates: $moved_gates moved, registers at [format %.1f $register_mean] ps on average"
 
 # Reorder each scan chain by clock leaf
