@@ -239,22 +239,29 @@ dict for {gate arrivals} $groups {
         [$gate getName] [llength $arrivals] $offset [$best getName]]
 }
 
-# Move the clock pin of each register on the root's tree that strays from the mean arrival
-# These are the skid buffers' port registers and the reset tree, which stand at the edges, far from the root.
-set moved_registers 0
+# Move the clock pins of the registers on the root's tree that stray from the mean arrival
+# These are the skid buffers' port registers, the SRAM read flags and the reset tree, which stand at the edges, far
+# from the root. The registers of one unit that go to one tree net get a buffer of their own there, so that their
+# load doesn't slow that net's edges, and they aim the buffer's delay earlier.
+set register_buffer_lead 45
+set moved_to {}
 dict for {inst arrival} $register_arrival {
     set clock_pin [$inst findITerm CLK]
     set driver [driver_of [clock_source [$clock_pin getNet]]]
     if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
     set offset [expr {$arrival - $register_mean}]
     if {abs($offset) <= $gate_offset_limit} continue
-    set best [move_clock_pin $clock_pin $offset]
+    set best [move_clock_pin $clock_pin [expr {$offset + $register_buffer_lead}]]
     if {$best eq ""} continue
-    incr moved_registers
+    dict lappend moved_to [list [$best getName] [lindex [split [$inst getName] .] 0]] "[$inst getName]/CLK"
     puts [format "Register %s: %+.1f ps from the mean, clock pin moved to %s" [$inst getName] $offset [$best getName]]
 }
-puts "Registers on the root's tree: $moved_registers moved"
-puts "Clock gates: $moved_gates moved, registers at [format %.1f $register_mean] ps on average"
+dict for {target pins} $moved_to {
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins $pins] -buffer_name clkbuf_register \
+        -net_name clknet_register
+}
+puts "Registers on the root's tree: [llength [concat {*}[dict values $moved_to]]] moved onto [dict size $moved_to] buffers"
+detailed_placement -max_displacement $max_displacement
 
 # Reorder each scan chain by clock leaf
 # Chains were stitched by place before the tree, so neighbours in a chain often hang on different gates and leaves,
