@@ -13,7 +13,7 @@ proc repeater_kind {inst} {
     if {[string match BUF* $master] || [string match HB* $master]} {
         return buffer
     }
-    if {[string match INV* $master]} {
+    if {[string match INV* $master] || [string match CKINV* $master]} {
         return inverter
     }
     return ""
