@@ -329,7 +329,7 @@ Size
 The first synthesis at LANES = 2 (slow corner, LVT base) counted 71,869 cells, 14,736 of them flops, for 9,464 um2
 of standard cells, against the planned 50,000 placed instances. The planned size is corrected to this count, and the
 design is neither padded nor cut. The table gives that synthesis by unit; the RTL with the gating by user counts
-73,093 cells and 14,840 flops for 9,581 um2, most of the difference in the scalar unit (39,932 cells).
+72,697 cells and 14,840 flops for 9,558 um2, most of the difference in the scalar unit (39,730 cells).
 
 =========================== ========= ========= ===========
 Unit                        Cells     Flops     Area (um2)
@@ -365,8 +365,8 @@ project's floorplan check reports it.
 
 The outline is fixed at the RTL freeze, so the floorplan takes the die and the margin as numbers, and the floorplan
 check fails when the die, its 1.5:1 ratio, the margin or the keep-out differ. Utilization is then a measured figure
-on the fixed core, and it rises as later RTL adds cells. The RTL with the gating by user (73,093 cells, 14,840 flops)
-gives 54.6%, 0.4 points above the first synthesis.
+on the fixed core, and it rises as later RTL adds cells. The RTL with the gating by user (72,697 cells, 14,840 flops)
+gives 54.5%, 0.3 points above the first synthesis.
 
 The four 256x128 macros are 16.72 x 84 um, two thirds of the core's height, and each walls off a column. Their pins
 are all on one side edge (M4), so each stands at R0 or MY with its pins towards the unit that uses it. The two
@@ -406,9 +406,13 @@ Clock tree
 
 The tree is built from LVT clock buffers, with clock wires estimated on M5 and the skew bounded at 30 ps. The SRAM
 clock pins hang on the register tree rather than on a tree of their own, 25 ps ahead of the registers that write
-them. Unit gates stand at the centre of their loads, and a gate whose registers stray more than 12 ps from the mean
-has its clock pin moved. The registers at the ports are kept within 30 ps of the mean clock arrival, and the
-constraints are read again after the tree so that the port budgets follow it. Timing is then repaired for setup and
+them. Unit gates, user gates and the lane array's stage gates stand at the centre of their loads, and a gate whose
+registers stray more than 12 ps from the mean has its clock pin moved. A register on the root's tree that strays
+as far (the skid buffers' port registers, the SRAM read flags and the reset tree, at the edges of the core) moves to
+the tree net that corrects it, behind a BUFx4 of its own for each unit and net, so that its load doesn't slow that
+net. Leaf clusters hold at most 30 sinks within 60 um, so that short leaf nets take small buffers. The registers at
+the ports are kept within 30 ps of the mean clock arrival, and the constraints are read again after the tree so
+that the port budgets follow it. Timing is then repaired for setup and
 hold at the slow and fast corners in both modes.
 
 After the tree the scan chains are stitched again in the order of their clock leaves, so that shift paths run

@@ -1,56 +1,53 @@
 Own checks
 ==========
 
-The project's own checks (``make own-checks``) first ran on the routed layout of run T, copied with its extracted
-parasitics while the flow moved on, and then again inside ``make signoff`` on a clean checkout, whose layout equals
-run U's. On run U five pass; the power check of that rebuild was still running when this record was written, so the
-power figures below are run T's:
+The project's own checks (``make own-checks``) run inside ``make signoff`` after the whole sign-off, on the layout
+that it has just rebuilt. The figures below are those of run Y, the clean-checkout ``make signoff`` of commit
+a22cad4, which is the release layout:
 
 ::
 
-    run U (clean rebuild of commit dfe5588)
-    SCAN SHIFT PASS: 8 chains shift 256 bits each, lengths 1851 to 1851
+    FLOORPLAN CHECK PASS
+    SCAN SHIFT PASS: 8 chains shift 256 bits each, lengths 1855 to 1855
     RESET XPROP PASS: control outputs known from reset cycle 4 of 8 and in all 200 cycles after
-    VT MIX PASS: SLVT 16.4% of 81156 cells (limit 35%)
-    GATED FLOPS PASS: 99.8% of 14808 flops behind clock gates (limit 90%)
-    PORT SKEW PASS: slow +19.3 ps (mean insertion 325 ps, 241 port flops), fast +12.1 ps (mean insertion 189 ps, ...)
+    RESET NETLIST PASS: control outputs known from reset cycle 4 of 8 and in all 250 cycles after, on the netlist of build/flow/final.def
+    XPROP BENCH PASS: bench run sigma passed in four states, 756 output beats in 2 cases with no unknown bit
+    VT MIX PASS: SLVT 15.4% of 84017 cells (limit 35%)
+    GATED FLOPS PASS: 99.8% of 14840 flops behind clock gates (limit 90%)
+    PORT SKEW PASS: slow +18.4 ps (mean insertion 340 ps, 241 port flops), fast -6.5 ps (mean insertion 196 ps, 241 port flops) from the mean, limit 30.0 ps, extracted parasitics
+    POWER PASS: idle 5.2% (limit 15%) and half load 57.7% (limit 60%) of full load, 0.63 / 7.02 / 12.16 mW, estimates on extracted parasitics and typical-only SRAM pin loads
 
-    run T
-    POWER FAIL: idle 7.3% (limit 15%) and half load 78.4% (limit 60%) of full load, 0.90 / 9.69 / 12.37 mW
+The reset check runs twice: on the RTL, where an unknown ``if`` condition takes its else branch and can hide an
+unknown, and on the routed netlist with the kit's cell models, from an all-unknown start through the 8-cycle
+minimum reset. The four-state bench check runs the bench's ``sigma`` run (masks 0x01 and 0x03) on the RTL with
+every assertion, and fails on any unknown bit of a control output or of valid output data.
 
-Run T's layout was built from an earlier state of the RTL with the same units and gating, so its power ratio is
-expected to hold for run U, but that is not yet measured.
+The power figures are standard-cell power at the typical corner over the bench's idle window (20,000 cycles) and
+six passes of its ``halfload`` and ``workload`` runs (27,648 cycles each), on the extracted parasitics. They are
+estimates, because the SRAM pin loads come from typical-only views. The breakdown by unit:
 
-The power figures are standard-cell power at the typical corner over the bench's ``idle`` window and its whole
-``halfload`` and ``workload`` runs on the routed netlist. They are estimates, because the SRAM pin loads come from
-typical-only views.
+================================== ========== ========== ========== =========
+Cells                               Idle (mW)  Half (mW)  Full (mW) Half/Full
+================================== ========== ========== ========== =========
+Matrix-vector array                     0.028      1.611      4.472       36%
+Scalar and update unit                  0.102      1.401      2.190       64%
+Output unit                             0.018      0.363      0.450       81%
+Prior unit                              0.028      0.398      0.410       97%
+Ingress                                 0.013      0.144      0.144      100%
+Sequencer                               0.001      0.089      0.089      100%
+Clock tree                              0.377      2.334      3.075       76%
+Hold and repair buffers                 0.034      0.547      1.027       53%
+Everything else                         0.027      0.130      0.304       43%
+Standard cells                          0.628      7.017     12.162       58%
+SRAM macros, left out                  15.067     17.934     17.930      100%
+================================== ========== ========== ========== =========
 
-Half load fails because the clock and sequential power hardly fall with four users: 3.16 mW of clock power against
-3.22 mW at full load, and 3.61 mW of sequential power against 4.36 mW. Only the combinational power follows the
-operand isolation. The lanes and the scalar unit's per-user registers are clocked in every cycle of a product
-whatever the mask, so the next step is to gate them by the active-user mask. That is an RTL change after the freeze,
-with this report as its reason, and it is open.
+On run U's layout the same check gave 0.77 / 10.06 / 12.79 mW (78.6% at half load). How the gating by user took
+half load to 57.7% is in power_half_load.rst.
 
-A breakdown by unit of the same two runs (OpenSTA's power of each instance over the same activity, at the typical
-corner, macros left out) shows where the power stays:
-
-================================== =========== =========== ========
-Cells                              Full (mW)   Half (mW)   Half
-================================== =========== =========== ========
-Matrix-vector array                4.46        2.60        58%
-Clock tree, hold and repair buffers 4.23       3.83        91%
-Scalar and update unit             2.46        2.08        85%
-Output unit                        0.46        0.45        96%
-Prior unit                         0.40        0.39        97%
-Everything else                    0.36        0.36        100%
-Total                              12.37       9.69        78%
-================================== =========== =========== ========
-
-The buffers, most of them the clock tree above the gates, cost nearly as much at half load as at full load, so half
-load can reach 60% only if the other cells fall to about 3.6 mW. That needs the lanes' pipeline registers gated in
-the cycles of inactive rows, the scalar unit's per-user registers gated by the mask, and those gates near the root
-of their subtrees so that the tree below them stops too.
-
-The reset check runs on the RTL, where an unknown ``if`` condition takes its else branch, so it can miss an unknown
-that a netlist simulation would show. The ungated 29 flops are the reset tree, the skid buffers' port registers and
-the SRAM read flags.
+Each check was seen to fail once on a bad input: the floorplan check on a 225 x 150 um die, the power check on a
+layout whose dmap_tvalid register takes scan_en, the netlist reset check with the dmap_tlast register's reset cut,
+the four-state bench check with the sigma stage's zero select removed, and, on the first pass's layout, the scan
+check with one flop's scan enable tied low (one of eight chains corrupt). The Vt-mix, gated-flop and port-skew
+checks were run on faulted layouts of the first pass (all cells SLVT, clock gates bypassed), whose verdicts were
+not kept in a record. The ungated 0.2% of the flops are the reset tree, the skid buffers' port registers and the SRAM read flags.

@@ -101,3 +101,44 @@ were still read, and the array's unit tree still fed sixteen diagonal capture ga
 in every cycle. The RTL of the next run (the layout that ``make signoff`` rebuilds) reads only the Gram words of
 active entries, clocks the gain reciprocal only for active users, and hangs the captures and the direction words
 below three gates.
+
+Run X: Gram words, gain reciprocal and capture gates
+----------------------------------------------------
+
+Run X is the layout that ``make signoff`` rebuilt from a clean checkout of commit 0684153, with the RTL of the third
+change: Gram words read only for active entries, the gain reciprocal clocked only for active users, and the
+captures and direction words below three gates. Its power check passed:
+
+::
+
+    POWER PASS: idle 5.2% (limit 15%) and half load 57.7% (limit 60%) of full load, 0.63 / 7.02 / 12.16 mW
+
+================================== ========== ========== ========== =========
+Cells, run X                        Idle (mW)  Half (mW)  Full (mW) Half/Full
+================================== ========== ========== ========== =========
+Matrix-vector array                     0.028      1.611      4.472       36%
+Scalar and update unit                  0.102      1.401      2.190       64%
+Output unit                             0.018      0.363      0.450       81%
+Prior unit                              0.028      0.398      0.410       97%
+Ingress                                 0.013      0.144      0.144      100%
+Sequencer                               0.001      0.089      0.089      100%
+Clock tree                              0.377      2.334      3.075       76%
+Hold and repair buffers                 0.034      0.547      1.027       53%
+Everything else                         0.027      0.130      0.304       43%
+Standard cells                          0.628      7.017     12.162       58%
+================================== ========== ========== ========== =========
+
+Summary on the same power check (runs U and X are the two layouts that a clean ``make signoff`` built):
+
+============= =========== =========== =========== ========== ==========
+Run           Idle (mW)   Half (mW)   Full (mW)   Idle       Half
+============= =========== =========== =========== ========== ==========
+U             0.77        10.06       12.79       6.0%       78.6%
+V             0.74        8.14        12.57       5.9%       64.7%
+W             0.66        7.50        12.40       5.3%       60.5%
+X             0.63        7.02        12.16       5.2%       57.7%
+============= =========== =========== =========== ========== ==========
+
+Full load fell with every change (12.79 to 12.16 mW), so no change raised it. The 2.3 mW of the clock tree at
+half load is now the largest share, most of it the unit-level trees and the root, which run in every cycle of a
+pass whatever the mask. The margin to the limit is 0.28 mW at half load.

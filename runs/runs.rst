@@ -67,6 +67,21 @@ W                                       clock tree  +27.9     0.0        +5.3  -
 W                                       global      +15.4     0.0        +6.2  1        --    18,484      59%
                                         route
 W                                       ECO         +14.7     0.0        +6.3  1        0     18,512      59%
+X     W with Gram words of active       ECO         +20.8     0.0        +6.9  2        0     18,466      59%
+      entries, gated gain reciprocal,
+      capture gates; clean rebuild
+X     sign-off of X (fails rtl)         sign-off    +29.2     0.0        +6.7  2        0     18,328      58.6%
+Y     X with gate enables named for     sign-off    +28.8     0.0        +7.1  --       0     18,424      58.9%
+      the checks (fails port skew)
+Z     Y with root-tree registers moved  sign-off    +29.8     0.0        +7.5  --       0     18,438      59.0%
+      (fails clock slew at TT)
+AA    Z with a buffer for each unit's   placement   -38.9     -141.2     --    --       --    17,572      56%
+      moved registers; clean rebuild
+AA                                      clock tree  +33.8     0.0        +5.9  --       --    18,477      59%
+AA                                      global      +9.2      0.0        +5.2  2        --    18,556      59%
+                                        route
+AA                                      ECO         +21.2     0.0        +6.6  2        0     18,566      59%
+AA    sign-off of AA (SIGNOFF PASS)     sign-off    +32.4     0.0        +6.5  2        0     18,429      59.0%
 ===== ================================= =========== ========= ========== ===== ======== ===== =========== ======
 
 Util is the placer's figure after repair, taps and port buffers included, and after the tree also the tree and hold
@@ -82,6 +97,8 @@ Records:
 * ``cts_hold_buffers.rst``: runs J to M, SRAM clock pins, scan order and the hold margin at the clock tree.
 * ``route_macro_grid.rst``: runs N to S, layer adjustments and the macro grid at global route.
 * ``signoff_first_layout.rst``: runs T and U, the first two whole sign-off runs, of which U passed.
-* ``power_half_load.rst``: runs V and W and the tree builds on V's placement, the half-load power of the gating
+* ``power_half_load.rst``: runs V to X and the tree builds on V's placement, the half-load power of the gating
   by user.
+* ``signoff_gating_layout.rst``: runs X to AA, the clean rebuilds of the gated layout, of which AA passed.
+* ``views_trial.rst``: the hand-off views of run AA and their trial as an integrator would take them.
 
