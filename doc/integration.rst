@@ -35,7 +35,7 @@ the LEF abstract obstructs M1 to M8 over the whole outline. On M9 the abstract s
 must reach every strap, on M9 along the strap's own track or from the pad layer through V9. Place no wire or via of
 your own on M8 over the block, and nothing on M9 there but the joins of your grid to the straps.
 
-The block's own static drop was 1.27% of the supply on run U, against the specification's 2% per rail. It is an
+The block's own static drop was 1.20% of the supply on the release layout (run AA), against the specification's 2% per rail. It is an
 estimate that rests on 1.2 mW for each 256x128 SRAM and 0.7 mW for each 128x64 SRAM. The drop in your grid adds to
 it, so the two levels must share the 2%.
 
@@ -69,25 +69,28 @@ Ports                                   Edge   Functional     Scan shift
 The budgets hold in both directions of each stream, ``tready`` included. ``rst_n`` has half the period, and the scan
 ports have 30% of the period in either mode. In functional mode ``scan_en`` is held low.
 
-On run U the mean clock insertion at the block's registers was 325 ps at the slow corner and 189 ps at the fast one,
-and every functional port register lay within 19.3 ps (slow) and 12.1 ps (fast) of that mean, against the
-specification's 30 ps bar for these registers. These are run U's figures and will be updated to the release layout.
-To use the budgets as they stand, clock your registers on each interface at the block's mean arrival, which lies
-that insertion after the edge at the ``clk`` pin. The Liberty views carry the insertion in their arcs, so a
-top-level timing run with them sees it at each corner.
+On the release layout (run AA) sign-off measured the mean clock arrival at the block's registers, with the
+constraints' driver on ``clk``, at 333 ps at the slow corner, 244 ps at the typical one and 194 ps at the fast one.
+Every functional port register lay within 27.0 ps of that mean at the slow corner (sign-off's bar is 5% of the period,
+47 ps), and the project's own check, against the specification's 30 ps bar for these registers, found them within 26.0
+ps at the slow corner and 12.6 ps at the fast one. The Liberty views give the arrival from an ideal edge at ``clk``
+without the port driver (291, 217 and 175 ps). To use the budgets as they stand, clock your registers on each
+interface at the block's mean arrival, which lies that insertion after the edge at the ``clk`` pin. The Liberty views
+carry the insertion in their arcs, so a top-level timing run with them sees it at each corner.
 
-Sign-off's port-skew figure of 30.7 ps on run U is taken in shift mode, where ``scan_en`` reaches every register, so
-it counts every register of the block and not only the functional port registers.
+Sign-off's shift-mode port-skew figure (30.4 ps on run AA, against 5% of the 10 ns shift period) counts every
+register of the block, because ``scan_en`` reaches them all. It is not the figure that the specification's 30 ps
+bar applies to, which is that of the functional port registers above.
 
 The SRAMs have only a typical view, so the constraints derate their delays by 10% at both corners.
 
 Scan test
 ---------
 
-The flops form eight chains, from ``scan_in[n]`` to ``scan_out[n]``. On run U each chain holds 1,851 flops, 14,808
-in all. The chains are stitched by placement and reordered by clock leaf after the tree, so their order is given by
+The flops form eight chains, from ``scan_in[n]`` to ``scan_out[n]``. On the release layout each chain holds 1,855
+flops, 14,840 in all. The chains are stitched by placement and reordered by clock leaf after the tree, so their order is given by
 the netlist, not by the RTL. Each scan flop passes its inverted output to the next one, so a chain of odd length
-inverts. With 1,851 flops a bit that enters ``scan_in[n]`` leaves ``scan_out[n]`` complemented, 1,851 cycles later.
+inverts. With 1,855 flops a bit that enters ``scan_in[n]`` leaves ``scan_out[n]`` complemented, 1,855 cycles later.
 
 To shift, hold ``scan_en`` high and run ``clk`` at 10 ns. While ``scan_en`` is high every clock gate is open and
 every SRAM holds its chip enable low, so a shift keeps the SRAM contents. Shift mode is timed at 10 ns with
@@ -119,11 +122,16 @@ File                               Content and how it is built
                                    every arc.
 ``final.v``                        Netlist of the routed layout, scan chains included.
 ``final.spef``                     Parasitics extracted from the routed layout.
-``func.sdc``, ``shift.sdc``        Constraints of the functional and scan shift modes, as signed off.
+``cgeq_func.sdc``,                 Constraints of the functional and scan shift modes, written by the timer from
+``cgeq_shift.sdc``                 the routed layout, each in a session of its own at the slow corner.
 ================================== ================================================================================
 
-Both SDC files take the mean clock arrival from the sign-off command's SDC helper (``at_mean_arrival``), so your
-timing session must be able to source it.
+The project's own SDC finds the register at the mean clock arrival through a procedure of the sign-off
+installation. The hand-off SDC files name that register as the reference pin of every port budget instead, so the
+netlist, the parasitics and these files time the block with nothing else. The timing-model writer leaves out the
+constraints' 5% derates, so the Liberty views are nominal: derate them at the top as you derate your own cells.
+``make views-trial`` reads the abstract into the router and each view into the timer, as an integrator would, and
+times one port arc of each stream against its budget (runs/views_trial.rst).
 
 Power figures
 -------------
@@ -136,7 +144,12 @@ their typical-only views, so every figure below is an estimate.
 ======================= ========================================== ==========================
 Activity                Standard-cell power                        Specification's limit
 ======================= ========================================== ==========================
-Idle                    not yet measured on the release layout     at most 15% of full load
-Half load, four users   not yet measured on the release layout     at most 60% of full load
-Full load, eight users  not yet measured on the release layout     none, the reference
+Idle                    0.61 mW, 4.9% of full load                 at most 15% of full load
+Half load, four users   7.23 mW, 58.5% of full load                at most 60% of full load
+Full load, eight users  12.35 mW                                   none, the reference
 ======================= ========================================== ==========================
+
+The figures are those of the release layout (run AA). The idle window is 20,000 cycles with no traffic; the load
+windows are six passes (27,648 cycles) from the second pass's first result on ``dmap`` to the eighth's. The SRAMs'
+own power over the same windows is 15.1 mW idle and 17.9 mW under load, from their Liberty. A breakdown by unit is
+in runs/own_checks.rst.

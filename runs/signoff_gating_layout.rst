@@ -106,3 +106,8 @@ Verdict                        FAIL (rtl)   FAIL (clocks) FAIL (clocks) PASS
 
 The record was written with ``--record`` by this run; the project's own checks of run AA are in own_checks.rst.
 The release run (``--release``) on the same layout is in release.rst.
+
+Run AA's ``make signoff`` ended with status 0 after 68 minutes, its own checks all passed ("own checks: all
+passed"), and its power check gave 58.5% at half load (own_checks.rst). Its log also holds a few lines of run Z's
+own checks, whose processes were still ending when run AA started in a fresh checkout at the same path; they name
+run Z's scan-shift and power checks and are not run AA's.

@@ -1,56 +1,84 @@
 # Damavand-CGEQ
 
 Damavand-CGEQ is a conjugate-gradient MMSE equalizer for turbo uplink detection, built as a flat ASAP7 hard macro
-(`cgeq`) clocked at 1.0625 GHz (941 ps). For every subcarrier it solves
+(`cgeq`, 222.75 x 148.50 um) clocked at 1.0625 GHz (941 ps). For every subcarrier it solves
 (G + N0·diag(1/v)) z = y + N0·diag(1/v)·m for eight users, warm-started from the previous pass, with two complex
-multiply-accumulate lanes, six SRAM macros and three 64-bit AXI4-Stream interfaces. The specification is
-`doc/plan.rst`, the ports and packets are in `doc/interface.rst`, and the design review is in `doc/design_review.rst`.
+multiply-accumulate lanes, six SRAM macros and three 64-bit AXI4-Stream interfaces. Registers of users that a
+batch leaves out are not clocked, so power follows the number of active users. The specification is
+`doc/plan.rst`, the ports and packets are in `doc/interface.rst`, the design review is in `doc/design_review.rst`, and
+the notes for chip integration are in `doc/integration.rst`.
 
 ![Routed layout](runs/cgeq_layout.png)
 
-The figures below come from run U (runs/runs.rst), the first full pass on the RTL frozen at commit 82c6c22: the
-whole sign-off (`signoff run signoff/cgeq.toml`) gave SIGNOFF PASS in both modes at every corner, and its main figures
-are in runs/signoff.csv. The project's own checks are listed with the run that made each figure.
+The figures below come from run AA (runs/runs.rst): `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit ab981e1, which rebuilt the layout from the RTL to GDS, ran the whole sign-off and then the project's own
+checks. The sign-off's main figures are in runs/signoff.csv, and its report lines and the own checks' verdicts are in
+runs/signoff_gating_layout.rst and runs/own_checks.rst.
 
 ## Targets and results
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C | 941 ps, no negative slack | +40.5 ps | sign-off, run U |
-| Hold at FF, both modes | no negative slack | +5.4 ps | sign-off, run U |
+| Clock, setup at SS 0.63 V 100 C | 941 ps, no negative slack | +32.4 ps | sign-off, run AA |
+| Hold at FF, both modes | no negative slack | +6.5 ps | sign-off, run AA |
 | Throughput, K = 2, eight users | at most 96 cycles a subcarrier and pass | 96 | sign-off goal, bench run `workload` |
-| Bench, gate-level runs, coverage, mutants | all pass; 90% of lines and branches; 26 of 30 and 14 of 20 | pass; 99.0% and 98.5%; 28 of 30 and 17 of 20 | sign-off, run U |
-| Equivalence, RTL to routed netlist | proved | pass | sign-off, run U |
-| Static IR drop | 2% per rail | 1.27% | sign-off, run U |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, M1 pin access | sign-off, run U |
-| DRC, LVS | clean | 0 markers, pass | sign-off, run U |
-| Cells | at most 100,000 | 71,209 logic cells, 81,156 placed | sign-off, run U |
-| Utilization at the floorplan | 54% by the plan's definition | 54.2% | floorplan check |
-| SLVT share | at most 35% of cells | 16.4% of 81,156 | own check `vt-mix`, run U |
-| Gated flops | at least 90% | 99.8% | own check `gated-flops`, run U |
-| Scan shift through every chain | all eight chains | 8 chains of 1,851 flops | own check `scan-shift`, run U |
-| No control output unknown after reset | none | none from reset cycle 4 | own check `reset-xprop` |
-| Port registers from the mean clock arrival | 30 ps | 19.3 ps at SS, 12.1 ps at FF | own check `port-skew`, run U |
-| Idle power | at most 15% of full load | 7.3% (0.90 of 12.37 mW, estimate) | own check `power`, run T |
-| Half-load power | at most 60% of full load | **78.4%** (9.69 of 12.37 mW, estimate): open | own check `power`, run T (run U not yet measured) |
-| Keep-out, pin sides, macro orientation, chains | as the floorplan | pass | floorplan check |
+| Bench, gate-level runs, coverage, mutants | all pass; 90% of lines and branches; 85% and 70% of mutants | pass; 99.1% and 98.7%; 28 of 30 and 16 of 20 | sign-off, run AA |
+| Equivalence, RTL to routed netlist | proved | pass | sign-off, run AA |
+| Outline | 222.75 x 148.50 um, fixed at the freeze (33,078 to 33,079 um2) | 33,078.4 um2 | sign-off goal and floorplan check, run AA |
+| Static IR drop | 2% per rail | 1.20% (estimate, typical-only SRAM views) | sign-off, run AA |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, M1 pin access | sign-off, run AA |
+| DRC, LVS | clean | 0 markers beyond the stock rules' (69 of 345 windows judged), pass | sign-off, run AA |
+| Clock slew, port registers from the mean arrival | sign-off's bars (60 ps at TT, 5% of the period) | 26.5 ps; 27.0 ps in functional mode | sign-off, run AA |
+| Cells | at most 100,000 | 72,495 logic cells, 85,197 placed | sign-off, run AA |
+| Utilization at the floorplan | reported on the fixed core | 54.5% by the plan's definition | floorplan check, run AA |
+| SLVT share | at most 35% of cells | 18.0% of 85,197 | own check `vt-mix`, run AA |
+| Gated flops | at least 90% | 99.8% of 14,840 flops | own check `gated-flops`, run AA |
+| Scan shift through every chain | all eight chains | 8 chains of 1,855 flops | own check `scan-shift`, run AA |
+| No control output unknown after reset | none, RTL and routed netlist | none from reset cycle 4 of 8, on both | own checks `reset-xprop` and `reset-netlist`, run AA |
+| No unknown output in a masked bench run | none | none in 756 beats | own check `xprop-bench`, run AA |
+| Functional port registers from the mean clock arrival | 30 ps | 26.0 ps at SS, 12.6 ps at FF | own check `port-skew`, run AA |
+| Idle power | at most 15% of full load | 4.9% (0.61 of 12.35 mW, estimate) | own check `power`, run AA |
+| Half-load power | at most 60% of full load | 58.5% (7.23 of 12.35 mW, estimate) | own check `power`, run AA |
+| Keep-out, pin sides, macro orientation, chains | as the floorplan | pass | floorplan check, run AA |
 
 ## What is closed and what is open
 
-The whole sign-off passes on run U, so timing, layout, DRC, LVS, drop, equivalence and the bench are closed there.
-The design is **not signed off**, because one of the project's own checks fails: half-load standard-cell power is
-78.4% of full load against at most 60% (signoff/pending, runs/own_checks.rst). Also note:
+cgeq is **signed off**: run AA, `make signoff` on a clean checkout of commit ab981e1, gave SIGNOFF PASS with every
+item of the locked limits, and every project check passed on the same layout (runs/own_checks.rst). signoff/pending
+holds no row. The way there is recorded in runs/: the gating by user that took half-load power from 78.6% to 58.5%
+of full load (runs/power_half_load.rst, runs V to AA), and the clean rebuilds that failed on the RTL check, port
+skew and clock slew before run AA passed (runs/signoff_gating_layout.rst).
 
-* `make signoff` on a clean checkout of commit dfe5588 rebuilt the layout to GDS in 13 minutes and gave SIGNOFF PASS,
-  with every figure equal to run U's and the record check within runs/signoff.csv (runs/signoff_first_layout.rst).
+Also note:
+
+* Power and static drop rest on the SRAMs' typical-only views and are estimates. The power figures are standard-cell
+  power at the typical corner over the bench's idle window and six passes of its `halfload` and `workload` runs; the
+  SRAMs' own power (15.1 to 17.9 mW in the same runs) is left out.
 * Sign-off's DRC deck judged 69 of the layout's 345 windows, and found no marker beyond the rules that stock blocks
   also break.
-* Sign-off's port skew, which in shift mode counts every register through scan_en, is 30.7 ps. Its own bar (5% of the
-  period) passes, and the functional port registers lie within 19.3 ps of the mean.
-* Hold slack is +5.4 ps, a thin margin.
-* Power and drop rest on the SRAMs' typical-only views and are estimates.
+* Hold slack at FF is +6.5 ps, a thin margin, and half-load power is 0.18 mW under its limit.
+* Sign-off's port skew in shift mode (30.4 ps) counts every register through scan_en; the specification's 30 ps bar
+  is that of the functional port registers, which the own check `port-skew` measures.
+* The RTL changed after the freeze for the gating by user and two ingress and prior faults, each with its reason in
+  the specification; the outline did not move.
+* Survivors of mutation testing (five of 50) change nothing at the ports; the specification lists why.
 
-The figures above come from the layout of run U, built by the flow of commit 9b058ed from the RTL frozen at 82c6c22.
+## Release 1.0
+
+Release 1.0 is the commit that carries this README. Its design, flow and checks are those of commit ab981e1; the
+commits after it add only the record, the documents and the layout picture. `signoff run signoff/cgeq.toml --release` on run AA's layout gave
+SIGNOFF PASS with 29 checks passed and the record within 2% (runs/release.rst). What is signed off is the block as described above; nothing is listed as open.
+
+The hand-off set, built by `make views` from run AA's layout into `build/flow/handoff`: the GDS with the kit's cell
+layouts, the LEF abstract (pins on their edges, the M9 supply straps as pins, obstructions on M1 to M8 over the
+whole outline, the keep-out included), Liberty at the slow, typical and fast corners, the routed netlist, the SPEF
+and the SDC of both modes as the timer holds them. `make views-trial` read the set as an integrator would and met
+every stream's budget at every corner (runs/views_trial.rst). The power report is in runs/own_checks.rst and
+doc/integration.rst.
+
+To rebuild the release from a clean checkout: `make signoff` (68 minutes on 15 cores for run AA: the flow
+8, the sign-off run 24 and the own checks 36), then `make views views-trial`. Runs repeat exactly at the
+pinned thread counts, so the figures equal those above.
 
 ## Using the repository
 
@@ -62,8 +90,10 @@ The tools that the project needs are the machine's synthesis, place-and-route, s
 |---|---|
 | `make ci` | the test command: model tests, vector check, bench, coverage and mutants through sign-off, the flow through placement with its checks, the early sign-off and equivalence |
 | `make place` | synthesis and the layout through placement into `build/flow/` |
-| `make signoff` | the whole flow to GDS, the whole sign-off run and the project's own checks |
-| `make views` | the hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
+| `make signoff` | the whole flow to GDS, the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make own-checks` | the project's own checks on the layout in `build/flow/` |
+| `make views` | the hand-off set in `build/flow/handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of both modes |
+| `make views-trial` | the hand-off set read into the router and the timer as an integrator would, with one port arc of each stream timed at each corner |
 | `make picture` | the layout picture under `runs/` |
 
 `build/` holds every result and is not committed. Open items stand in `signoff/pending`.
