@@ -1004,9 +1004,21 @@ module cgeq_tb;
     window_cycles = 200;
     scramble_reserved = 1'b1;
     reset_into_case("backpressure");
-    wait_case();
+
+    // Hold dmap_tready low for long enough that three more pairs could finish, once the first window has ended.
+    // The block must stop starting pairs when its output buffer has no room, so no result is lost.
+    while ((window_armed || dmap_hold > 0) && !case_done()) begin
+      @(sampled);
+    end
     if (window_armed) begin
       report_error("the 200-cycle dmap_tready window never started");
+    end
+    window_armed = 1'b1;
+    window_subcarrier = 10;
+    window_cycles = 1000;
+    wait_case();
+    if (window_armed) begin
+      report_error("the 1000-cycle dmap_tready window never started");
     end
   endtask
 
