@@ -40,6 +40,12 @@ def q7_unsigned(x):
     return max(0, min(255, int(round(x * 128))))
 
 
+# Repeat the last data beat of a packet, so that it is one beat too long
+
+def lengthen(packet):
+    return packet[:-1] + [(packet[-1][0], 0), packet[-1]]
+
+
 # Draw realistic channel data
 
 def random_gram(rng, antennas=64):
@@ -209,7 +215,7 @@ def case_malformed():
     first = Batch(rng, 0, 0x21, q12(0.1), 0xFF, 2, 1, 2)
     aborted_load = Batch(rng, 1, 0x22, q12(0.1), 0xFF, 2, 2, 1)
     aborted_wait = Batch(rng, 1, 0x23, q12(0.15), 0xFF, 2, 1, 2)
-    last = Batch(rng, 1, 0x24, q12(0.08), 0xFF, 1, 1, 1)
+    last = Batch(rng, 1, 0x24, q12(0.08), 0xFF, 1, 1, 2)
 
     # Build the gram stream around the faults
     gram = first.config(k=0)
@@ -227,17 +233,33 @@ def case_malformed():
     prior += first.prior(1)
     short = aborted_wait.prior(1)
     prior += short[:-2] + [(short[-2][0], 1)]
+    prior += last.prior(1)
+
+    # Abort three batches in slot 0 with a Gram, an MF and a prior packet one beat too long
+    long_gram = Batch(rng, 0, 0x25, q12(0.1), 0xFF, 1, 1, 1)
+    long_mf = Batch(rng, 0, 0x26, q12(0.1), 0xFF, 1, 1, 1)
+    long_prior = Batch(rng, 0, 0x27, q12(0.1), 0xFF, 1, 1, 2)
+    gram += long_gram.config() + lengthen(long_gram.gram(0))
+    gram += long_mf.config() + long_mf.gram(0) + lengthen(long_mf.mf(0))
+    gram += long_prior.load()
+    prior += lengthen(long_prior.prior(1))
 
     notes = [
         "The gram stream carries a configuration for slot 0 with K 0 (dropped, the slot stays free), "
         "batch 21 in slot 0 (RBS 1, K 2, PASSES 2), a packet of type 7 (dropped), an MF packet for slot 0 "
         "while batch 21 runs (dropped with no effect), batch 22 in slot 1 whose second Gram packet is one beat "
         "short (dropped, abort packet with pass 0), batch 23 in slot 1 (RBS 1, PASSES 2), and batch 24 in "
-        "slot 1 (PASSES 1), whose configuration waits until batch 23 frees slot 1.",
-        "The prior stream carries priors with tag 99 (no slot, dropped), batch 21's pass-1 priors, and "
-        "batch 23's pass-1 priors one beat short (dropped, abort packet with pass 1).",
-        "Six packets are dropped. Drops overlap outputs, so DROPS is checked only as non-decreasing in the "
-        "order of arrival and at most 6.",
+        "slot 1 (PASSES 2), whose configuration waits until batch 23 frees slot 1.",
+        "The prior stream carries priors with tag 99 (no slot, dropped), batch 21's pass-1 priors, "
+        "batch 23's pass-1 priors one beat short (dropped, abort packet with pass 1), and batch 24's pass-1 "
+        "priors. The short packet ends inside a subcarrier, so the parser must count the next packet from "
+        "its header again.",
+        "Three batches in slot 0 (RBS 1, K 1) follow, each configuration waiting until the slot frees. Batch "
+        "25 gets a Gram packet one beat too long and batch 26 an MF packet one beat too long (both dropped, "
+        "abort packets with pass 0). Batch 27 (PASSES 2) loads and runs pass 0, and its pass-1 priors come "
+        "one beat too long (dropped, abort packet with pass 1). Each extra beat repeats the last data beat.",
+        "Nine packets are dropped. Drops overlap outputs, so DROPS is checked only as non-decreasing in the "
+        "order of arrival and at most 9.",
         PRIOR_NOTE,
     ]
     return gram, prior, notes
@@ -396,6 +418,13 @@ def case_drops():
     gram += model.make_packet([(0x5 << 60)] + filler)
     gram += model.make_packet([(model.TYPE_PRIOR << 60) | (0x82 << 48) | (1 << 46)] + filler)
 
+    # Drop a configuration one beat too long whose extra beat is itself a valid field word, and the load
+    # that it would have opened
+    stray = Batch(rng, 1, 0x83, q12(0.1), 0xFF, 1, 1, 1)
+    header, fields = [word for word, _ in stray.config()]
+    gram += model.make_packet([header, fields, fields])
+    gram += stray.gram(0) + stray.mf(0)
+
     # Abort a load with a full-length MF packet beyond its RBS, then run a clean batch in the freed slot
     gram += aborted.config() + aborted.gram(0)
     gram += model.mf_packet(0, 1, aborted.vectors[:12])
@@ -404,8 +433,10 @@ def case_drops():
     notes = [
         "The gram stream begins with four dropped packets of 49 beats: an MF packet for slot 1, which is free, "
         "a Gram packet for slot 1, a packet of type 5 and a prior packet.",
+        "A configuration for slot 1 (tag 83) follows with three beats, the third a copy of the second, so it is "
+        "dropped and slot 1 stays free. The Gram and MF packets of batch 83 that follow are dropped as well.",
         "Batch 81 in slot 0 (RBS 1) then gets an MF packet for resource block 1, which is dropped and aborts "
-        "it (abort packet with pass 0, DROPS 5). Batch 82 follows in slot 0 (RBS 1, K 2, PASSES 1).",
+        "it (abort packet with pass 0, DROPS 8). Batch 82 follows in slot 0 (RBS 1, K 2, PASSES 1).",
         "Every drop happens before the first output, so DROPS is exact in every header.",
     ]
     return gram, [], notes
@@ -565,6 +596,70 @@ def case_weak_channel():
     return batch.load(), batch.prior(1), notes
 
 
+def case_small_diagonal():
+    rng = random.Random(1018)
+    diagonal = [5, 7, 9, 11, 13, 17, 19, 23]
+
+    # Give every user a diagonal of a few LSB and couple the users by single LSB
+    def small_gram(values):
+        gram = [[(0, 0)] * model.USERS for _ in range(model.USERS)]
+        for k in range(model.USERS):
+            gram[k][k] = (values[k], 0)
+            for j in range(k + 1, model.USERS):
+                entry = (rng.choice((-1, 0, 1)), rng.choice((-1, 0, 1)))
+                gram[k][j] = entry
+                gram[j][k] = (entry[0], -entry[1])
+        return gram
+
+    # Residuals of a few LSB: every component of y is 0 or -1, with 1 to 16 of them at -1
+    tiny = Batch(rng, 0, 0x15, 0, 0xFF, 3, 2, 1)
+    counts = [1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 8, 9, 10, 11, 12, 13, 14, 15]
+    for rb in range(tiny.rbs):
+        tiny.grams[rb] = small_gram(rng.sample(diagonal, len(diagonal)))
+    for sc in range(tiny.subcarriers):
+        chosen = set(rng.sample(range(2 * model.USERS), counts[sc]))
+        tiny.vectors[sc] = [tuple(-1 if 2 * k + part in chosen else 0 for part in range(2))
+                            for k in range(model.USERS)]
+
+    # Saturating steps: large y of both signs on a diagonal of 1 to 3 LSB
+    steep = Batch(rng, 1, 0x16, 0, 0xFF, 2, 1, 1)
+    steep.grams[0] = [[((rng.randint(1, 3), 0) if j == k else (0, 0)) for j in range(model.USERS)]
+                      for k in range(model.USERS)]
+    for sc in range(steep.subcarriers):
+        steep.vectors[sc] = [tuple(rng.choice((-1, 1)) * rng.randint(16384, 32767) for _ in range(2))
+                             for _ in range(model.USERS)]
+
+    # Rho of 8 to 15 on a diagonal of 1 to 3 LSB, where a step of z is thousands of LSB and takes the low bits
+    # of alpha and beta
+    small_rho = Batch(rng, 0, 0x17, 0, 0xFF, 2, 2, 1)
+    for rb in range(small_rho.rbs):
+        small_rho.grams[rb] = [[((rng.randint(1, 3), 0) if j == k else (0, 0)) for j in range(model.USERS)]
+                               for k in range(model.USERS)]
+    for sc in range(small_rho.subcarriers):
+        components = [0] * (2 * model.USERS)
+        while not 8 <= sum(c * c for c in components) <= 15:
+            components = [0] * (2 * model.USERS)
+            for index in rng.sample(range(2 * model.USERS), rng.randint(1, 5)):
+                components[index] = rng.choice((-3, -2, -1, 1, 2, 3))
+        small_rho.vectors[sc] = [(components[2 * k], components[2 * k + 1]) for k in range(model.USERS)]
+
+    gram = tiny.load() + steep.load() + small_rho.load()
+    notes = [
+        "Batch 15 in slot 0 (RBS 2, K 3, PASSES 1, MASK ff, N0 0) has diagonal Gram entries of 5 to 23 LSB, "
+        "off-diagonal parts of -1, 0 or 1 LSB, and y components of 0 or -1 LSB, 1 to 16 of them at -1. Rho "
+        "starts at 1 to 16 (24 fraction bits), every scaled direction of product 0 takes the largest "
+        "exponent, 11, and the residual after the first iteration is a few LSB.",
+        "Batch 16 in slot 1 (RBS 1, K 2, PASSES 1, MASK ff, N0 0) has a diagonal Gram matrix with entries of "
+        "1 to 3 LSB and y components of 16384 to 32767 LSB in magnitude and of both signs, so every step of z "
+        "overflows the update multipliers and z saturates.",
+        "Batch 17 in slot 0 (RBS 2, K 2, PASSES 1, MASK ff, N0 0), whose configuration waits until batch 15 "
+        "frees the slot, has a diagonal Gram matrix of 1 to 3 LSB and y of one to five components between -3 "
+        "and 3 LSB, so that rho starts between 8 and 15 and the nonzero parts of z grow to thousands of LSB.",
+        "No packet is dropped, so DROPS is exactly 0 in every header.",
+    ]
+    return gram, [], notes
+
+
 CASES = {
     "workload": case_workload,
     "halfload": case_halfload,
@@ -583,6 +678,7 @@ CASES = {
     "stale_priors": case_stale_priors,
     "mask_change": case_mask_change,
     "weak_channel": case_weak_channel,
+    "small_diagonal": case_small_diagonal,
 }
 
 
@@ -617,7 +713,7 @@ def write_all(folder):
     for name in CASES:
         block, counts = write_case(folder, name)
         aborts = sum(1 for packet in block.outputs if len(packet) == 1)
-        print("case %-12s gram %5d prior %5d expect %5d beats, %3d packets, %d aborts, %d drops"
+        print("case %-14s gram %5d prior %5d expect %5d beats, %3d packets, %d aborts, %d drops"
               % (name, counts[0], counts[1], counts[2], len(block.outputs), aborts, block.drops))
 
 

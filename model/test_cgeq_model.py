@@ -399,6 +399,14 @@ def test_bad_configuration_fields():
     assert block.drops == 4 and block.outputs == []
 
 
+def test_long_configuration_dropped():
+    print("a configuration one beat too long is dropped even when its extra beat holds valid fields")
+    load, _ = small_batch(1, 0x34, seed=4)
+    header, fields = [word for word, _ in load[:2]]
+    block = model.run_block(model.make_packet([header, fields, fields]) + load[2:], [])
+    assert block.drops == 3 and block.outputs == []
+
+
 def test_load_packet_for_idle_slot_has_no_effect():
     print("an MF packet for a slot that is not loading is dropped with no effect")
     load, _ = small_batch(0, 0x12, seed=2)
@@ -432,6 +440,20 @@ def test_short_gram_aborts_load():
     assert block.slots[1].state == model.FREE
 
 
+def test_long_packets_abort():
+    print("a Gram, MF or prior packet one beat too long for its slot aborts it like a short one")
+    load, priors = small_batch(0, 0x36, passes=2, seed=9)
+    header_end = 2 + model.GRAM_LENGTH
+    long_gram = load[:header_end - 1] + [(load[header_end - 1][0], 0), load[header_end - 1]]
+    long_mf = load[:-1] + [(load[-1][0], 0), load[-1]]
+    long_prior = priors[1][:-1] + [(priors[1][-1][0], 0), priors[1][-1]]
+    for gram, prior, pass_number in ((long_gram, [], 0), (long_mf, [], 0), (load, long_prior, 1)):
+        block = model.run_block(gram, prior)
+        aborts = [(o["tag"], o["pass"]) for o in parsed(block) if o["abort"]]
+        assert aborts == [(0x36, pass_number)]
+        assert block.drops == 1 and block.slots[0].state == model.FREE
+
+
 def test_resource_block_out_of_range_aborts():
     print("a Gram packet for a resource block at or beyond RBS aborts the load")
     rng = random.Random(5)
@@ -449,6 +471,18 @@ def test_short_prior_aborts_wait():
     assert len(outputs) == 13
     assert (outputs[-1]["abort"], outputs[-1]["pass"], outputs[-1]["tag"]) == (1, 1, 0x21)
     assert block.drops == 1
+
+
+def test_prior_after_short_prior_taken():
+    print("a prior packet that follows a short one for another batch is parsed from its own header")
+    first, first_priors = small_batch(1, 0x23, passes=2, seed=7)
+    second, second_priors = small_batch(1, 0x24, passes=2, seed=8)
+    block = model.run_block(first + second, shorten(first_priors[1]) + second_priors[1])
+    outputs = parsed(block)
+    assert [(o["tag"], o["pass"], o["abort"]) for o in outputs if o["pass"] == 1] \
+        == [(0x23, 1, 1)] + [(0x24, 1, 0)] * 12
+    reference = model.run_block(second, second_priors[1])
+    assert [r for r in results(block) if r[1] == 0x24] == results(reference)
 
 
 def test_stale_prior_dropped():

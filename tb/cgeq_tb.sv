@@ -1295,6 +1295,7 @@ module cgeq_tb;
       "sigma": begin
         run_free(test_name, 1'b0);
         run_next("weak_channel", 1'b0);
+        run_next("small_diagonal", 1'b0);
       end
       "malformed": begin
         run_free(test_name, 1'b0);
