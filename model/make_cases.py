@@ -244,6 +244,22 @@ def case_malformed():
     gram += long_prior.load()
     prior += lengthen(long_prior.prior(1))
 
+    # Send a header-only prior packet to one waiting batch and priors with a wrong pass to another
+    early = Batch(rng, 1, 0x28, q12(0.12), 0xFF, 1, 1, 2)
+    header_only = Batch(rng, 0, 0x29, q12(0.1), 0xFF, 1, 1, 2)
+    gram += early.load() + header_only.load()
+    prior += model.make_packet([model.prior_header(header_only.tag, 1)])
+    prior += model.prior_packet(early.tag, 0, early.means[2], early.variances[2])
+    prior += early.prior(1)
+
+    # Repeat the wrong pass with the slots swapped
+    waiting = Batch(rng, 0, 0x2A, q12(0.12), 0xFF, 1, 1, 2)
+    running = Batch(rng, 1, 0x2B, q12(0.1), 0xFF, 1, 1, 2)
+    gram += waiting.load() + running.load()
+    prior += running.prior(1)
+    prior += model.prior_packet(waiting.tag, 0, waiting.means[2], waiting.variances[2])
+    prior += waiting.prior(1)
+
     notes = [
         "The gram stream carries a configuration for slot 0 with K 0 (dropped, the slot stays free), "
         "batch 21 in slot 0 (RBS 1, K 2, PASSES 2), a packet of type 7 (dropped), an MF packet for slot 0 "
@@ -258,8 +274,16 @@ def case_malformed():
         "25 gets a Gram packet one beat too long and batch 26 an MF packet one beat too long (both dropped, "
         "abort packets with pass 0). Batch 27 (PASSES 2) loads and runs pass 0, and its pass-1 priors come "
         "one beat too long (dropped, abort packet with pass 1). Each extra beat repeats the last data beat.",
-        "Nine packets are dropped. Drops overlap outputs, so DROPS is checked only as non-decreasing in the "
-        "order of arrival and at most 9.",
+        "Batch 28 in slot 1 and batch 29 in slot 0 (RBS 1, K 1, PASSES 2) load last, so batch 28 waits for its "
+        "pass-1 priors while batch 29 runs pass 0. Batch 29's pass-1 priors are a header alone, held until "
+        "that pass ends and then taken (dropped, abort packet with pass 1). Full priors for batch 28 with PASS "
+        "0 follow while batch 28 waits for pass 1, and are dropped with no other effect. Batch 28's pass-1 "
+        "priors come next.",
+        "Batch 2a in slot 0 and batch 2b in slot 1 (RBS 1, K 1, PASSES 2) repeat this with the slots swapped. "
+        "Batch 2b's pass-1 priors are held until its pass 0 ends, and priors for batch 2a with PASS 0 then "
+        "arrive while batch 2a waits for pass 1. They are dropped, and batch 2a's own pass-1 priors follow.",
+        "Twelve packets are dropped. Drops overlap outputs, so DROPS is checked only as non-decreasing in the "
+        "order of arrival and at most 12.",
         PRIOR_NOTE,
     ]
     return gram, prior, notes

@@ -496,6 +496,29 @@ def test_stale_prior_dropped():
     assert all(o["drops"] == 1 for o in parsed(block))
 
 
+def test_prior_with_wrong_pass_dropped():
+    print("priors with the right tag and a wrong pass for a waiting slot are dropped with no effect")
+    waiting, waiting_priors = small_batch(0, 0x25, passes=2, seed=14)
+    running, running_priors = small_batch(1, 0x26, passes=2, seed=15)
+    reference = model.run_block(waiting + running, running_priors[1] + waiting_priors[1])
+    for pass_number in (0, 3):
+        wrong = [(model.prior_header(0x25, pass_number), 0)] + waiting_priors[2][1:]
+        block = model.run_block(waiting + running, running_priors[1] + wrong + waiting_priors[1])
+        assert ("drop", "prior", "no slot for tag 25 pass %d" % pass_number) in block.events
+        assert results(block) == results(reference)
+        assert block.drops == 1
+
+
+def test_header_only_prior_aborts_wait():
+    print("a prior packet of its header alone for a waiting slot aborts it with the pass that was due")
+    load, _ = small_batch(1, 0x27, passes=2, seed=16)
+    block = model.run_block(load, model.make_packet([model.prior_header(0x27, 1)]))
+    outputs = parsed(block)
+    assert [(o["abort"], o["pass"]) for o in outputs] == [(0, 0)] * 12 + [(1, 1)]
+    assert ("abort", 1, 0x27, 1, "prior packet") in block.events
+    assert block.drops == 1
+
+
 def test_configuration_held_for_busy_slot():
     print("a configuration for a busy slot waits until that slot frees")
     first, first_priors = small_batch(0, 0x01, passes=2, seed=9)
