@@ -62,7 +62,8 @@ specification alone. Rows S1 and S2 are faults of the RTL found later by simulat
        never stalls.
      - medium
      - A pair starts only when the output buffer has room for all 14 of its beats.
-     - bench run ``backpressure`` (200-cycle stall as a pair ends, random back-pressure on every stream)
+     - bench run ``backpressure`` (200-cycle stall as a pair ends, then a 1000-cycle stall in which three more
+       pairs could finish, random back-pressure on every stream)
    * - R8
      - The first limits allowed 97 cycles a pass where the statement of work gives 96.
      - medium

@@ -426,17 +426,82 @@ The reference model under model/ writes the bench's vectors into tests/cases/. T
 checks every output beat against them, and its ``workload`` run measures the throughput as ``FIGURE pass_cycles``.
 Its ``idle``, ``halfload`` and ``workload`` runs give the activity for the three power figures.
 
-Mutation testing (sign-off's draw on the tree of commit 1252b04) caught 45 of 50 mutants. The five
-survivors change nothing at the ports. They are the five of the draw at commit 3ac60d3, where each was probed on
-all twelve runs:
+Mutation testing with sign-off's default draw catches 28 of the 30 mutants drawn over all modules and 16 of the 20
+drawn in control logic. Six more draws (``--seed 2`` to ``6``) were run for a review. The survivors of seeds 2 to 5
+that a port can see got new tests (the long stall of the ``backpressure`` run, the case ``small_diagonal``, and
+packets of the wrong length or pass in the cases ``drops`` and ``malformed``). Seed 6 was drawn only after the last
+of them and was not looked at before:
 
-=================================== ==========================================================================
-Survivor                            Why no port sees it
-=================================== ==========================================================================
-gain limit compared with 32832      A_kk.re is never below G_kk.re, because d is never negative, so the gain
-                                    before its limit never exceeds 32768
-extra write of a direction word     the word is rewritten by the next pair's product 0 before it is read again
-extra reload of rho                 the reload takes the same value, since nothing rewrites rho in between
-lane-array gate held open when idle every enable in the array is low when idle, so only power changes
-gain gate enable without one term   the gain feed always runs eight users in a row, so another term holds it
-=================================== ==========================================================================
+========= ===================== =====================
+Draw      First run             Final bench
+========= ===================== =====================
+default   28 of 30, 16 of 20    28 of 30, 16 of 20
+seed 2    26 of 30, 17 of 20    27 of 30, 17 of 20
+seed 3    24 of 30, 15 of 20    27 of 30, 17 of 20
+seed 4    26 of 30, 15 of 20    26 of 30, 16 of 20
+seed 5    28 of 30, 19 of 20    29 of 30, 19 of 20
+seed 6    27 of 30, 19 of 20    (same run)
+========= ===================== =====================
+
+The bars are 26 of 30 and 14 of 20. Seed 3's first run missed the first of them.
+
+The survivors below change nothing at the ports, as far as reading the RTL shows. None of these rows is proved, and
+sign-off's own analysis left them undecided:
+
+======================================== ==================================================================
+Survivor (draw)                          Why no port sees it
+======================================== ==================================================================
+gain limit compared with 32832 (default) A_kk.re is never below G_kk.re, because d is never negative, so the
+                                         gain before its limit never exceeds 32768
+extra write of a direction word          the word is rewritten by the next pair's product 0 before it is read
+(default)                                again
+extra reload of rho (default)            the reload takes the same value, since nothing rewrites rho in
+                                         between
+lane-array gate held open when idle      every enable in the array is low when idle, so only power changes
+(default)
+gain gate enable without one term        the gain feed always runs eight users in a row, so another term
+(default)                                holds it
+Gram word read with both entries         the read happens only in an active row, and the lanes take nothing
+inactive (default)                       from a word whose two entries are inactive
+test pin of a partial-product gate       the partial products reload in every cycle, and the scaled stage
+inverted, or the update multipliers      and the squares take them in the cycle after the intended load,
+loaded in every cycle (seed 2)           before the operands change
+extra read of the residual macro in      no step of product 0 takes the read data, and the next product's
+product 0 (seed 2)                       reads rewrite it first
+squares formed in a held iteration       the partial products are summed only in an iteration that is not
+(seed 2)                                 held, and step 56 loads them again
+solution register of subcarrier B        the result leaves from the adder in the same cycle, and the register
+written in the last iteration (seed 2)   takes the next pair's warm start before it is read
+no reset of the flag that clears z0      the flag is loaded from the prefetch request at every edge, and the
+(seed 2)                                 request is low from the second edge of a reset
+reciprocal's first valid flag held high  each later stage reloads from the one before it, and a stage changes
+(seed 3)                                 only when it takes a valid value
+warm-start read register loaded after a  a write leaves the macro's read output at the last word read (this
+write (seed 3)                           rests on the SRAM model)
+lane activity without the valid flag     while idle the array stays at word 0 of row 0, and the next
+(seed 3)                                 product's first word reloads the stages before they are read
+last-iteration flag of subcarrier A      the operand stage holds A's product and then B's of the same
+loaded in every cycle (seed 3)           iteration, whose flags are equal
+warm start taken as landed at once       the four reads land within a dozen cycles, and the prior terms that
+(seed 3)                                 the operands also wait for take more than 25
+prior unit gate without its abort term   an abort is always a drop too, and the drop flag holds the gate open
+(seed 3)                                 in the same cycle
+extra reads of the Gram macros, or a     the lanes take read data only at the fixed latency after an issued
+chip enable held high (seed 4)           read, and writes still take the address first
+residual macro's read register loaded    each read is taken two cycles later, and a later reload replaces
+in every cycle or after writes (seeds 4  only data that has already been taken
+and 5)
+inactive user's partial products         the user's multiplier inputs are held at zero and its scaled stage
+clocked (seed 4)                         stays closed, so its results stay zero
+sign bit of a loaded diagonal stuck at 0 the loaded diagonal can be negative only when G_kk is, and the gain
+(seed 4)                                 is then zero from the sign of G_kk
+read address reloaded while a request    the address reloads the same value, since the index moves only in
+waits, or loaded in every cycle (seed 4) the granted cycle, and the read enables are unchanged
+one user's diagonal capture held open    the capture gate opens only on diagonal words of active rows, so the
+(seed 5)                                 register ends product 0 with the right value
+alpha taken in the first frame (seed 4)  no update reads alpha there, and iteration 1 rewrites it first
+======================================== ==================================================================
+
+Seed 6's survivors were not analysed: a pass number bit stuck at 1 in the sequencer's configuration, a bit of the
+low step word stuck at 1 in the step mantissa, the reset term stuck at 1 in the warm-start prefetch request, and
+the output unit's pass term inverted in its busy flag. Each may need a test.
