@@ -35,7 +35,7 @@ the LEF abstract obstructs M1 to M8 over the whole outline. On M9 the abstract s
 must reach every strap, on M9 along the strap's own track or from the pad layer through V9. Place no wire or via of
 your own on M8 over the block, and nothing on M9 there but the joins of your grid to the straps.
 
-The block's own static drop was 1.20% of the supply on the release layout (run AA), against the specification's 2% per rail. It is an
+The block's own static drop was 1.20% of the supply on the release layout (run AB), against the specification's 2% per rail. It is an
 estimate that rests on 1.2 mW for each 256x128 SRAM and 0.7 mW for each 128x64 SRAM. The drop in your grid adds to
 it, so the two levels must share the 2%.
 
@@ -69,7 +69,7 @@ Ports                                   Edge   Functional     Scan shift
 The budgets hold in both directions of each stream, ``tready`` included. ``rst_n`` has half the period, and the scan
 ports have 30% of the period in either mode. In functional mode ``scan_en`` is held low.
 
-On the release layout (run AA) sign-off measured the mean clock arrival at the block's registers, with the
+On the release layout (run AB) sign-off measured the mean clock arrival at the block's registers, with the
 constraints' driver on ``clk``, at 333 ps at the slow corner, 244 ps at the typical one and 194 ps at the fast one.
 Every functional port register lay within 27.0 ps of that mean at the slow corner (sign-off's bar is 5% of the period,
 47 ps), and the project's own check, against the specification's 30 ps bar for these registers, found them within 26.0
@@ -78,7 +78,7 @@ without the port driver (291, 217 and 175 ps). To use the budgets as they stand,
 interface at the block's mean arrival, which lies that insertion after the edge at the ``clk`` pin. The Liberty views
 carry the insertion in their arcs, so a top-level timing run with them sees it at each corner.
 
-Sign-off's shift-mode port-skew figure (30.4 ps on run AA, against 5% of the 10 ns shift period) counts every
+Sign-off's shift-mode port-skew figure (30.4 ps on run AB, against 5% of the 10 ns shift period) counts every
 register of the block, because ``scan_en`` reaches them all. It is not the figure that the specification's 30 ps
 bar applies to, which is that of the functional port registers above.
 
@@ -149,7 +149,7 @@ Half load, four users   7.23 mW, 58.5% of full load                at most 60% o
 Full load, eight users  12.35 mW                                   none, the reference
 ======================= ========================================== ==========================
 
-The figures are those of the release layout (run AA). The idle window is 20,000 cycles with no traffic; the load
+The figures are those of the release layout (run AB). The idle window is 20,000 cycles with no traffic; the load
 windows are six passes (27,648 cycles) from the second pass's first result on ``dmap`` to the eighth's. The SRAMs'
 own power over the same windows is 15.1 mW idle and 17.9 mW under load, from their Liberty. A breakdown by unit is
 in runs/own_checks.rst.

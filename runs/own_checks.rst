@@ -2,8 +2,8 @@ Own checks
 ==========
 
 The project's own checks (``make own-checks``) run inside ``make signoff`` after the whole sign-off, on the layout
-that it has just rebuilt. The figures below are those of run AA, the clean-checkout ``make signoff`` of commit
-ab981e1, which is the release layout:
+that it has just rebuilt. The figures below are those of run AB, the clean-checkout ``make signoff`` of commit
+cdb38cd, which is the release layout:
 
 ::
 
@@ -11,7 +11,7 @@ ab981e1, which is the release layout:
     SCAN SHIFT PASS: 8 chains shift 256 bits each, lengths 1855 to 1855
     RESET XPROP PASS: control outputs known from reset cycle 4 of 8 and in all 200 cycles after
     RESET NETLIST PASS: control outputs known from reset cycle 4 of 8 and in all 250 cycles after, on the netlist of build/flow/final.def
-    XPROP BENCH PASS: bench run sigma passed in four states, 756 output beats in 2 cases with no unknown bit
+    XPROP BENCH PASS: bench run sigma passed in four states, 1176 output beats in 3 cases with no unknown bit
     VT MIX PASS: SLVT 18.0% of 85197 cells (limit 35%)
     GATED FLOPS PASS: 99.8% of 14840 flops behind clock gates (limit 90%)
     PORT SKEW PASS: slow +26.0 ps (mean insertion 357 ps, 241 port flops), fast +12.6 ps (mean insertion 206 ps, 241 port flops) from the mean, limit 30.0 ps, extracted parasitics
@@ -19,8 +19,8 @@ ab981e1, which is the release layout:
 
 The reset check runs twice: on the RTL, where an unknown ``if`` condition takes its else branch and can hide an
 unknown, and on the routed netlist with the kit's cell models, from an all-unknown start through the 8-cycle
-minimum reset. The four-state bench check runs the bench's ``sigma`` run (masks 0x01 and 0x03) on the RTL with
-every assertion, and fails on any unknown bit of a control output or of valid output data.
+minimum reset. The four-state bench check runs the bench's ``sigma`` run (the cases ``sigma``, with masks 0x01 and
+0x03, ``weak_channel`` and ``small_diagonal``) on the RTL with every assertion, and fails on any unknown bit of a control output or of valid output data.
 
 The power figures are standard-cell power at the typical corner over the bench's idle window (20,000 cycles) and
 six passes of its ``halfload`` and ``workload`` runs (27,648 cycles each), on the extracted parasitics. They are

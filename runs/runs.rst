@@ -82,6 +82,9 @@ AA                                      global      +9.2      0.0        +5.2  2
                                         route
 AA                                      ECO         +21.2     0.0        +6.6  2        0     18,566      59%
 AA    sign-off of AA (SIGNOFF PASS)     sign-off    +32.4     0.0        +6.5  2        0     18,429      59.0%
+AB    AA with the stronger bench;       ECO         +21.2     0.0        +6.6  2        0     18,566      59%
+      clean rebuild
+AB    sign-off of AB (SIGNOFF PASS)     sign-off    +32.4     0.0        +6.5  2        0     18,429      59.0%
 ===== ================================= =========== ========= ========== ===== ======== ===== =========== ======
 
 Util is the placer's figure after repair, taps and port buffers included, and after the tree also the tree and hold
@@ -100,5 +103,6 @@ Records:
 * ``power_half_load.rst``: runs V to X and the tree builds on V's placement, the half-load power of the gating
   by user.
 * ``signoff_gating_layout.rst``: runs X to AA, the clean rebuilds of the gated layout, of which AA passed.
-* ``views_trial.rst``: the hand-off views of run AA and their trial as an integrator would take them.
+* ``views_trial.rst``: the hand-off views of the release layout and their trial as an integrator would take them.
+* ``review_draws.rst``: review draws of DRC windows and mutants on run AA, and the stronger bench of run AB.
 

@@ -92,17 +92,17 @@ passed the whole sign-off in 24 minutes:
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS cgeq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-============================== ============ ============ ============ ============
-Figure                         X            Y            Z            AA
-============================== ============ ============ ============ ============
-Setup at SS (ps)               +29.2        +28.8        +29.8        +32.4
-Hold at FF (ps)                +6.7         +7.1         +7.5         +6.5
-Port skew, functional, SS (ps) 25.3         61.4         --           27.0
-Clock slew at TT (ps)          27.6         --           73.1         26.5
-Static drop                    1.20%        1.20%        1.20%        1.20%
-Placed cells                   84,017       85,281       85,242       85,197
-Verdict                        FAIL (rtl)   FAIL (clocks) FAIL (clocks) PASS
-============================== ============ ============ ============ ============
+============================== ============== ============== ============== ==============
+Figure                         X              Y              Z              AA
+============================== ============== ============== ============== ==============
+Setup at SS (ps)               +29.2          +28.8          +29.8          +32.4
+Hold at FF (ps)                +6.7           +7.1           +7.5           +6.5
+Port skew, functional, SS (ps) 25.3           61.4           --             27.0
+Clock slew at TT (ps)          27.6           --             73.1           26.5
+Static drop                    1.20%          1.20%          1.20%          1.20%
+Placed cells                   84,017         85,281         85,242         85,197
+Verdict                        FAIL (rtl)     FAIL (clocks)  FAIL (clocks)  PASS
+============================== ============== ============== ============== ==============
 
 The record was written with ``--record`` by this run; the project's own checks of run AA are in own_checks.rst.
 The release run (``--release``) on the same layout is in release.rst.
@@ -111,3 +111,24 @@ Run AA's ``make signoff`` ended with status 0 after 68 minutes, its own checks a
 passed"), and its power check gave 58.5% at half load (own_checks.rst). Its log also holds a few lines of run Z's
 own checks, whose processes were still ending when run AA started in a fresh checkout at the same path; they name
 run Z's scan-shift and power checks and are not run AA's.
+
+Run AB: the stronger bench
+--------------------------
+
+Run AB is the clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of commit cdb38cd, whose RTL, constraints and
+flow are run AA's and whose bench holds the new tests of review_draws.rst. Its sign-off passed:
+
+::
+
+    PASS  bench        15 of 15 items passed, 116 s
+    PASS  coverage     3 of 3 items passed, 210 s
+    PASS  mutants      2 of 2 items passed, 458 s
+    PASS  gatesim      24 of 24 items passed, 1210 s
+    PASS  drc          3 of 3 items passed, 1322 s
+    PASS  clocks       10 of 10 items passed, 1534 s
+    SIGNOFF PASS cgeq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure that ``--record`` wrote to runs/signoff.csv equals run AA's, and the stage reports of the flow equal
+run AA's too (runs.rst). Coverage rose to 100% of lines and 99.6% of branches, and the gate-level runs of the
+longer bench passed on both netlists. ``make picture`` on run AB's layout gave a file equal byte for byte to run
+AA's picture.

@@ -1,10 +1,11 @@
 Hand-off views and their trial
 ==============================
 
-``make views views-trial`` ran on the release layout (run AA, the clean-checkout ``make signoff`` of commit ab981e1)
-in 24 seconds. ``make views`` wrote the Liberty of each corner in a session of its own from the SDC without the
-port driver, wrote each mode's constraints as the timer holds them, read the abstract back, and copied the set into
-``build/flow/handoff``, checking that its GDS is the flow's:
+``make views views-trial`` ran on the release layout (run AB, the clean-checkout ``make signoff`` of commit cdb38cd)
+in 35 seconds, and gave every line below as it had on run AA's layout. ``make views`` wrote the Liberty of each
+corner in a session of its own from the SDC without the port driver, wrote each mode's constraints as the timer
+holds them, read the abstract back, and copied the set into ``build/flow/handoff``, checking that its GDS is the
+flow's:
 
 ::
 

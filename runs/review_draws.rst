@@ -1,0 +1,75 @@
+Review draws of DRC windows and mutants
+=======================================
+
+Two of sign-off's checks judge a sample. The DRC deck runs on 69 of the die's 345 windows, and mutation testing
+draws 30 mutants over all modules and 20 more in control logic. A run with ``--seed N`` draws other windows and
+other mutants. Mutant draws were run on run AA's bench (commit ab981e1) to see how far the sample figures hold, and
+the bench was then made stronger for run AB. DRC draws were run on run AB's layout.
+
+DRC windows
+-----------
+
+``signoff run signoff/cgeq.toml --only drc --seed N`` ran on run AB's GDS (the release layout) for seeds 2 to 5,
+three or four cores each, four runs side by side. Each draw judged 69 windows. A window can come up in more than one
+draw, and the draws' windows were not compared, so the five draws together judged at most 345 distinct windows and
+may have left some out. None found a marker beyond the rules that stock blocks also break:
+
+======== ========= ==================== ================================= ==========
+Draw     Windows   Markers judged       Stock markers, not judged         Time (s)
+======== ========= ==================== ================================= ==========
+default  69        0                    34,472 in 14 rules                1,322
+seed 2   69        0                    34,883 in 14 rules                1,589
+seed 3   69        0                    34,979 in 14 rules                1,639
+seed 4   69        0                    33,283 in 13 rules                1,606
+seed 5   69        0                    32,868 in 13 rules                1,961
+======== ========= ==================== ================================= ==========
+
+The default row is run AB's whole sign-off run. Its count of stock markers equals that of run AA's release run.
+The same four seeds were first run on the layout left in the development build folder, which is an earlier layout
+and not run AA's, and found no marker beyond the stock rules either. Those runs don't count for the release layout.
+No draw was run to cover every window.
+
+Mutants
+-------
+
+``signoff run signoff/cgeq.toml --only lock,design,bench,coverage,mutants --seed N`` drew other mutants from the
+same RTL. Seed 3's first run failed the bar over all modules:
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 737 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+            note: survivor 108 (control): rtl/cgeq_sequencer.sv:303: 'credit >= PAIR_BEATS' stuck at 1, in the
+            logic of u_matvec.pair_start
+
+Each survivor of seeds 2 and 3 was traced through the RTL. Those that a port can see showed gaps in the bench. The
+``backpressure`` run held dmap_tready low for 200 cycles once, which the output buffer absorbs, so a pair that
+started without room for its results (survivor 108) lost nothing. No case had directions small enough to take the
+largest exponent, a step large enough to saturate the update multipliers, or rho between 8 and 15. A configuration
+one beat too long, and a prior header straight after a short prior packet, were never sent. The fixes were a second
+stall of 1000 cycles in the ``backpressure`` run, the case ``small_diagonal`` in the ``sigma`` run, and longer and
+shorter packets in the cases ``drops`` and ``malformed``. Seeds 4 and 5 were then drawn on that bench, before anyone
+had looked at them. Their survivors showed two more gaps, a prior packet with the right tag but the wrong pass and a
+prior packet of a header alone, both now in the case ``malformed``. Seed 6 was drawn last, once.
+
+Each new test was seen to fail on the mutant that it answers, and every run passes on the design. All twelve runs
+together simulate in 6.2 to 6.8 s.
+
+========= ===================== =====================
+Draw      First run             Final bench
+========= ===================== =====================
+default   28 of 30, 16 of 20    28 of 30, 16 of 20
+seed 2    26 of 30, 17 of 20    27 of 30, 17 of 20
+seed 3    24 of 30, 15 of 20    27 of 30, 17 of 20
+seed 4    26 of 30, 15 of 20    26 of 30, 16 of 20
+seed 5    28 of 30, 19 of 20    29 of 30, 19 of 20
+seed 6    27 of 30, 19 of 20    (same run)
+========= ===================== =====================
+
+Coverage rose from 99.1% of lines and 98.7% of branches to 100% and 99.6%. The two branches left are the lane's
+diagonal below -32768, which can't occur because d is never negative, and one arm of the output writer's first beat count.
+
+The survivors left are listed in the specification with the reason that no port sees them. Those reasons come from
+reading the RTL and are not proved. Seed 6's four survivors were not analysed. The draws of seeds 2 and 3 on the
+final bench ran on commit cdb38cd, as did run AB, whose whole sign-off ran the new bench on the RTL and on both
+netlists and passed (signoff_gating_layout.rst).
