@@ -6,7 +6,8 @@ worked concrete cases through the plan and recomputed its budgets. Each row give
 severity, the fix or the reason for none, and the test or run that covers it. Rows C1 and C2 come from a
 second review of the plan. Rows P1 to P5 come from the review of the gating by user, a change made after the RTL
 freeze to meet the half-load power limit, which was reviewed from the statement of work and the changed
-specification alone. Rows S1 and S2 are faults of the RTL found later by simulating it against the model.
+specification alone. Rows S1 and S2 are faults of the RTL found later by simulating it against the model. Rows M1
+to M6 come from the review of the SRAM clock gates of release 1.1, read in the same way before the RTL changed.
 
 .. list-table::
    :header-rows: 1
@@ -147,4 +148,44 @@ specification alone. Rows S1 and S2 are faults of the RTL found later by simulat
      - high
      - A taken priors packet counts only while its slot stays in WAIT, and its length comes from its own batch.
      - case ``stale_priors`` in bench run ``timeout``
-
+   * - M1
+     - Run AB's figures give 2.69 pJ an access. Only the Gram reads follow the mask, and the other accesses of a
+       batch (about one in four cycles, the residual macro's alone one in six) put whole-block half load near 61%
+       of full load against the 60% target.
+     - medium
+     - The target stays, as the project's own for release 1.1, and the specification lists each macro's accesses.
+       The power check measures it on the routed layout and breaks the SRAMs out by macro.
+     - own check ``power`` on the routed layouts of the change (runs/power_sram_gates.rst)
+   * - M2
+     - The specification gave the gate's enable the budget of ``ce_in``. The gate's clock pin hangs the gate's delay
+       earlier than the macro's, so the enable has that much less setup at SS.
+     - low
+     - The specification states the budget with the gate's delay. The timing of each run judges the six enable
+       paths.
+     - setup at SS of each run (runs/power_sram_gates.rst)
+   * - M3
+     - The specification and the interface said that the distributed reset opens every clock gate, while the SRAM
+       gates have no reset term, so a bench written from the interface would expect the macro clocks to run in
+       reset.
+     - low
+     - Both documents state the exception. The SRAM gates follow chip enable, which is low in reset.
+     - wrapper assertion that with ``scan_en`` low the gate passes no edge without an access, in every bench run
+       with its resets
+   * - M4
+     - Read literally, a rule that fails a macro pin with no activity fails a correctly gated idle macro, and it
+       can't tell a pin annotated from the trace from a clock pin given the clock's own rate.
+     - medium
+     - The check fails a macro pin that is not annotated from the trace, and a macro whose clock toggles other than
+       twice for each cycle of its chip enable.
+     - own check ``power``, which fails on run AB's layout with its ungated macro clocks
+   * - M5
+     - An assertion that no access meets a closed gate can't fail when the enable is chip enable itself, and misses
+       the fault that the change is made against, a gate open without an access.
+     - low
+     - The wrappers also assert that with ``scan_en`` low the gate passes no edge without an access.
+     - every bench run; seen to fail on a Gram wrapper whose gate has its test enable tied high
+   * - M6
+     - The SRAM rows and whole-block shares rest on typical-only macro views and were not marked as estimates.
+     - low
+     - The specification, the power check and the README mark them as estimates.
+     - power check's verdict and table

@@ -244,7 +244,9 @@ Reset
 -----
 
 ``rst_n`` passes three registers (the port register and two stages of the distribution tree), so the pulse reaches
-the logic three cycles late but whole. Every clock gate is opened by the distributed reset. Below, cycle n of the
+the logic three cycles late but whole. Every clock gate of the registers is opened by the distributed reset. The
+SRAM macros' gates follow the macros' chip enables, which are low from the first edge at which every register is
+reset, so the macros are not clocked from the next edge until their first access after the pulse. Below, cycle n of the
 pulse is the n-th rising edge at which ``rst_n`` is sampled low, and cycle n after the pulse is the n-th at which it
 is sampled high again.
 

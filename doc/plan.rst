@@ -228,7 +228,8 @@ Residual          fakeram_256x128   8     r and p_s of the pair's subcarriers be
 
 A 128-bit word holds two stream beats, the earlier one in bits 63 to 0. All six macros are single-port with a
 218 ps clock-to-output and one typical view. Each output is registered before any logic. In shift mode the
-wrapper holds chip enable low.
+wrapper holds chip enable low. Each macro's clock pin is driven by a clock gate in its wrapper, open only in the
+cycles in which the macro is read or written (see SRAM clock gates).
 
 Clocks, reset and clock gating
 ------------------------------
@@ -238,8 +239,8 @@ One clock, ``clk``, enters on the south edge. Mode ``func`` runs it at 941 ps wi
 
 ``rst_n`` is synchronous and active low. It is registered at the port and distributed by a pipelined tree of
 two more stages, and every control register resets from the last stage. Datapath registers have no reset. The
-distributed reset is ORed into the enable of every clock gate at both levels, because a synchronous reset acts
-only on a clock edge. The minimum reset length of 8 cycles covers the port register and the two tree stages,
+distributed reset is ORed into the enable of every register clock gate at both levels, because a synchronous
+reset acts only on a clock edge. The SRAM gates have no reset term (see SRAM clock gates). The minimum reset length of 8 cycles covers the port register and the two tree stages,
 the gate's enable latch, one edge under reset, and margin.
 
 Each unit has a unit gate, closed when the unit has no work, and the registers with a common enable share a
@@ -305,6 +306,70 @@ The tree builder gives each gate's output a tree of its own. The lane array's st
 user gates stand at the centre of their registers, each user's registers being placed together by their common
 nets, so that below a closed gate the whole subtree stops and only the branch up to the gate keeps toggling.
 
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The Liberty views of both macros charge the clock pin's internal power (1.345 pJ an edge) on every edge, whether
+chip enable is high or not. In release 1.0 five macro clock pins hung on the ungated register tree, and the sixth
+(the residual macro) on the scalar unit's gate, so the macros drew nearly as much power in an idle block as under
+full load. The power check of run AB, over the same windows as the standard-cell figures, gave:
+
+================================== ========== ========== ==========
+Run AB (mW)                         Idle       Half       Full
+================================== ========== ========== ==========
+Standard cells                      0.605      7.228      12.351
+SRAM macros                         15.067     17.934     17.930
+Whole block                         15.672     25.162     30.281
+================================== ========== ========== ==========
+
+That is 52% of full load when idle and 83% at half load. Each of the five macros on the register tree drew 2.99 mW
+when idle, of which 0.13 mW is leakage. SRAM power rests on the typical-only macro views, so every SRAM and
+whole-block figure is an estimate.
+
+Each wrapper therefore clocks its macro through a gate of its own (``cgeq_clock_gate``), whose enable is the chip
+enable that the macro's ``ce_in`` also takes, and whose test enable is ``scan_en``. Chip enable is formed in the
+cycle before the edge at which the macro acts on it, which is the cycle in which the gate's latch is open, so the
+gate passes exactly the edges at which the macro is read or written, and needs no earlier enable. The read-data
+register behind the macro keeps its own gate, opened by the registered read flag. In shift mode the gate is open
+and chip enable is held low, so the macro is clocked but never accessed. In a capture cycle the gate follows chip
+enable as in functional mode.
+
+The macro's contents are not defined after reset, and no result reads a word before it has been written, so the
+gate needs no reset term. Every chip enable is low from the last stage of the reset tree onwards, and the gate is
+closed one cycle later. A mask change reaches the macros only through the accesses that the units make, whose chip
+enables the gates follow.
+
+The gates add one cell to each macro's clock path. Their clock pins, not the macro pins, hang on the tree (see
+Clock tree), so that the macro pin keeps its lead over the registers that write it. The enable therefore reaches a
+clock pin that is the gate's delay earlier than the macro's, and its setup budget is that of ``ce_in`` less the
+gate's delay at SS, with the gate's setup in place of the macro's. Its hold at FF gains the same amount. The lead is
+set at the fast corner, and at SS it grows with the clock cells' delays, which the timing of each run judges.
+
+The wrappers assert both directions: no chip enable reaches a macro in a cycle whose clock edge the gate did not
+pass, and with ``scan_en`` low the gate passes no edge without an access.
+
+Accesses
+~~~~~~~~
+
+With the gates, each access costs the macro 2.69 pJ (two clock edges) and an idle macro only its leakage. The Gram
+reads follow the mask, one for each word of an active row. The other accesses carry four users a word and are made
+whatever the mask. For a batch of RBS 4, K 2 and three passes (13,824 cycles in the lanes):
+
+================= ================================= ==============================================================
+Macro             Writes                            Reads
+================= ================================= ==============================================================
+Gram              128                               one for each word of an active row
+Matched filter    96                                288
+Priors            192                               192
+Warm start        288                               192
+Residual          4 for each subcarrier iteration   4 for each subcarrier iteration
+================= ================================= ==============================================================
+
+Whole-block power is judged by the project's own targets for release 1.1, which the statement of work doesn't
+set: idle at most 15% and half load at most 60% of full load. Because only the Gram reads follow the mask, the
+half-load target leaves a margin of about one access in seven cycles for all the others together, and run AB's
+figures put the accesses above at one in four. The power check measures it on the routed layout.
+
 RTL freeze
 ----------
 
@@ -315,7 +380,8 @@ on an RTL change needs a reason from a report, a review or a failing test. Three
   with review rows P1 to P5;
 * the ingress and prior faults of review rows S1 and S2, whose reason is a simulation against the model, with
   their cases;
-* the clearing of the scalar unit's masks at reset, whose reason is the four-state run of the bench (review row P3).
+* the clearing of the scalar unit's masks at reset, whose reason is the four-state run of the bench (review row P3);
+* the SRAM clock gates, whose reason is run AB's power report, with review rows M1 onwards.
 
 Scan
 ----
@@ -405,8 +471,10 @@ Clock tree
 ----------
 
 The tree is built from LVT clock buffers, with clock wires estimated on M5 and the skew bounded at 30 ps. The SRAM
-clock pins hang on the register tree rather than on a tree of their own, 25 ps ahead of the registers that write
-them. Unit gates, user gates and the lane array's stage gates stand at the centre of their loads, and a gate whose
+gates' clock pins are taken off the tree while it is built, and then hang on the register tree of their own clock
+(the root's tree, or the scalar unit's for the residual macro) rather than on a tree of their own. A macro needs
+50 ps of hold at its inputs, so each gate hangs on the tree net whose fast-corner arrival puts the macro's clock pin,
+behind the gate's own delay, 25 ps ahead of the earliest register that writes the macro. Unit gates, user gates and the lane array's stage gates stand at the centre of their loads, and a gate whose
 registers stray more than 12 ps from the mean has its clock pin moved. A register on the root's tree that strays
 as far (the skid buffers' port registers, the SRAM read flags and the reset tree, at the edges of the core) moves to
 the tree net that corrects it, behind a BUFx4 of its own for each unit and net, so that its load doesn't slow that
@@ -425,6 +493,15 @@ Verification
 The reference model under model/ writes the bench's vectors into tests/cases/. The top-level testbench under tb/
 checks every output beat against them, and its ``workload`` run measures the throughput as ``FIGURE pass_cycles``.
 Its ``idle``, ``halfload`` and ``workload`` runs give the activity for the three power figures.
+
+The power check simulates those three runs on the routed netlist, traces the activity of every net in their windows
+(the bench's 20,000 idle cycles, and six passes from the first output beat of the second pass), and takes the
+timer's power at the typical corner, the only corner of the SRAM views, on the extracted parasitics. A macro's power
+comes from its Liberty with the traced activity of its pins. The check breaks standard-cell power out by unit and
+SRAM power by macro, and judges standard-cell and whole-block power alike: idle at most 15% and half load at most
+60% of full load. It fails when a macro's clock, chip-enable, write-enable, address or write-data pin is not
+annotated from the trace (an idle macro's pins are annotated with no toggles), and when a macro's clock toggles
+other than twice for each cycle of its chip enable, which a gate held open or a clock left on the tree gives.
 
 Mutation testing with sign-off's default draw catches 28 of the 30 mutants drawn over all modules and 16 of the 20
 drawn in control logic. Six more draws (``--seed 2`` to ``6``) were run for a review. The survivors of seeds 2 to 5
