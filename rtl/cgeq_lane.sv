@@ -6,6 +6,13 @@ module cgeq_lane (
   input  logic               product_clk,
   input  logic               sum_clk,
 
+  // Ungated clock, reset and stage gate enables, read only by the checks
+  input  logic               check_clk,
+  input  logic               check_reset,
+  input  logic               operand_open,
+  input  logic               partial_open,
+  input  logic               product_open,
+
   // Operand stage inputs
   input  logic [31:0]        gram_entry,
   input  logic               diagonal,
@@ -87,6 +94,46 @@ module cgeq_lane (
   always_ff @(posedge sum_clk) begin
     sum_real <= (product_first ? 36'sd0 : sum_real) + 36'(addend_real);
     sum_imaginary <= (product_first ? 36'sd0 : sum_imaginary) + 36'(addend_imaginary);
+  end
+
+  // Arm the checks at the first reset
+  logic check_reset_before = 1'b0;
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge check_clk) begin
+    check_reset_before <= check_reset;
+    if (check_reset && check_reset_before)
+      check_armed <= 1'b1;
+  end
+
+  // Check that each stage holds while its gate is closed
+  logic [63:0]  operand_registers;
+  logic [191:0] partial_registers;
+  logic [65:0]  product_registers;
+  logic [63:0]  operand_before;
+  logic [191:0] partial_before;
+  logic [65:0]  product_before;
+  logic [2:0]   closed_before;
+
+  assign operand_registers = {a_real, a_imaginary, p_real, p_imaginary};
+  assign partial_registers = {real_real_low, real_real_high, imaginary_imaginary_low, imaginary_imaginary_high,
+                              real_imaginary_low, real_imaginary_high, imaginary_real_low, imaginary_real_high};
+  assign product_registers = {product_real, product_imaginary};
+
+  always_ff @(posedge check_clk) begin
+    closed_before <= {3{check_armed & !check_reset}} & ~{product_open, partial_open, operand_open};
+    operand_before <= operand_registers;
+    partial_before <= partial_registers;
+    product_before <= product_registers;
+    if (check_armed && !check_reset && closed_before[0])
+      assert (operand_registers === operand_before)
+        else $error("an operand register changed while its gate was closed");
+    if (check_armed && !check_reset && closed_before[1])
+      assert (partial_registers === partial_before)
+        else $error("a partial product changed while its gate was closed");
+    if (check_armed && !check_reset && closed_before[2])
+      assert (product_registers === product_before)
+        else $error("a product register changed while its gate was closed");
   end
 
 endmodule

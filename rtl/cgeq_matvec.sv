@@ -367,6 +367,11 @@ module cgeq_matvec
       .partial_clk     (partial_clk),
       .product_clk     (product_clk),
       .sum_clk         (sum_clk),
+      .check_clk       (unit_clk),
+      .check_reset     (rst),
+      .operand_open    (data_entry_active[l]),
+      .partial_open    (operand_entry_active[l]),
+      .product_open    (partial_entry_active[l]),
       .gram_entry      (gram_read_data[32 * l +: 32]),
       .diagonal        (diagonal),
       .diagonal_load   (diagonal_load[data_half][data_row]),
@@ -622,9 +627,8 @@ module cgeq_matvec
         else $error("an accumulator changed while its gate was closed");
   end
 
-  // Check the operand, partial-product and product gates of each lane
-  // The lanes' own registers lie behind a module boundary that the checks don't reach; the accumulators, which sum
-  // every stage, are checked above.
+  // Check the operand, partial-product and product gate enables of each lane
+  // Each lane checks that its own stage registers hold while their gates are closed.
   for (genvar l = 0; l < 2; l++) begin : g_lane_check
     logic [2:0] stage_enable;
     logic [2:0] stage_expected;
