@@ -122,12 +122,16 @@ foreach inst [$block getInsts] {
 }
 detailed_placement -max_displacement $max_displacement
 
-# Take the SRAM clock pins off the clock nets, so that the tree is balanced over the registers alone
-set sram_clocks {}
+# Take the SRAM gates' clock pins off the clock nets, so that the tree is balanced over the registers alone
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm clk]
-    dict set sram_clocks [$inst getName] [$iterm getNet]
+    set driver [driver_of [[$inst findITerm clk] getNet]]
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "SRAM [$inst getName] is not clocked through a clock gate"
+    }
+    set iterm [[$driver getInst] findITerm CLK]
+    dict set sram_gates [$inst getName] [list [$driver getInst] [$iterm getNet]]
     $iterm disconnect
 }
 
@@ -135,29 +139,15 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
-# Hang each SRAM clock pin on its own clock's tree, ahead of the registers that write it
-# An SRAM needs 50 ps of hold at its inputs, while its outputs have most of the cycle to spare, so its pin goes on the
-# tree net whose arrival at the fast corner lies closest to a lead before the earliest of those registers, counting
-# 1 ps for each um of distance.
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set net_arrival {}
-dict for {name net} $sram_clocks {
-    set inst [$block findInst $name]
-    set iterm [$inst findITerm clk]
-    lassign [center_of $iterm] pin_x pin_y
-    set earliest ""
-    foreach register [writing_registers $inst] {
-        set early [fast_arrival $register/CLK early]
-        if {$early ne "" && ($earliest eq "" || $early < $earliest)} {
-            set earliest $early
-        }
-    }
-    set aim [expr {$earliest - $sram_clock_lead}]
+# Hang each SRAM gate on its own clock's tree, so that the macro's pin leads the registers that write it
+# An SRAM needs 50 ps of hold at its inputs, while its outputs have most of the cycle to spare. The gate goes on the
+# tree net whose arrival at the fast corner, plus the gate's own delay, lies closest to a lead before the earliest
+# of those registers, counting 1 ps for each um of distance. The gate's delay is measured on a first choice, and the
+# choice is then made again with it.
+proc best_tree_net {root aim pin_x pin_y} {
+    global net_arrival
     set best ""
-    foreach candidate [tree_nets $net] {
+    foreach candidate [tree_nets $root] {
         set driver [driver_of $candidate]
         if {$driver eq ""} continue
         set key [$candidate getName]
@@ -173,9 +163,38 @@ dict for {name net} $sram_clocks {
             lassign [list $candidate $cost $late $distance] best best_cost best_late best_distance
         }
     }
-    $iterm connect $best
-    puts [format "SRAM clock %s: writers from %.1f ps, on %s with its driver at %.1f ps and %.1f um" \
-        $name $earliest [$best getName] $best_late $best_distance]
+    list $best $best_late $best_distance
+}
+
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set net_arrival {}
+dict for {name entry} $sram_gates {
+    lassign $entry gate root
+    set macro [$block findInst $name]
+    set iterm [$gate findITerm CLK]
+    lassign [center_of $iterm] pin_x pin_y
+    set earliest ""
+    foreach register [writing_registers $macro] {
+        set early [fast_arrival $register/CLK early]
+        if {$early ne "" && ($earliest eq "" || $early < $earliest)} {
+            set earliest $early
+        }
+    }
+    if {$earliest eq ""} {
+        error "no register found that writes SRAM $name"
+    }
+    set aim [expr {$earliest - $sram_clock_lead}]
+    lassign [best_tree_net $root $aim $pin_x $pin_y] net
+    $iterm connect $net
+    set gate_delay [expr {[fast_arrival $name/clk early] - [fast_arrival [$gate getName]/CLK early]}]
+    lassign [best_tree_net $root [expr {$aim - $gate_delay}] $pin_x $pin_y] net late distance
+    $iterm disconnect
+    $iterm connect $net
+    set lead [expr {$earliest - [fast_arrival $name/clk early]}]
+    puts [format "SRAM clock %s: writers from %.1f ps, gate %.1f ps, on %s with its driver at %.1f ps and %.1f um,        lead %.1f ps" $name $earliest $gate_delay [$net getName] $late $distance $lead]
 }
 
 # Move the clock pin of each gate whose registers stray from the mean arrival
