@@ -95,6 +95,21 @@ proc clock_source {net} {
     return $net
 }
 
+# Drive each SRAM clock pin from a stronger gate placed beside it
+# The macro's clock pin takes 25 fF, which the wrapper's smallest gate drove with 60 to 95 ps of delay from up to
+# 47 um away.
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set gate [[driver_of [$pin getNet]] getInst]
+    $gate swapMaster $sram_gate_master
+    lassign [center_of $pin] x y
+    set box [$gate getBBox]
+    $gate setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    puts "SRAM gate [$gate getName]: [$sram_gate_master getName] beside [$inst getName]"
+}
+
 # Move each gate that roots a subtree to the centre of its loads, so that only the branch up to it keeps toggling
 # when it is closed
 foreach inst [$block getInsts] {
