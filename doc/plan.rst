@@ -517,7 +517,7 @@ seed 2    26 of 30, 17 of 20    27 of 30, 17 of 20
 seed 3    24 of 30, 15 of 20    27 of 30, 17 of 20
 seed 4    26 of 30, 15 of 20    26 of 30, 16 of 20
 seed 5    28 of 30, 19 of 20    29 of 30, 19 of 20
-seed 6    27 of 30, 19 of 20    (same run)
+seed 6    27 of 30, 19 of 20    27 of 30, 19 of 20
 ========= ===================== =====================
 
 The bars are 26 of 30 and 14 of 20. Seed 3's first run missed the first of them.
@@ -577,8 +577,20 @@ waits, or loaded in every cycle (seed 4) the granted cycle, and the read enables
 one user's diagonal capture held open    the capture gate opens only on diagonal words of active rows, so the
 (seed 5)                                 register ends product 0 with the right value
 alpha taken in the first frame (seed 4)  no update reads alpha there, and iteration 1 rewrites it first
+pass number of free slot 1 with bit 1    a slot's pass number is read only while the slot is in use (prior
+stuck at 1 (seed 6)                      matching, the pair's id, the abort packet), and the configuration
+                                         that opens the slot writes it to zero
+bit 2 of the low step word stuck at 1 in the high word enters the sum at bit 8, so bits 7 to 0 of the sum
+the step mantissa (seed 6)               are the low word's own and never carry into bits 31 to 16, the
+                                         mantissa
+prefetch request raised under reset      it can rise only in the first cycle of a reset, the cycle after a
+(seed 6)                                 pair start. Every control register that it drives takes the
+                                         reset, and the fetch and pair registers that it loads are loaded
+                                         again by the next request before they are read
+pass term of the output unit's gate      the gate then opens in idle cycles, in which every register of the
+inverted (seed 6)                        unit takes its own value again. While the pass-end flag is high,
+                                         the buffer write registered at the same edge holds the gate open
 ======================================== ==================================================================
 
-Seed 6's survivors were not analysed: a pass number bit stuck at 1 in the sequencer's configuration, a bit of the
-low step word stuck at 1 in the step mantissa, the reset term stuck at 1 in the warm-start prefetch request, and
-the output unit's pass term inverted in its busy flag. Each may need a test.
+The four survivors of seed 6 are the last rows. No port sees them, so the bench gained no test for them, and a
+second run of that draw caught the same 27 of 30 and 19 of 20.

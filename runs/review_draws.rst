@@ -63,13 +63,44 @@ seed 2    26 of 30, 17 of 20    27 of 30, 17 of 20
 seed 3    24 of 30, 15 of 20    27 of 30, 17 of 20
 seed 4    26 of 30, 15 of 20    26 of 30, 16 of 20
 seed 5    28 of 30, 19 of 20    29 of 30, 19 of 20
-seed 6    27 of 30, 19 of 20    (same run)
+seed 6    27 of 30, 19 of 20    27 of 30, 19 of 20
 ========= ===================== =====================
 
 Coverage rose from 99.1% of lines and 98.7% of branches to 100% and 99.6%. The two branches left are the lane's
 diagonal below -32768, which can't occur because d is never negative, and one arm of the output writer's first beat count.
 
 The survivors left are listed in the specification with the reason that no port sees them. Those reasons come from
-reading the RTL and are not proved. Seed 6's four survivors were not analysed. The draws of seeds 2 and 3 on the
-final bench ran on commit cdb38cd, as did run AB, whose whole sign-off ran the new bench on the RTL and on both
-netlists and passed (signoff_gating_layout.rst).
+reading the RTL and are not proved. The draws of seeds 2 and 3 on the final bench ran on commit cdb38cd, as did run
+AB, whose whole sign-off ran the new bench on the RTL and on both netlists and passed (signoff_gating_layout.rst).
+
+Seed 6
+------
+
+Seed 6's four survivors were traced through the RTL of release 1.0 afterwards, and none reaches a port:
+
+::
+
+    note: survivor 4 (all): rtl/cgeq_sequencer.sv:173: u_prior.slot_pass[3] stuck at 1 in 'if (config_hit)
+    begin', in the logic of u_sequencer.slot_pass (Yosys's $mux, pin A, bit 1 of 2)
+    note: survivor 25 (all): rtl/cgeq_scalar.sv:538: u_scalar.step_low[2] stuck at 1 in '{8'd0, step_low} +
+    {step_high, 8'd0}', in the logic of u_scalar.step_mantissa (Yosys's $add, pin A, bit 2 of 24)
+    note: survivor 28 (all): rtl/cgeq_sequencer.sv:252: '~rst' stuck at 1 in 'pick_valid & ~prefetch_busy &
+    ~rst', in the logic of u_prior.prefetch_request
+    note: survivor 99 (control): rtl/cgeq_output.sv:151: 'pass_written != 2'b00' inverted in 'assign unit_busy =
+    rst | rst_next | result_valid | writer_active | feed_active | gain_busy | stored_enable', in the logic of
+    u_output.unit_busy
+
+Slot 1's pass number is read only while the slot is in use, and the configuration that opens the slot clears it. Bit
+2 of the low step word lies below bit 8, where the high word adds only zeros to the step sum, so it never carries
+into the mantissa. The prefetch request can rise under reset only in the reset's first cycle, and only when that
+cycle follows a pair start, and the registers that it loads without a reset are loaded again before they are read.
+The inverted term opens the output unit's gate in idle cycles, in which every register of the unit keeps its value,
+and the buffer write holds the gate open in the cycle in which the term would have been needed. The specification
+gives each reason as a row of its survivors table.
+
+No bench run resets the block in the cycle after a pair start, so the twelve runs never raise the prefetch request
+under reset, and the bench does not test the reason given for survivor 28.
+
+No test was added. Two runs of the draw on this RTL each caught 27 of 30 and 19 of 20, with the same four
+survivors, in 532 s and 581 s on three cores. The default draw, run again after them, still catches 28 of 30 and
+16 of 20 (632 s).

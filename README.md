@@ -69,8 +69,8 @@ Also note:
 * Mutation testing catches 28 of 30 and 16 of 20 mutants in sign-off's draw. A review with six more draws found one
   draw (seed 3) under the bar of 26 of 30, at 24. Its survivors, and those of seeds 2, 4 and 5, that a port can see
   now have tests, and every one of these draws passes (26 to 29 of 30, 16 to 19 of 20). The specification lists why
-  no port sees each survivor left. Those reasons come from reading the RTL and are not proved, and the four
-  survivors of seed 6, drawn last, were not analysed.
+  no port sees each survivor left, the four of seed 6 (drawn last) among them. Those reasons come from reading the
+  RTL and are not proved.
 
 ## Release 1.0
 
