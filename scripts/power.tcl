@@ -1,10 +1,12 @@
-# Standard-cell power of a layout from the bench's runs
+# Power of a layout from the bench's runs
 
 set check_name power
 set check_title POWER
 source [file join [file dirname [info script]] steps.tcl]
 set idle_limit 15.0
 set half_limit 60.0
+# Release 1.0 measured 12.35 mW at full load, and a later layout may add at most 2% to it
+set cell_full_load_limit 12.60
 
 if {[llength $argv] < 1 || [llength $argv] > 2} {
     verdict 0 "usage: tclsh scripts/power.tcl LAYOUT.def \[LAYOUT.spef\]"
@@ -133,9 +135,19 @@ set labels {
     buffers     "Hold and repair buffers"
     other       "Everything else"
 }
+set macro_labels {
+    u_gram_ram0             "Gram 0"
+    u_gram_ram1             "Gram 1"
+    u_mf_ram                "Matched filter"
+    u_prior.u_prior_ram     "Priors"
+    u_warm_ram              "Warm start"
+    u_scalar.u_residual_ram "Residual"
+}
 set power {}
 set units {}
 set macros {}
+set macro_power {}
+set clocked {}
 foreach name {idle halfload workload} {
     foreach line [split [string trim [read_file $work/$name.power]] \n] {
         switch -- [lindex $line 0] {
@@ -147,11 +159,32 @@ foreach name {idle halfload workload} {
             unit {
                 dict set units $name [lindex $line 2] [lindex $line 3]
             }
+            macro {
+                lassign $line - - instance master milliwatts
+                set wrapper [join [lrange [split $instance .] 0 end-1] .]
+                if {![dict exists $macro_labels $wrapper]} {
+                    verdict 0 "the $name run has a macro $instance ($master) with no label"
+                }
+                if {![string is double -strict $milliwatts] || $milliwatts <= 0} {
+                    verdict 0 "no power for macro $instance in the $name run"
+                }
+                if {[dict exists $macro_power $name $wrapper]} {
+                    verdict 0 "the $name run has two macros under $wrapper"
+                }
+                dict set macro_power $name $wrapper $milliwatts
+            }
+            clocking {
+                lassign $line - - instance toggles enabled match
+                dict set clocked $name $instance [list $toggles $enabled $match]
+            }
         }
     }
     if {![dict exists $power $name] || ![string is double -strict [dict get $power $name]]
         || [dict get $power $name] <= 0} {
         verdict 0 "no standard-cell power for the $name run"
+    }
+    if {![string is double -strict [dict get $macros $name]] || [dict get $macros $name] <= 0} {
+        verdict 0 "no SRAM power for the $name run"
     }
     if {$unannotated > 0.01 * ($annotated + $unannotated)} {
         verdict 0 "the $name run's activity reaches only $annotated of [expr {$annotated + $unannotated}] pins"
@@ -161,31 +194,99 @@ foreach name {idle halfload workload} {
             verdict 0 "no $label row for the $name run"
         }
     }
-    puts [format "power: %s: %.4f mW of standard cells, %.4f mW of macros apart, activity on %d of %d pins" $name \
-        [dict get $power $name] [dict get $macros $name] $annotated [expr {$annotated + $unannotated}]]
+    set found [expr {[dict exists $macro_power $name] ? [dict size [dict get $macro_power $name]] : 0}]
+    if {$found != [dict size $macro_labels]} {
+        verdict 0 "the $name run has $found SRAM macros, not [dict size $macro_labels]"
+    }
+    set found [expr {[dict exists $clocked $name] ? [dict size [dict get $clocked $name]] : 0}]
+    if {$found != [dict size $macro_labels]} {
+        verdict 0 "the $name run counts the clock edges of $found SRAM macros, not [dict size $macro_labels]"
+    }
+    puts [format "power: %s: %.4f mW of standard cells and %.4f mW of SRAM macros, activity on %d of %d pins" \
+        $name [dict get $power $name] [dict get $macros $name] $annotated [expr {$annotated + $unannotated}]]
 }
 
-# Tabulate the power by unit
-set rule "[string repeat = 34] [string repeat = 10] [string repeat = 10] [string repeat = 10] [string repeat = 9]"
-set rows [list $rule [format "%-34s %10s %10s %10s %9s" Cells "Idle (mW)" "Half (mW)" "Full (mW)" Half/Full] $rule]
-foreach {unit label} [concat $labels [list rule {} total "Standard cells" macros "SRAM macros, left out"]] {
-    if {$unit eq "rule"} {
+# Add the macros to the standard cells
+set block {}
+foreach name {idle halfload workload} {
+    dict set block $name [expr {[dict get $power $name] + [dict get $macros $name]}]
+}
+
+# Tabulate the power by unit and by macro
+set rule "[string repeat = 36] [string repeat = 10] [string repeat = 10] [string repeat = 10] [string repeat = 9]"
+set rows [list $rule [format "%-36s %10s %10s %10s %9s" Part "Idle (mW)" "Half (mW)" "Full (mW)" Half/Full] $rule]
+set macro_rows {}
+foreach {wrapper label} $macro_labels {
+    lappend macro_rows macro:$wrapper "$label ($wrapper)"
+}
+foreach {row label} [concat $labels {rule {}} {cells "Standard cells"} {rule {}} $macro_rows {rule {}} \
+        {macros "SRAM macros"} {rule {}} {block "Whole block"}] {
+    if {$row eq "rule"} {
         lappend rows $rule
         continue
     }
     set figures {}
     foreach name {idle halfload workload} {
-        switch -- $unit {
-            total {lappend figures [dict get $power $name]}
+        switch -glob -- $row {
+            cells {lappend figures [dict get $power $name]}
             macros {lappend figures [dict get $macros $name]}
-            default {lappend figures [dict get $units $name $unit]}
+            block {lappend figures [dict get $block $name]}
+            macro:* {lappend figures [dict get $macro_power $name [string range $row 6 end]]}
+            default {lappend figures [dict get $units $name $row]}
         }
     }
     lassign $figures idle half full
     set share [expr {$full > 0 ? [format "%.0f%%" [expr {100.0 * $half / $full}]] : "-"}]
-    lappend rows [format "%-34s %10.3f %10.3f %10.3f %9s" $label $idle $half $full $share]
+    lappend rows [format "%-36s %10.3f %10.3f %10.3f %9s" $label $idle $half $full $share]
 }
 lappend rows $rule
+
+# Judge the shares of full load and the standard cells' full load
+set judged [list \
+    "Standard cells, idle" [expr {100.0 * [dict get $power idle] / [dict get $power workload]}] $idle_limit % \
+    "Standard cells, half load" [expr {100.0 * [dict get $power halfload] / [dict get $power workload]}] \
+        $half_limit % \
+    "Standard cells, full load" [dict get $power workload] $cell_full_load_limit mW \
+    "Whole block, idle" [expr {100.0 * [dict get $block idle] / [dict get $block workload]}] $idle_limit % \
+    "Whole block, half load" [expr {100.0 * [dict get $block halfload] / [dict get $block workload]}] \
+        $half_limit %]
+set rule "[string repeat = 36] [string repeat = 16] [string repeat = 10] [string repeat = 6]"
+lappend rows "" $rule [format "%-36s %16s %10s %6s" Figure Measured Limit Result] $rule
+set failed {}
+set passed {}
+foreach {figure value limit unit} $judged {
+    if {$unit eq "%"} {
+        set measured [format "%.1f%% of full" $value]
+        set bound [format "%.0f%%" $limit]
+    } else {
+        set measured [format "%.2f mW" $value]
+        set bound [format "%.2f mW" $limit]
+    }
+    set item "[string tolower [string map {", " " "} $figure]] $measured (limit $bound)"
+    if {$value <= $limit} {
+        lappend passed $item
+        set result pass
+    } else {
+        lappend failed $item
+        set result FAIL
+    }
+    lappend rows [format "%-36s %16s %10s %6s" $figure $measured $bound $result]
+}
+lappend rows $rule
+
+# Hold each macro's clock to the cycles of its chip enable
+dict for {name instances} $clocked {
+    dict for {instance figures} $instances {
+        lassign $figures toggles enabled match
+        puts "power: $name: $instance: $toggles clock toggles for $enabled cycles of chip enable"
+        if {!$match} {
+            lappend failed "$instance clocked outside its accesses in the $name run ($toggles toggles for $enabled cycles\
+                of chip enable)"
+        }
+    }
+}
+
+# Write the table
 set table [open $work/power_units.rpt w]
 foreach row $rows {
     puts $table $row
@@ -194,10 +295,12 @@ foreach row $rows {
 close $table
 puts "power: table in $work/power_units.rpt, [expr {[clock seconds] - $started}] s in all"
 
-# Hold idle and half load to their shares of full load
-set idle_share [expr {100.0 * [dict get $power idle] / [dict get $power workload]}]
-set half_share [expr {100.0 * [dict get $power halfload] / [dict get $power workload]}]
-set passed [expr {$idle_share <= $idle_limit && $half_share <= $half_limit}]
-verdict $passed [format "idle %.1f%% (limit %.0f%%) and half load %.1f%% (limit %.0f%%) of full load, %.2f / %.2f / %.2f mW, estimates on %s parasitics and typical-only SRAM pin loads" \
-    $idle_share $idle_limit $half_share $half_limit [dict get $power idle] [dict get $power halfload] \
-    [dict get $power workload] $parasitics]
+# Pass only if every figure is within its limit
+set summary [format "%.2f / %.2f / %.2f mW of standard cells and %.2f / %.2f / %.2f mW for the whole block,\
+    estimates on %s parasitics and typical-only SRAM views" [dict get $power idle] [dict get $power halfload] \
+    [dict get $power workload] [dict get $block idle] [dict get $block halfload] [dict get $block workload] \
+    $parasitics]
+if {[llength $failed] > 0} {
+    verdict 0 "over the limit: [join $failed {, }]. Within it: [join $passed {, }]. $summary"
+}
+verdict 1 "[join $passed {, }]. $summary"
