@@ -35,8 +35,8 @@ the LEF abstract obstructs M1 to M8 over the whole outline. On M9 the abstract s
 must reach every strap, on M9 along the strap's own track or from the pad layer through V9. Place no wire or via of
 your own on M8 over the block, and nothing on M9 there but the joins of your grid to the straps.
 
-The block's own static drop was 1.20% of the supply on the release layout (run AB), against the specification's 2% per rail. It is an
-estimate that rests on 1.2 mW for each 256x128 SRAM and 0.7 mW for each 128x64 SRAM. The drop in your grid adds to
+The block's own static drop was 0.91% of the supply on the release layout (run AE), against the specification's 2% per rail. It is an
+estimate that rests on the SRAMs' power from their typical-only views under the bench's workload. The drop in your grid adds to
 it, so the two levels must share the 2%.
 
 Keep-out
@@ -69,16 +69,16 @@ Ports                                   Edge   Functional     Scan shift
 The budgets hold in both directions of each stream, ``tready`` included. ``rst_n`` has half the period, and the scan
 ports have 30% of the period in either mode. In functional mode ``scan_en`` is held low.
 
-On the release layout (run AB) sign-off measured the mean clock arrival at the block's registers, with the
-constraints' driver on ``clk``, at 333 ps at the slow corner, 244 ps at the typical one and 194 ps at the fast one.
-Every functional port register lay within 27.0 ps of that mean at the slow corner (sign-off's bar is 5% of the period,
-47 ps), and the project's own check, against the specification's 30 ps bar for these registers, found them within 26.0
-ps at the slow corner and 12.6 ps at the fast one. The Liberty views give the arrival from an ideal edge at ``clk``
-without the port driver (291, 217 and 175 ps). To use the budgets as they stand, clock your registers on each
+On the release layout (run AE) sign-off measured the mean clock arrival at the block's registers, with the
+constraints' driver on ``clk``, at 317 ps at the slow corner, 232 ps at the typical one and 185 ps at the fast one.
+Every functional port register lay within 14.8 ps of that mean at the slow corner (sign-off's bar is 5% of the period,
+47 ps), and the project's own check, against the specification's 30 ps bar for these registers, found them within 12.1
+ps at the slow corner and 10.4 ps at the fast one. The Liberty views give the arrival from an ideal edge at ``clk``
+without the port driver (278, 208 and 168 ps). To use the budgets as they stand, clock your registers on each
 interface at the block's mean arrival, which lies that insertion after the edge at the ``clk`` pin. The Liberty views
 carry the insertion in their arcs, so a top-level timing run with them sees it at each corner.
 
-Sign-off's shift-mode port-skew figure (30.4 ps on run AB, against 5% of the 10 ns shift period) counts every
+Sign-off's shift-mode port-skew figure (38.7 ps on run AE, against 5% of the 10 ns shift period) counts every
 register of the block, because ``scan_en`` reaches them all. It is not the figure that the specification's 30 ps
 bar applies to, which is that of the functional port registers above.
 
@@ -136,20 +136,22 @@ times one port arc of each stream against its budget (runs/views_trial.rst).
 Power figures
 -------------
 
-The power figures are standard-cell power at the typical corner (TT, 0.70 V, 25 C) on the routed layout with its
-extracted parasitics. The activity comes from the bench's idle window and the steady-state windows of its halfload
-and workload runs, with four and eight users active. The SRAMs' own power is left out, and their pin loads come from
-their typical-only views, so every figure below is an estimate.
+The power figures are taken at the typical corner (TT, 0.70 V, 25 C) on the routed layout with its extracted
+parasitics. The activity comes from the bench's idle window and the steady-state windows of its halfload and
+workload runs, with four and eight users active, traced on the routed netlist. Each SRAM's power comes from its
+Liberty with the traced activity of its pins. The SRAMs have only typical views, which give their pin loads and
+their own power, so every figure below is an estimate.
 
-======================= ========================================== ==========================
-Activity                Standard-cell power                        Specification's limit
-======================= ========================================== ==========================
-Idle                    0.61 mW, 4.9% of full load                 at most 15% of full load
-Half load, four users   7.23 mW, 58.5% of full load                at most 60% of full load
-Full load, eight users  12.35 mW                                   none, the reference
-======================= ========================================== ==========================
+======================= ============================== ============================== =========================
+Activity                Standard cells                 Whole block, SRAMs included    Limit, both columns
+======================= ============================== ============================== =========================
+Idle                    0.65 mW, 5.4% of full load     1.43 mW, 8.6% of full load     at most 15% of full load
+Half load, four users   7.05 mW, 57.9% of full load    9.31 mW, 56.2% of full load    at most 60% of full load
+Full load, eight users  12.17 mW                       16.57 mW                       none, the reference
+======================= ============================== ============================== =========================
 
-The figures are those of the release layout (run AB). The idle window is 20,000 cycles with no traffic; the load
-windows are six passes (27,648 cycles) from the second pass's first result on ``dmap`` to the eighth's. The SRAMs'
-own power over the same windows is 15.1 mW idle and 17.9 mW under load, from their Liberty. A breakdown by unit is
-in runs/own_checks.rst.
+The figures are those of the release layout (run AE). The idle window is 20,000 cycles with no traffic; the load
+windows are six passes (27,648 cycles) from the second pass's first result on ``dmap`` to the eighth's. Each SRAM is
+clocked only in the cycles in which it is read or written, so an idle SRAM draws its leakage alone (0.13 mW). The
+SRAM figures leave out the macros' read-data outputs, whose activity the timer doesn't take. A breakdown by unit and
+by macro is in runs/own_checks.rst.

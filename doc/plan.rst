@@ -474,7 +474,9 @@ The tree is built from LVT clock buffers, with clock wires estimated on M5 and t
 gates' clock pins are taken off the tree while it is built, and then hang on the register tree of their own clock
 (the root's tree, or the scalar unit's for the residual macro) rather than on a tree of their own. A macro needs
 50 ps of hold at its inputs, so each gate hangs on the tree net whose fast-corner arrival puts the macro's clock pin,
-behind the gate's own delay, 25 ps ahead of the earliest register that writes the macro. Unit gates, user gates and the lane array's stage gates stand at the centre of their loads, and a gate whose
+behind the gate's own delay, 25 ps ahead of the earliest register that writes the macro. Before the tree each SRAM
+gate becomes the kit's ICGx4 and is placed beside its macro's clock pin, because the smallest gate, left where
+placement put it, drove the pin's 25 fF through up to 47 um of wire past the slew limit. Unit gates, user gates and the lane array's stage gates stand at the centre of their loads, and a gate whose
 registers stray more than 12 ps from the mean has its clock pin moved. A register on the root's tree that strays
 as far (the skid buffers' port registers, the SRAM read flags and the reset tree, at the edges of the core) moves to
 the tree net that corrects it, behind a BUFx4 of its own for each unit and net, so that its load doesn't slow that
@@ -502,6 +504,13 @@ SRAM power by macro, and judges standard-cell and whole-block power alike: idle 
 60% of full load. It fails when a macro's clock, chip-enable, write-enable, address or write-data pin is not
 annotated from the trace (an idle macro's pins are annotated with no toggles), and when a macro's clock toggles
 other than twice for each cycle of its chip enable, which a gate held open or a clock left on the tree gives.
+
+Assertions in the RTL check the gating in every simulation of it. The lane array's gate enables are compared
+with the mask and the position of the word that each stage holds, and no user gate of the scalar unit may open
+outside its batch's mask. Each lane checks that its
+operand, partial-product and product registers hold while their gates are closed, and the array does the same for
+the accumulators. The SRAM wrappers check their gates in both directions. The assertions are left out of the
+netlists and count for no mutant.
 
 Mutation testing with sign-off's default draw catches 28 of the 30 mutants drawn over all modules and 16 of the 20
 drawn in control logic. Six more draws (``--seed 2`` to ``6``) were run for a review. The survivors of seeds 2 to 5

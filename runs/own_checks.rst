@@ -2,8 +2,8 @@ Own checks
 ==========
 
 The project's own checks (``make own-checks``) run inside ``make signoff`` after the whole sign-off, on the layout
-that it has just rebuilt. The figures below are those of run AB, the clean-checkout ``make signoff`` of commit
-cdb38cd, which is the release layout:
+that it has just rebuilt. The figures below are those of run AE, the clean-checkout ``make signoff`` of commit
+6549b11, which is the layout of release 1.1:
 
 ::
 
@@ -12,42 +12,74 @@ cdb38cd, which is the release layout:
     RESET XPROP PASS: control outputs known from reset cycle 4 of 8 and in all 200 cycles after
     RESET NETLIST PASS: control outputs known from reset cycle 4 of 8 and in all 250 cycles after, on the netlist of build/flow/final.def
     XPROP BENCH PASS: bench run sigma passed in four states, 1176 output beats in 3 cases with no unknown bit
-    VT MIX PASS: SLVT 18.0% of 85197 cells (limit 35%)
+    VT MIX PASS: SLVT 16.7% of 84759 cells (limit 35%)
     GATED FLOPS PASS: 99.8% of 14840 flops behind clock gates (limit 90%)
-    PORT SKEW PASS: slow +26.0 ps (mean insertion 357 ps, 241 port flops), fast +12.6 ps (mean insertion 206 ps, 241 port flops) from the mean, limit 30.0 ps, extracted parasitics
-    POWER PASS: idle 4.9% (limit 15%) and half load 58.5% (limit 60%) of full load, 0.61 / 7.23 / 12.35 mW, estimates on extracted parasitics and typical-only SRAM pin loads
+    PORT SKEW PASS: slow +12.1 ps (mean insertion 345 ps, 241 port flops), fast +10.4 ps (mean insertion 200 ps, 241 port flops) from the mean, limit 30.0 ps, extracted parasitics
+    POWER PASS: standard cells idle 5.4% of full (limit 15%), standard cells half load 57.9% of full (limit 60%), standard cells full load 12.17 mW (limit 12.60 mW), whole block idle 8.6% of full (limit 15%), whole block half load 56.2% of full (limit 60%). 0.65 / 7.05 / 12.17 mW of standard cells and 1.43 / 9.31 / 16.57 mW for the whole block, estimates on extracted parasitics and typical-only SRAM views
+
+The floorplan check gave 54.63% utilization by the plan's definition (17,014.3 um2 of cells and macros over the
+core's 31,147.3 um2).
 
 The reset check runs twice: on the RTL, where an unknown ``if`` condition takes its else branch and can hide an
 unknown, and on the routed netlist with the kit's cell models, from an all-unknown start through the 8-cycle
 minimum reset. The four-state bench check runs the bench's ``sigma`` run (the cases ``sigma``, with masks 0x01 and
 0x03, ``weak_channel`` and ``small_diagonal``) on the RTL with every assertion, and fails on any unknown bit of a control output or of valid output data.
 
-The power figures are standard-cell power at the typical corner over the bench's idle window (20,000 cycles) and
-six passes of its ``halfload`` and ``workload`` runs (27,648 cycles each), on the extracted parasitics. They are
-estimates, because the SRAM pin loads come from typical-only views. The breakdown by unit:
+The power figures are taken at the typical corner over the bench's idle window (20,000 cycles) and six passes of
+its ``halfload`` and ``workload`` runs (27,648 cycles each), on the extracted parasitics. Each SRAM's power comes
+from its Liberty with the traced activity of its pins. They are estimates, because the SRAMs have only typical
+views, and the SRAM figures leave out the macros' read-data outputs, whose activity the timer doesn't take. The
+check's table:
 
-================================== ========== ========== ========== =========
-Cells                               Idle (mW)  Half (mW)  Full (mW) Half/Full
-================================== ========== ========== ========== =========
-Matrix-vector array                     0.033      1.613      4.453       36%
-Scalar and update unit                  0.119      1.425      2.226       64%
-Output unit                             0.020      0.365      0.453       80%
-Prior unit                              0.029      0.395      0.407       97%
-Ingress                                 0.013      0.144      0.144      100%
-Sequencer                               0.001      0.088      0.088      100%
-Clock tree                              0.317      2.431      3.102       78%
-Hold and repair buffers                 0.043      0.616      1.143       54%
-Everything else                         0.030      0.151      0.334       45%
-Standard cells                          0.605      7.228     12.351       59%
-SRAM macros, left out                  15.067     17.934     17.930      100%
-================================== ========== ========== ========== =========
+::
 
-On run U's layout the same check gave 0.77 / 10.06 / 12.79 mW (78.6% at half load). How the gating by user took
-half load to 58.5% is in power_half_load.rst.
+    ==================================== ========== ========== ========== =========
+    Part                                  Idle (mW)  Half (mW)  Full (mW) Half/Full
+    ==================================== ========== ========== ========== =========
+    Matrix-vector array (u_matvec)            0.031      1.610      4.447       36%
+    Scalar and update unit (u_scalar)         0.114      1.441      2.246       64%
+    Output unit (u_output)                    0.019      0.357      0.443       81%
+    Prior unit (u_prior)                      0.029      0.394      0.405       97%
+    Ingress (u_ingress)                       0.013      0.144      0.144      100%
+    Sequencer (u_sequencer)                   0.001      0.088      0.088      100%
+    Clock tree (clkbuf_*)                     0.369      2.232      2.840       79%
+    Hold and repair buffers                   0.044      0.618      1.208       51%
+    Everything else                           0.033      0.168      0.353       48%
+    ==================================== ========== ========== ========== =========
+    Standard cells                            0.652      7.052     12.174       58%
+    ==================================== ========== ========== ========== =========
+    Gram 0 (u_gram_ram0)                      0.129      0.501      1.571       32%
+    Gram 1 (u_gram_ram1)                      0.129      0.501      1.572       32%
+    Matched filter (u_mf_ram)                 0.129      0.209      0.209      100%
+    Priors (u_prior.u_prior_ram)              0.129      0.209      0.209      100%
+    Warm start (u_warm_ram)                   0.129      0.229      0.229      100%
+    Residual (u_scalar.u_residual_ram)        0.129      0.609      0.609      100%
+    ==================================== ========== ========== ========== =========
+    SRAM macros                               0.773      2.258      4.398       51%
+    ==================================== ========== ========== ========== =========
+    Whole block                               1.425      9.309     16.572       56%
+    ==================================== ========== ========== ========== =========
+
+    ==================================== ================ ========== ======
+    Figure                                       Measured      Limit Result
+    ==================================== ================ ========== ======
+    Standard cells, idle                     5.4% of full        15%   pass
+    Standard cells, half load               57.9% of full        60%   pass
+    Standard cells, full load                    12.17 mW   12.60 mW   pass
+    Whole block, idle                        8.6% of full        15%   pass
+    Whole block, half load                  56.2% of full        60%   pass
+    ==================================== ================ ========== ======
+
+Release 1.0's layout (run AB) gave 0.61 / 7.23 / 12.35 mW of standard cells and 15.67 / 25.16 / 30.28 mW for the
+whole block; power_sram_gates.rst sets the two side by side. How the gating by user took standard-cell half load
+from 78.6% to 58.5% is in power_half_load.rst.
 
 Each check was seen to fail once on a bad input: the floorplan check on a 225 x 150 um die, the power check on a
 layout whose dmap_tvalid register takes scan_en, the netlist reset check with the dmap_tlast register's reset cut,
 the four-state bench check with the sigma stage's zero select removed, and, on the first pass's layout, the scan
-check with one flop's scan enable tied low (one of eight chains corrupt). The Vt-mix, gated-flop and port-skew
+check with one flop's scan enable tied low (one of eight chains corrupt). The whole-block power check failed on run
+AB's layout, whose SRAM clocks are ungated, at whole-block idle 51.8% and half load 83.1% of full load. Its clock
+count failed on AB's idle trace (40,000 toggles of each ungated macro clock with no access), and its annotation
+test on that trace with one chip-enable net removed. The Vt-mix, gated-flop and port-skew
 checks were run on faulted layouts of the first pass (all cells SLVT, clock gates bypassed), whose verdicts were
 not kept in a record. The ungated 0.2% of the flops are the reset tree, the skid buffers' port registers and the SRAM read flags.

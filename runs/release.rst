@@ -1,5 +1,36 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+The release run ``signoff run signoff/cgeq.toml --release -j 8`` ran on run AE's layout (the clean-checkout
+``make signoff`` of commit 6549b11, in its own checkout and build folder), with runs/signoff.csv holding run AE's
+record and signoff/pending holding no row. It ran beside run AE's own checks, took 34 minutes and passed every
+check, the record included:
+
+::
+
+    PASS  bench        15 of 15 items passed, 100 s
+    PASS  lvs          7 of 7 items passed, 595 s
+    PASS  clocks       10 of 10 items passed, 1282 s
+    PASS  power        3 of 3 items passed, 1396 s
+    PASS  rtl          7 of 7 items passed, 1598 s
+    PASS  ir           2 of 2 items passed, 1755 s
+    PASS  gatesim      24 of 24 items passed, 1785 s
+    PASS  drc          3 of 3 items passed, 1970 s
+            note: the deck ran on 69 of the die's 345 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 2035 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cgeq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compares the run's main figures with run AE's, so a second sign-off of the same layout repeated
+them within 2%. Not applicable, as in every run: no frozen design, no antenna rules in the kit, no rebuilt view, no
+hardened sub-block and no planted fault listed. No review draw of DRC windows was run on this layout.
+
 Release 1.0
-===========
+-----------
 
 The release run ``signoff run signoff/cgeq.toml --release -j 8`` ran on run AB's layout (the clean-checkout
 ``make signoff`` of commit cdb38cd, in its own checkout and build folder), with runs/signoff.csv holding run AB's

@@ -85,6 +85,24 @@ AA    sign-off of AA (SIGNOFF PASS)     sign-off    +32.4     0.0        +6.5  2
 AB    AA with the stronger bench;       ECO         +21.2     0.0        +6.6  2        0     18,566      59%
       clean rebuild
 AB    sign-off of AB (SIGNOFF PASS)     sign-off    +32.4     0.0        +6.5  2        0     18,429      59.0%
+AC    RTL with a clock gate for each    placement   -79.4     -1,849.6   --    --       --    17,591      56%
+      SRAM (73,475 cells)
+AC                                      clock tree  +0.0      0.0        +5.6  --       --    18,683      59%
+AC                                      global      -1.7      -1.7       +6.6  --       --    18,755      60%
+                                        route
+AC                                      ECO         -7.6      -7.6       +6.7  --       --    18,801      60%
+AD    AC with each SRAM gate an ICGx4   clock tree  +26.1     0.0        +6.1  --       --    18,315      58%
+      beside its macro's clock pin
+AD                                      global      +25.7     0.0        +6.1  3        --    18,429      59%
+                                        route
+AD                                      detailed    +27.7     0.0        +6.0  3        0     18,429      59%
+                                        route
+AD                                      ECO         +27.7     0.0        +6.0  3        0     18,448      59%
+AD    sign-off of AD (fails record,     sign-off    +38.3     0.0        +6.0  3        0     18,448      58.6%
+      whose power is release 1.0's)
+AE    AD's commit and the ICGx4 model;  ECO         +27.7     0.0        +6.0  3        0     18,448      59%
+      clean rebuild, same DEF as AD
+AE    sign-off of AE (SIGNOFF PASS)     sign-off    +38.3     0.0        +6.0  3        0     18,448      58.6%
 ===== ================================= =========== ========= ========== ===== ======== ===== =========== ======
 
 Util is the placer's figure after repair, taps and port buffers included, and after the tree also the tree and hold
@@ -105,4 +123,5 @@ Records:
 * ``signoff_gating_layout.rst``: runs X to AA, the clean rebuilds of the gated layout, of which AA passed.
 * ``views_trial.rst``: the hand-off views of the release layout and their trial as an integrator would take them.
 * ``review_draws.rst``: review draws of DRC windows and mutants on run AA, and the stronger bench of run AB.
+* ``power_sram_gates.rst``: runs AC to AE, the SRAM clock gates of release 1.1 and their power.
 

@@ -1,17 +1,16 @@
 Hand-off views and their trial
 ==============================
 
-``make views views-trial`` ran on the release layout (run AB, the clean-checkout ``make signoff`` of commit cdb38cd)
-in 35 seconds, and gave every line below as it had on run AA's layout. ``make views`` wrote the Liberty of each
-corner in a session of its own from the SDC without the port driver, wrote each mode's constraints as the timer
-holds them, read the abstract back, and copied the set into ``build/flow/handoff``, checking that its GDS is the
-flow's:
+``make views views-trial`` ran on the layout of release 1.1 (run AE, the clean-checkout ``make signoff`` of
+commit 6549b11) in 32 seconds. ``make views`` wrote the Liberty of each corner in a session of its own from the SDC
+without the port driver, wrote each mode's constraints as the timer holds them, read the abstract back, and copied
+the set into ``build/flow/handoff``, checking that its GDS is the flow's:
 
 ::
 
-    Views: slow model written, mean clock arrival 290.8 ps, SRAM on port paths: none
-    Views: typical model written, mean clock arrival 216.6 ps, SRAM on port paths: none
-    Views: fast model written, mean clock arrival 174.9 ps, SRAM on port paths: none
+    Views: slow model written, mean clock arrival 277.9 ps, SRAM on port paths: none
+    Views: typical model written, mean clock arrival 207.6 ps, SRAM on port paths: none
+    Views: fast model written, mean clock arrival 168.2 ps, SRAM on port paths: none
     pass  abstract/size            222.750 x 148.500 um
     pass  pins/edges               220 pins: east M4 67, north M5 67, south M5 19, west M4 67
     pass  supply/VDD               POWER, shapes by layer: M9 20, 0 off the strap size, 20 straps expected
@@ -30,21 +29,24 @@ stream's worst bit:
 
 ::
 
-    Trial: slow view, clock 941 ps, registers outside at the mean clock arrival of 290.8 ps, SRAM on port paths: none
-    Trial: gram_tdata[32]  setup               -93.2      376 input        323.6       73.3
-    Trial: prior_tdata[25] setup              -111.2      518 input        199.3       63.4
-    Trial: dmap_tdata[47]  clock-to-output     642.8      423 output       123.4      231.2
-    Trial: typical view, clock 941 ps, registers outside at the mean clock arrival of 216.6 ps, SRAM on port paths: none
-    Trial: gram_tdata[32]  setup               -80.9      376 input        389.5       51.3
-    Trial: prior_tdata[25] setup               -92.6      518 input        259.1       40.4
-    Trial: dmap_tdata[47]  clock-to-output     463.5      423 output       232.3      161.0
-    Trial: fast view, clock 941 ps, registers outside at the mean clock arrival of 174.9 ps, SRAM on port paths: none
-    Trial: gram_tdata[32]  setup               -70.3      376 input        422.9       33.9
-    Trial: prior_tdata[25] setup               -78.7      518 input        289.2       25.8
-    Trial: dmap_tdata[49]  clock-to-output     360.8      423 output       295.4      117.8
-    Trial: dmap_tdata[47] clock-to-output 360.2 ps fast against 642.8 ps slow: pass
+    Trial: slow view, clock 941 ps, registers outside at the mean clock arrival of 277.9 ps, SRAM on port paths: none
+    Trial: gram_tdata[62]  setup               -96.5      376 input        340.5       71.9
+    Trial: prior_tdata[43] setup               -84.9      518 input        186.5       84.6
+    Trial: dmap_tdata[54]  clock-to-output     570.4      423 output       183.7      178.8
+    Trial: typical view, clock 941 ps, registers outside at the mean clock arrival of 207.6 ps, SRAM on port paths: none
+    Trial: gram_tdata[62]  setup               -86.4      376 input        404.5       43.3
+    Trial: prior_tdata[7]  setup               -73.3      518 input        249.5       53.4
+    Trial: dmap_tdata[54]  clock-to-output     411.2      423 output       276.0      125.3
+    Trial: fast view, clock 941 ps, registers outside at the mean clock arrival of 168.2 ps, SRAM on port paths: none
+    Trial: gram_tdata[62]  setup               -75.2      376 input        434.9       26.9
+    Trial: prior_tdata[3]  setup               -65.5      518 input        283.2       36.4
+    Trial: dmap_tdata[54]  clock-to-output     323.5      423 output       326.3       91.6
+    Trial: dmap_tdata[54] clock-to-output 323.5 ps fast against 570.4 ps slow: pass
 
 Every stream meets its budget at every corner with setup and hold slack to spare. No port path passes an SRAM, so
 none of these figures rests on the SRAMs' typical-only views. The setup and hold arcs carry no derate, since the
 timer derates delays and not checks, so input setup reads about 15 to 35 ps better at the top than in the block's
 own timing. The trial reads the abstract but routes nothing to it; pin access at a top level was not tried.
+
+On release 1.0's layout (run AB) the same trial gave mean arrivals of 290.8, 216.6 and 174.9 ps and a slowest
+clock-to-output of 642.8 ps.
