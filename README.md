@@ -23,7 +23,7 @@ documents.
 |---|---|---|---|
 | Clock, setup at SS 0.63 V 100 C | 941 ps, no negative slack | +38.3 ps (release 1.0: +32.4 ps) | sign-off, run AE |
 | Hold at FF, both modes | no negative slack | +6.0 ps (release 1.0: +6.5 ps) | sign-off, run AE |
-| Throughput, K = 2, eight users | at most 96 cycles a subcarrier and pass | 96 | sign-off goal, bench run `workload` |
+| Throughput, K = 2, eight users | at most 96 cycles a subcarrier and pass | 96 | sign-off goal, bench run `workload`, run AE |
 | Bench, gate-level runs, coverage, mutants | all pass; 90% of lines and branches; 85% and 70% of mutants | pass; 100% and 99.6%; 28 of 30 and 16 of 20 | sign-off, run AE |
 | Equivalence, RTL to routed netlist | proved | pass | sign-off, run AE |
 | Outline | 222.75 x 148.50 um, fixed at the freeze (33,078 to 33,079 um2) | 33,078.4 um2 | sign-off goal and floorplan check, run AE |
