@@ -7,7 +7,8 @@ severity, the fix or the reason for none, and the test or run that covers it. Ro
 second review of the plan. Rows P1 to P5 come from the review of the gating by user, a change made after the RTL
 freeze to meet the half-load power limit, which was reviewed from the statement of work and the changed
 specification alone. Rows S1 and S2 are faults of the RTL found later by simulating it against the model. Rows M1
-to M6 come from the review of the SRAM clock gates of release 1.1, read in the same way before the RTL changed.
+to M6 come from the review of the SRAM clock gates of release 1.1, read in the same way while the RTL change was
+drafted, and applied before it was committed.
 
 .. list-table::
    :header-rows: 1
