@@ -529,7 +529,8 @@ seed 5    28 of 30, 19 of 20    29 of 30, 19 of 20
 seed 6    27 of 30, 19 of 20    27 of 30, 19 of 20
 ========= ===================== =====================
 
-The bars are 26 of 30 and 14 of 20. Seed 3's first run missed the first of them.
+The bars are 26 of 30 and 14 of 20. Seed 3's first run missed the first of them. On the RTL of release 1.1 the same
+draws caught the same counts, except seed 5 at 29 of 30 and 18 of 20.
 
 The survivors below change nothing at the ports, as far as reading the RTL shows. None of these rows is proved, and
 sign-off's own analysis left them undecided:
@@ -599,6 +600,10 @@ prefetch request raised under reset      it can rise only in the first cycle of 
 pass term of the output unit's gate      the gate then opens in idle cycles, in which every register of the
 inverted (seed 6)                        unit takes its own value again. While the pass-end flag is high,
                                          the buffer write registered at the same edge holds the gate open
+variance register of subcarrier B        it then follows the priors macro's read register, which changes
+loaded in every cycle (seed 5, release   only on a priors read. Each fetch reads B's variances last, so the
+1.1)                                     register ends each fetch as before, and in pass 0, when nothing is
+                                         read, no prior term uses it
 ======================================== ==================================================================
 
 The four survivors of seed 6 are the last rows. No port sees them, so the bench gained no test for them, and a

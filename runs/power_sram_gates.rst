@@ -185,7 +185,6 @@ What was not checked
 --------------------
 
 The SRAM figures leave out the read-data outputs, as above, and rest on typical-only views. DRC was judged on
-sign-off's 69 of 345 windows only; the review draws of other windows ran on release 1.0's layout. The mutant draws
-other than sign-off's default were run on release 1.0's RTL and not repeated on this one; the default draw caught
-the same 28 of 30 and 16 of 20 with the same survivors. The gate enables' slacks above come from the flow's timing,
+sign-off's 69 of 345 windows and four more draws of 69 (review_draws.rst), which can repeat windows. The mutant
+review draws, run again on this RTL, all pass, and the one new survivor has a reason from reading the RTL. The gate enables' slacks above come from the flow's timing,
 not from sign-off's.

@@ -104,3 +104,36 @@ under reset, and the bench does not test the reason given for survivor 28.
 No test was added. Two runs of the draw on this RTL each caught 27 of 30 and 19 of 20, with the same four
 survivors, in 532 s and 581 s on three cores. The default draw, run again after them, still catches 28 of 30 and
 16 of 20 (632 s).
+
+Release 1.1
+-----------
+
+The same draws ran again on release 1.1: the DRC windows on run AE's layout and the mutants on the RTL of commit
+6549b11, each with its own output folder, four cores each, beside one another.
+
+======== ========= ==================== ================================= ==========
+Draw     Windows   Markers judged       Stock markers, not judged         Time (s)
+======== ========= ==================== ================================= ==========
+default  69        0                    33,804 in 13 rules                1,352
+seed 2   69        0                    35,421 in 14 rules                1,347
+seed 3   69        0                    36,159 in 13 rules                1,407
+seed 4   69        0                    34,882 in 13 rules                1,378
+seed 5   69        0                    34,337 in 13 rules                1,350
+======== ========= ==================== ================================= ==========
+
+========= ====================== ====================== ==========
+Draw      Release 1.0's bench    Release 1.1            Time (s)
+========= ====================== ====================== ==========
+default   28 of 30, 16 of 20     28 of 30, 16 of 20     428
+seed 2    27 of 30, 17 of 20     27 of 30, 17 of 20     412
+seed 3    27 of 30, 17 of 20     27 of 30, 17 of 20     463
+seed 4    26 of 30, 16 of 20     26 of 30, 16 of 20     459
+seed 5    29 of 30, 19 of 20     29 of 30, 18 of 20     434
+seed 6    27 of 30, 19 of 20     27 of 30, 19 of 20     403
+========= ====================== ====================== ==========
+
+The default rows are run AE's whole sign-off run. No DRC draw found a marker beyond the stock rules, but windows can
+repeat between draws, so the die may not be covered. Every mutant draw passes both bars. The draws come from each expression's
+own text, so the wrappers' new lines moved some of them. Seed 5 lost one control mutant, a new draw: the load of
+subcarrier B's variance register held open (``rtl/cgeq_prior.sv:443``). The specification gives its reason from
+reading the RTL, which is not proved. Its other survivors on release 1.1 already had rows.

@@ -61,8 +61,9 @@ Also note:
   the typical corner over the bench's idle window and six passes of its `halfload` and `workload` runs. The SRAM
   figures leave out the macros' read-data outputs, whose activity the timer doesn't take (about 0.55 mW at full
   load on release 1.0's layout).
-* Sign-off's DRC deck judges 69 of the layout's 345 windows. The review draws of other windows (`--seed 2` to `5`)
-  ran on release 1.0's layout and were not repeated on this one.
+* Sign-off's DRC deck judges 69 of the layout's 345 windows. Four more draws (`--seed 2` to `5`) on run AE's layout
+  found no marker beyond the rules that stock blocks also break, but windows can repeat between draws, so the die
+  may not be covered.
 * Hold slack at FF is +6.0 ps, a thin margin, on a scan shift path inside the output unit's reciprocal. A top
   level that times the block flat, with its own parasitics and clock, can read it a few picoseconds worse, so flat
   hold at the top should be checked.
@@ -72,10 +73,10 @@ Also note:
   each with its reason in the specification; the outline did not move.
 * Mutation testing catches 28 of 30 and 16 of 20 mutants in sign-off's draw. A review with six more draws on
   release 1.0's RTL found one draw (seed 3) under the bar of 26 of 30, at 24. Its survivors, and those of seeds 2,
-  4 and 5, that a port can see now have tests, and every one of these draws passes (26 to 29 of 30, 16 to 19 of
-  20). The specification lists why no port sees each survivor left, the four of seed 6 among them. Those reasons
-  come from reading the RTL and are not proved, and the bench never resets the block in the cycle after a pair
-  start, which one of them rests on.
+  4 and 5, that a port can see now have tests. On release 1.1's RTL every one of these draws passes (26 to 29 of
+  30, 16 to 19 of 20, runs/review_draws.rst). The specification lists why no port sees each survivor left, those
+  of seed 6 among them. Those reasons come from reading the RTL and are not proved, and the bench never resets the
+  block in the cycle after a pair start, which one of them rests on.
 
 ## Releases
 
