@@ -8,7 +8,9 @@ second review of the plan. Rows P1 to P5 come from the review of the gating by u
 freeze to meet the half-load power limit, which was reviewed from the statement of work and the changed
 specification alone. Rows S1 and S2 are faults of the RTL found later by simulating it against the model. Rows M1
 to M6 come from the review of the SRAM clock gates of release 1.1, read in the same way while the RTL change was
-drafted, and applied before it was committed.
+drafted, and applied before it was committed. Rows E1 to E7 come from the review of the abort cause of release
+1.2, read from the statement of work, the changed specification and release 1.1's RTL before the ECO's patch was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +192,57 @@ drafted, and applied before it was committed.
      - low
      - The specification, the power check and the README mark them as estimates.
      - power check's verdict and table
+   * - E1
+     - The reference model fires a timeout only when nothing else can move, so for a malformed packet whose last
+       beat is taken in X - 1 it gives CAUSE 1 (or 3) where the block aborts on the timeout in X with CAUSE 0 (or
+       2). The race cases can't be checked against the model's vectors.
+     - medium
+     - The interface says that the races are checked against the Timeout races table, not the model. The bench
+       finds X from the port cycles and sets the expected CAUSE and DROPS from the table.
+     - bench run ``abort_race`` on the patched RTL: well-formed, header-only, long and RB at or above RBS packets
+       on both streams, last beats in X - 3 to X + 1
+   * - E2
+     - One chain grows by the four new flops, but the integration notes still gave 1,855 flops a chain and
+       14,840 in all, and the plan named no chain, so neither the expected chain lengths nor the shift length could
+       be set from the documents. A split of the flops over chains with an odd count in each would stop those
+       chains inverting.
+     - medium
+     - All four flops go into the one chain that passes the sequencer's leaf, which stays odd and inverting. The
+       plan names the chain and the integration notes give every chain's length after the ECO.
+     - own check ``scan-shift`` with the eight expected lengths, on the ECO's layout
+   * - E3
+     - A slot that aborts in cycle 1 or 2 of the reset pulse puts its packet into the output buffer, which the reset
+       empties before the packet is offered. The reset rule named only aborts cut before their packet enters the
+       buffer, so a bench written from it would expect these packets.
+     - medium
+     - The interface says that a slot that aborts in cycle 1 of the pulse or later sends no abort packet, and that
+       a packet offered in cycles 1 to 3 carries its CAUSE and is lost unless taken by cycle 3.
+     - bench run ``abort_reset`` on the patched RTL: abort event at pulse cycles -2 to 5 in LOAD and WAIT, with
+       the packet held in the buffer and on the port by ``dmap_tready`` low
+   * - E4
+     - A malformed packet whose last beat is taken in X - 1 is counted in DROPS only from cycle X + 2, so the
+       abort packet includes that drop only when it waits behind a result. The interface did not say which packet
+       carries it.
+     - low
+     - The interface gives the cycle from which such a drop is counted and when the abort packet includes it.
+     - bench run ``abort_race``, with the output idle and busy
+   * - E5
+     - The integration notes said both that a fault is never hidden behind a timeout and that a timeout can hide a
+       malformed packet, and blamed every timeout on the producer, although a prior header held by the block for
+       a running pass makes the other slot's priors wait and can time them out.
+     - low
+     - The notes say that a malformed packet that ends the batch is never reported as a timeout, and name the
+       block's own holds as a source of timeouts.
+     - documentation
+   * - E6
+     - The plan's RTL freeze section counted three changes and listed five.
+     - low
+     - The count is gone from the sentence.
+     - documentation
+   * - E7
+     - The plan named the first slot's pending abort as an input of the new flops, which only selects the cause for
+       the output unit, and did not say why the register loads through a hold multiplexer instead of a clock gate.
+     - low
+     - The plan gives the flops' inputs and the selection apart, and the reason for the multiplexer, which is that
+       the ECO adds no clock net.
+     - equivalence of the ECO's netlist with the patched RTL, and the own check ``gated-flops``

@@ -98,6 +98,33 @@ every SRAM holds its chip enable low, so a shift keeps the SRAM contents. Shift 
 of either mode. A shift leaves the control registers with chain data, so hold ``rst_n`` low for at least 8 cycles
 before functional traffic.
 
+Abort causes
+------------
+
+From release 1.2 an abort packet says why its batch was dropped, in CAUSE (output header bits 58:57, see
+Damavand-CGEQ interface, section Output packet). The table gives what firmware can learn from each value.
+
+===== ==================== ========================================================================================
+CAUSE Abort                What it points to
+===== ==================== ========================================================================================
+0     load timeout         the Gram engine or the matched-filter source fell behind, or stopped, for this batch
+1     malformed load       a Gram or matched-filter packet of the wrong length, or with RB at or above the batch's
+                           RBS, so a fault of that producer or of the link
+2     priors timeout       the decoder did not return the priors of the pass within the timeout
+3     malformed priors     the decoder sent a prior packet of the wrong length for the batch
+===== ==================== ========================================================================================
+
+A timeout (0 or 2) usually calls for a longer TIMEOUT in the configuration, or for a look at the load of the
+producer, while 1 and 3 are faults of the producer that sent the packet, which DROPS also counts. A timeout can
+also come from the block's own holds: a prior header is held while its batch still runs the pass before, and the
+other slot's priors behind it wait, and a stale prior packet that is still streaming delays the next one. When a malformed packet
+and the timeout end a batch in the same cycle, CAUSE names the packet, so a malformed packet that ends the batch is
+never reported as a timeout. A malformed packet that ends after the timeout is dropped and counted in DROPS only,
+so a timeout abort whose DROPS grew in the same window may have a malformed packet behind it.
+
+Release 1.1 sends 0 in these bits, which reads as a load timeout. Firmware that has to serve both releases must
+take the release from the SoC's configuration, because no register of the block gives it.
+
 Hand-off views
 --------------
 

@@ -147,6 +147,7 @@ Bits         Field     Meaning
 ============ ========= =======================================================================================
 63:60        TYPE      4'h8
 59           ABORT     1 in an abort packet
+58:57        CAUSE     cause of the abort in an abort packet (table below), 0 in every other packet
 56           SLOT      slot of the batch
 55:48        TAG       TAG of the batch
 47:46        PASS      pass, 0 to 2
@@ -163,9 +164,29 @@ DROPS is the count at the moment the header enters the output buffer. A subcarri
 has left the lanes, so a drop that completes while a pair is in flight may or may not be counted in that pair's
 headers.
 
-An aborted slot sends one header-only packet with ABORT set, its slot and tag, the pass that was due (0 while
-loading) and SC 0, in place of all its remaining output. Its DROPS includes the drop that caused the abort. The slot
-then frees. A slot aborts only while it loads or waits for priors, never while a pass runs.
+An aborted slot sends one header-only packet with ABORT set, its slot and tag, the cause, the pass that was due (0
+while loading) and SC 0, in place of all its remaining output. Its DROPS includes the drop that caused the abort. The
+slot then frees. A slot aborts only while it loads or waits for priors, never while a pass runs.
+
+===== ==================== ======================================================================================
+CAUSE Abort                The slot aborted because
+===== ==================== ======================================================================================
+0     load timeout         its load did not complete within its timeout
+1     malformed load       a Gram or matched-filter packet taken for it had the wrong length, or an RB at or above
+                           RBS
+2     priors timeout       the priors of the pass that was due did not complete within its timeout
+3     malformed priors     a prior packet taken for it had the wrong length
+===== ==================== ======================================================================================
+
+CAUSE is that of the event that moved the slot out of LOAD or WAIT. Where a malformed packet and the timeout end
+the slot in the same cycle, the packet wins, so CAUSE is 1 or 3 (see Timeout races). An event that comes after
+the slot has aborted changes nothing, so a packet that ends after a timeout is dropped and counted in DROPS, and
+CAUSE stays 0 or 2. Such a drop is counted from the second cycle after its last beat reaches the parser, so the
+abort packet's DROPS includes it only if the abort packet enters the output buffer after that, for example behind a
+result. Each slot keeps its own cause, so when both slots abort, each abort packet carries its own.
+
+Release 1.1 of the block sends 0 in bits 58:57 of every packet, abort packets included. CAUSE is sent from
+release 1.2 on.
 
 Order and timing
 ----------------
@@ -205,7 +226,8 @@ abort packet and pair start               The abort packet takes the cycle and o
                                           later, when the credit is 14 or more again, so the abort packet leaves
                                           ahead of the pair's outputs.
 abort packet and a result being written   The abort packet waits, so packets never interleave.
-aborts of both slots at once              Slot 0's abort packet goes first.
+aborts of both slots at once              Slot 0's abort packet goes first, and each carries the cause of its own
+                                          slot.
 drops on both streams in one cycle        DROPS grows by two.
 malformed prior packet, then more priors  The slot aborts at once, so no later packet is taken for it, even one
                                           matched in the next cycle.
@@ -214,9 +236,13 @@ malformed prior packet, then more priors  The slot aborts at once, so no later p
 Timeout races
 ~~~~~~~~~~~~~
 
+The races below are fixed by the cycle of the last beat, which the reference model does not follow, so the bench
+checks them against this table rather than against the model's vectors.
+
 A slot's timer counts every cycle in LOAD and WAIT, also while a packet for the slot is streaming, and expires in
 its ``(TIMEOUT + 1) * 1024``-th cycle there, called cycle X below. An abort in cycle X wins over a load or priors
-that complete in the same cycle. At the ports, with each beat reaching the parser in the cycle after it is taken
+that complete in the same cycle, and its CAUSE is the timeout's (0 in LOAD, 2 in WAIT). A malformed packet that
+ends the slot in cycle X wins over the timeout, and its CAUSE is 1 in LOAD and 3 in WAIT. At the ports, with each beat reaching the parser in the cycle after it is taken
 (empty skid buffer, no macro stall):
 
 * LOAD begins in the third cycle after the configuration's last beat is taken, so X comes
@@ -228,9 +254,21 @@ that complete in the same cycle. At the ports, with each beat reaching the parse
 Beat                Taken in cycle   Outcome
 =================== ================ ================================================================================
 last beat of load   X - 3 or earlier the load completes and pass 0 runs
-last beat of load   X - 2 or later   the slot aborts
+last beat of load   X - 2 or later   the slot aborts, CAUSE 0
 last prior beat     X - 3 or earlier the priors complete and the pass runs
-last prior beat     X - 2 or later   the slot aborts
+last prior beat     X - 2 or later   the slot aborts, CAUSE 2
+last beat of a      X - 2 or earlier the slot aborts, CAUSE 1 (in X - 2, the packet and the timeout end the slot in
+malformed load                       the same cycle)
+packet
+last beat of a      X - 1 or later   the slot aborts in X, CAUSE 0, and the packet is dropped
+malformed load
+packet
+last beat of a      X - 2 or earlier the slot aborts, CAUSE 3 (in X - 2, the packet and the timeout end the slot in
+malformed prior                      the same cycle)
+packet
+last beat of a      X - 1 or later   the slot aborts in X, CAUSE 2, and the packet is dropped
+malformed prior
+packet
 prior header        X - 1 or earlier matched one cycle before X or in X itself, so the packet is taken. If the slot
                                      aborts, the rest of the packet is still taken and written into the slot's
                                      priors region, and its end is ignored apart from a drop for a wrong length.
@@ -276,6 +314,12 @@ registers. None of these reaches an output before it is written again, because a
 load, pass 0 starts from z0 = 0, and a later pass reads only priors and solutions written for its batch after the
 reset. The block has
 one clock and one reset, so there is no reset of one domain alone.
+
+An abort that meets a reset follows the same rules. A slot that aborts in cycle 1 of the pulse or later sends no
+abort packet, even where the packet has entered the output buffer, because the buffer is emptied before the packet
+can be offered. An abort packet offered on ``dmap_tdata`` in cycles 1 to 3 of the pulse carries its CAUSE and is
+lost if it is not taken by cycle 3, like any beat. The cause of each slot is not reset. It is written in every cycle
+in which the slot loads or waits, so an abort packet after a reset carries the cause of its own abort.
 
 ``rst_n`` must be held low for at least 8 cycles. Four of them cover the three reset registers and a first
 edge at which every register is reset, so that the whole block is in reset before ``rst_n`` rises. The other four

@@ -374,14 +374,16 @@ RTL freeze
 ----------
 
 The RTL and the outline are frozen at commit 82c6c22, the RTL of the first full pass (run U, SIGNOFF PASS). From then
-on an RTL change needs a reason from a report, a review or a failing test. Three changes have been made since:
+on an RTL change needs a reason from a report, a review or a failing test. These changes have been made since:
 
 * the gating by user, whose reason is the half-load power check of runs T and U (78.4% and 78.6% of full load),
   with review rows P1 to P5;
 * the ingress and prior faults of review rows S1 and S2, whose reason is a simulation against the model, with
   their cases;
 * the clearing of the scalar unit's masks at reset, whose reason is the four-state run of the bench (review row P3);
-* the SRAM clock gates, whose reason is run AB's power report, with review rows M1 onwards.
+* the SRAM clock gates, whose reason is run AB's power report, with review rows M1 onwards;
+* the abort cause of release 1.2, made as an ECO on release 1.1's routed layout (section Abort cause by ECO),
+  with review rows E1 onwards.
 
 Scan
 ----
@@ -608,3 +610,40 @@ loaded in every cycle (seed 5, release   only on a priors read. Each fetch reads
 
 The four survivors of seed 6 are the last rows. No port sees them, so the bench gained no test for them, and a
 second run of that draw caught the same 27 of 30 and 19 of 20.
+
+Abort cause by ECO
+------------------
+
+Release 1.2 adds the cause of an abort to the abort packet (CAUSE, output header bits 58:57, specified in
+Damavand-CGEQ interface, section Output packet). Release 1.1's RTL and scripts stay as they are, so that
+``make`` still rebuilds its layout. The change is a patch in ``eco/eco1`` that ``make`` applies to a copy of the
+RTL, model, testbench and cases, and a scripted stage that edits release 1.1's routed database after its timing
+ECO. No cell of release 1.1 moves or is removed, and the ports, pins, outline, supply grid and clock tree stay.
+
+Each slot of the pass sequencer gets one 2-bit register:
+
+=================== ====== ==================== ======================= ==============================================
+Register            Bits   Clock                Written                 Value
+=================== ====== ==================== ======================= ==============================================
+``g_slot[s].cause`` 2      sequencer unit clock in every cycle in which bit 1: the slot waits (WAIT). Bit 0: the
+                                                the slot is in LOAD or  abort of the slot's packet stream, from the
+                                                WAIT                    ingress loader in LOAD and from the prior unit
+                                                                        in WAIT
+=================== ====== ==================== ======================= ==============================================
+
+The register is written while the slot can abort, so in the cycle in which the slot leaves LOAD or WAIT it takes
+the cause of that cycle's event, and in DRAIN it holds. A timeout leaves bit 0 clear. A packet abort and a timeout
+in the same cycle set bit 0, so the packet wins. The register is not reset, because it is read only by the abort
+packet, which follows a write. The sequencer passes the cause of the slot whose abort packet is due (slot 0 first)
+to the output unit, which writes it into bits 58:57 of the abort beat, where release 1.1 writes zero.
+
+In the netlist the next state of the four new flops needs only existing flops, the slot state (LOAD is 001 and
+WAIT is 011, so LOAD or WAIT is bit 0 set and bit 2 clear) and the ingress and prior abort flags. The first slot's
+pending abort selects the cause that goes to the output unit. The register loads through a hold multiplexer on
+the unit clock, not behind a clock gate of its own as other registers with an enable do, because the ECO adds no
+clock net. The two header flops of the output unit's write port for bits 57 and 58 keep their logic
+and gain an OR term, the selected cause bit while the port is free for an abort beat. That condition, no result
+being written and no gain beat due, is formed from the result-valid, writer-active and gain-stage flops, and in it
+release 1.1 writes zero there. The new flops join the sequencer's gated unit clock at a leaf of its tree as new
+sinks and are scan flops, stitched into one chain next to them.
+
