@@ -14,6 +14,7 @@ export FLOW_BUILD := $(BUILD)
 include tools/tools.mk
 -include scripts/checks.mk
 include verify.mk
+include $(sort $(wildcard eco/*/*.mk))
 
 .PHONY: views ci ci-flow synth floorplan place clock-tree global-route detailed-route eco final handoff signoff \
     check-floorplan early equiv picture clean-flow FORCE
