@@ -19,3 +19,19 @@ cases-check:
 function-checks:
 	@echo "verify: lock, design, bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
+
+# Run the reset-window bench on an RTL: release 1.1's, or the patched copy of an ECO
+# It also runs under sign-off as an extra bench, which only the coverage and mutant checks run.
+RESET_WINDOW_RTL ?= rtl
+RESET_WINDOW_DIR ?= build/checks/reset_window
+.PHONY: reset-window
+reset-window:
+	@echo "verify: reset-window bench on $(RESET_WINDOW_RTL)"
+	@rm -rf $(RESET_WINDOW_DIR) && mkdir -p $(RESET_WINDOW_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	    -O1 --top-module cgeq_reset_window_tb -Mdir $(RESET_WINDOW_DIR)/obj -o bench scripts/clock_gate_cell.sv \
+	    $(sort $(wildcard rtl/macros/*.sv)) $$(ls $(RESET_WINDOW_RTL)/*_pkg.sv) \
+	    $$(ls $(RESET_WINDOW_RTL)/*.sv | grep -v '_pkg\.sv$$') tb/cgeq_reset_window_tb.sv \
+	    > $(RESET_WINDOW_DIR)/build.log 2>&1 || { tail -20 $(RESET_WINDOW_DIR)/build.log; exit 1; }
+	$(RESET_WINDOW_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+1 2>&1 | tee $(RESET_WINDOW_DIR)/run.log
+	@grep -q '^BENCH PASS' $(RESET_WINDOW_DIR)/run.log || { echo "reset-window: no BENCH PASS"; exit 1; }

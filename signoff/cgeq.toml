@@ -34,3 +34,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Resets in each cycle around a pair start, with traffic before and an access right after
+[[extra_bench]]
+top = "cgeq_reset_window_tb"
+files = ["tb/cgeq_reset_window_tb.sv"]
