@@ -4,6 +4,18 @@
 CHECKS_DEF ?= $(BUILD)/final.def
 CHECKS_SPEF ?= $(wildcard $(BUILD)/final.spef)
 CHECKS_DIR ?= build/checks
+
+# Sources that the simulations read
+CHECKS_RTL ?= $(RTL)
+CHECKS_BENCH ?= tb/cgeq_tb.sv
+CHECKS_CASES ?= tests/cases
+CHECKS_SRAM_MODELS ?= $(sort $(wildcard rtl/macros/*.sv))
+CHECK_SOURCE_ENV = CHECK_BENCH='$(CHECKS_BENCH)' CHECK_CASES='$(CHECKS_CASES)' \
+    CHECK_SRAM_MODELS='$(CHECKS_SRAM_MODELS)'
+
+# Chain lengths that the layout must have, chain 0 first, those of release 1.1 unless given
+CHECKS_CHAIN_LENGTHS ?= 1855 1855 1855 1855 1855 1855 1855 1855
+
 OWN_CHECKS := scan-shift reset-xprop reset-netlist xprop-bench vt-mix gated-flops port-skew power
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -32,19 +44,22 @@ endef
 
 # The layout is not a prerequisite, so that a check never starts the flow; each check fails on a missing input.
 scan-shift:
-	$(call run_check,scan_shift,30m,tclsh scripts/scan_shift.tcl $(CHECKS_DEF))
+	$(call run_check,scan_shift,30m,env $(CHECK_SOURCE_ENV) CHECK_WORK=$(CHECKS_DIR)/scan_shift \
+	    tclsh scripts/scan_shift.tcl $(CHECKS_DEF) \
+	    $(if $(strip $(CHECKS_CHAIN_LENGTHS)),'$(strip $(CHECKS_CHAIN_LENGTHS))'))
 
 reset-xprop:
-	$(call run_check,reset_xprop,10m,env FOUR_STATE_SIM='$(FOUR_STATE_SIM)' tclsh scripts/reset_xprop.tcl $(RTL))
+	$(call run_check,reset_xprop,10m,env FOUR_STATE_SIM='$(FOUR_STATE_SIM)' $(CHECK_SOURCE_ENV) \
+	    CHECK_WORK=$(CHECKS_DIR)/reset_xprop tclsh scripts/reset_xprop.tcl $(CHECKS_RTL))
 
 reset-netlist:
-	$(call run_check,reset_netlist,10m,env FOUR_STATE_NETLIST_SIM='$(FOUR_STATE_NETLIST_SIM)' \
-	    tclsh scripts/reset_netlist.tcl $(CHECKS_DEF))
+	$(call run_check,reset_netlist,10m,env FOUR_STATE_NETLIST_SIM='$(FOUR_STATE_NETLIST_SIM)' $(CHECK_SOURCE_ENV) \
+	    CHECK_WORK=$(CHECKS_DIR)/reset_netlist tclsh scripts/reset_netlist.tcl $(CHECKS_DEF))
 
 # Run the bench's sigma run on the RTL in four states; it needs no layout
 xprop-bench:
-	$(call run_check,xprop_bench,10m,env FOUR_STATE_BENCH_SIM='$(FOUR_STATE_BENCH_SIM)' \
-	    CHECK_WORK=$(CHECKS_DIR)/xprop_bench tclsh scripts/xprop_bench.tcl $(RTL))
+	$(call run_check,xprop_bench,10m,env FOUR_STATE_BENCH_SIM='$(FOUR_STATE_BENCH_SIM)' $(CHECK_SOURCE_ENV) \
+	    CHECK_WORK=$(CHECKS_DIR)/xprop_bench tclsh scripts/xprop_bench.tcl $(CHECKS_RTL))
 
 vt-mix:
 	$(call run_check,vt_mix,5m,tclsh scripts/vt_mix.tcl $(CHECKS_DEF))
@@ -53,7 +68,9 @@ gated-flops:
 	$(call run_check,gated_flops,10m,env LAYOUT_DEF=$(CHECKS_DEF) openroad -exit scripts/gated_flops.tcl)
 
 port-skew:
-	$(call run_check,port_skew,30m,tclsh scripts/port_skew.tcl $(CHECKS_DEF) $(CHECKS_SPEF))
+	$(call run_check,port_skew,30m,env CHECK_WORK=$(CHECKS_DIR)/port_skew \
+	    tclsh scripts/port_skew.tcl $(CHECKS_DEF) $(CHECKS_SPEF))
 
 power:
-	$(call run_check,power,80m,tclsh scripts/power.tcl $(CHECKS_DEF) $(CHECKS_SPEF))
+	$(call run_check,power,80m,env $(CHECK_SOURCE_ENV) CHECK_WORK=$(CHECKS_DIR)/power \
+	    tclsh scripts/power.tcl $(CHECKS_DEF) $(CHECKS_SPEF))

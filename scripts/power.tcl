@@ -12,7 +12,9 @@ if {[llength $argv] < 1 || [llength $argv] > 2} {
     verdict 0 "usage: tclsh scripts/power.tcl LAYOUT.def \[LAYOUT.spef\]"
 }
 lassign $argv layout spef
-foreach input [concat $layout $spef tb/cgeq_tb.sv] {
+set bench [bench_file]
+set sram_models [sram_models]
+foreach input [concat $layout $spef $bench] {
     if {![file readable $input]} {
         verdict 0 "missing file $input"
     }
@@ -52,6 +54,7 @@ puts "power: cores [join $cores ,]: idle on [join [dict get $run_cores idle] ,],
 set work [expr {[info exists env(CHECK_WORK)] ? $env(CHECK_WORK) : "build/checks/power"}]
 file delete -force $work
 file mkdir $work
+bench_folder $work/bench
 set started [clock seconds]
 
 # Write the netlist and the cell models
@@ -68,8 +71,8 @@ run_logged $work/cell_models.log yosys -q -c scripts/cell_models.tcl
 run_logged $work/build.log taskset -c [join $cores ,] verilator --cc --exe --build --timing -j [llength $cores] \
     --threads 1 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O2" -Wno-fatal -Wno-lint -Wno-style \
     --trace-saif --trace-underscore --x-assign unique --x-initial unique --top-module cgeq_tb -Mdir $work/obj \
-    -o cgeq_tb tb/cgeq_tb.sv $work/netlist.v $work/cells.v scripts/clock_gate_cell.sv \
-    {*}[lsort [glob rtl/macros/*.sv]] scripts/power_main.cpp
+    -o cgeq_tb $bench $work/netlist.v $work/cells.v scripts/clock_gate_cell.sv {*}$sram_models \
+    scripts/power_main.cpp
 
 # Relay a run's progress, and note its end
 proc relay {channel name} {

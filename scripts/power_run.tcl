@@ -9,13 +9,15 @@ if {[llength $argv] != 4} {
     verdict 0 "usage: tclsh scripts/power_run.tcl TEST START_FIGURE END_FIGURE CORES"
 }
 lassign $argv name start_figure end_figure cores
-set work $env(CHECK_WORK)
+set work [file join [pwd] $env(CHECK_WORK)]
 set bench [list taskset -c $cores $work/obj/cgeq_tb +verilator+rand+reset+2 +verilator+seed+5 +test=$name]
 
-# Run the bench, failing on a run that does not pass, and return the window that it prints
+# Run the bench in its folder, failing on a run that does not pass, and return the window that it prints
 proc bench_window {log args} {
-    global bench name start_figure end_figure
-    run_logged $log {*}$bench {*}$args
+    global bench name start_figure end_figure work
+    in_folder $work/bench {
+        run_logged $log {*}$bench {*}$args
+    }
     set text [read_file $log]
     if {![regexp -line {^BENCH PASS$} $text]} {
         verdict 0 "the bench's $name run fails on the netlist, so its activity is not the run's"

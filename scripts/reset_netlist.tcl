@@ -45,7 +45,8 @@ set defined {}
 foreach {- name} [regexp -all -inline -line {^\s*module\s+(\w+)} [read_file $work/cells.v]] {
     dict set defined $name 1
 }
-foreach macro [glob rtl/macros/*.sv] {
+set sram_models [sram_models]
+foreach macro $sram_models {
     dict set defined [file rootname [file tail $macro]] 1
 }
 set missing {}
@@ -61,7 +62,7 @@ puts "reset_netlist: every cell of the netlist has a kit model or an SRAM model"
 
 # Simulate the netlist from all-X through the minimum reset
 # The simulator command takes the top module and then the sources.
-set sources [concat scripts/reset_netlist_tb.sv [lsort [glob rtl/macros/*.sv]] $work/cells.v $work/netlist.v]
+set sources [concat scripts/reset_netlist_tb.sv $sram_models $work/cells.v $work/netlist.v]
 set status [run_status $work/simulation.log {*}$env(FOUR_STATE_NETLIST_SIM) reset_netlist_tb {*}$sources]
 set result [read_file $work/simulation.log]
 foreach line [split $result \n] {

@@ -21,7 +21,7 @@ file mkdir $work
 
 # Simulate the RTL from all-X through the minimum reset
 # The simulator command takes the top module and then the sources.
-set sources [concat $argv [lsort [glob rtl/macros/*.sv]] scripts/clock_gate_cell.sv scripts/reset_xprop_tb.sv]
+set sources [concat $argv [sram_models] scripts/clock_gate_cell.sv scripts/reset_xprop_tb.sv]
 puts "reset_xprop: [llength $sources] sources, all registers unknown at the start"
 set status [run_status $work/simulation.log {*}$env(FOUR_STATE_SIM) reset_xprop_tb {*}$sources]
 set result [read_file $work/simulation.log]

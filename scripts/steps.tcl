@@ -61,3 +61,54 @@ proc read_file {path} {
     close $channel
     return $text
 }
+
+# List the SRAM models of the simulations, from CHECK_SRAM_MODELS or else rtl/macros
+proc sram_models {} {
+    if {[info exists ::env(CHECK_SRAM_MODELS)] && [string trim $::env(CHECK_SRAM_MODELS)] ne ""} {
+        set models $::env(CHECK_SRAM_MODELS)
+    } else {
+        set models [lsort [glob -nocomplain rtl/macros/*.sv]]
+    }
+    if {![llength $models]} {
+        verdict 0 "no SRAM models found"
+    }
+    foreach model $models {
+        if {![file readable $model]} {
+            verdict 0 "missing SRAM model $model"
+        }
+    }
+    return $models
+}
+
+# Name the testbench file, from CHECK_BENCH or else tb/cgeq_tb.sv
+proc bench_file {} {
+    set bench [expr {[info exists ::env(CHECK_BENCH)] ? $::env(CHECK_BENCH) : "tb/cgeq_tb.sv"}]
+    if {![file readable $bench]} {
+        verdict 0 "missing testbench $bench"
+    }
+    return $bench
+}
+
+# Make a folder for the bench to run in, with its case folder as tests/cases, and return the folder's full path
+# The bench reads each case from tests/cases below the folder that it runs in, so a case folder from CHECK_CASES
+# is linked there.
+proc bench_folder {folder} {
+    set cases [expr {[info exists ::env(CHECK_CASES)] ? $::env(CHECK_CASES) : "tests/cases"}]
+    if {![file isdirectory $cases]} {
+        verdict 0 "missing case folder $cases"
+    }
+    set folder [file join [pwd] $folder]
+    file mkdir $folder/tests
+    file link -symbolic $folder/tests/cases [file join [pwd] $cases]
+    puts "$::check_name: bench cases from $cases"
+    return $folder
+}
+
+# Run a script in another folder, and come back
+proc in_folder {folder script} {
+    set here [pwd]
+    cd $folder
+    catch {uplevel 1 $script} result options
+    cd $here
+    return -options $options $result
+}

@@ -10,7 +10,7 @@ if {![llength $argv]} {
 if {![info exists env(FOUR_STATE_BENCH_SIM)] || [string trim $env(FOUR_STATE_BENCH_SIM)] eq ""} {
     verdict 0 "no four-state simulator is set (FOUR_STATE_BENCH_SIM, from tools/tools.mk)"
 }
-set sources [concat scripts/clock_gate_cell.sv [lsort [glob -nocomplain rtl/macros/*.sv]] $argv tb/cgeq_tb.sv]
+set sources [concat scripts/clock_gate_cell.sv [sram_models] $argv [bench_file]]
 foreach source $sources {
     if {![file readable $source]} {
         verdict 0 "missing source $source"
@@ -19,12 +19,22 @@ foreach source $sources {
 set work [expr {[info exists env(CHECK_WORK)] ? $env(CHECK_WORK) : "build/checks/xprop_bench"}]
 file delete -force $work
 file mkdir $work
+set work [file join [pwd] $work]
+
+# Run the bench in a folder of its own, with every source by its full path
+set folder [bench_folder $work/bench]
+set full_sources {}
+foreach source $sources {
+    lappend full_sources [file join [pwd] $source]
+}
 
 # Run the sigma run, whose masks 0x01 and 0x03 leave most users' registers unknown from power-up
 # The simulator command takes the top module, the sources and the plusargs.
 set test sigma
 puts "xprop_bench: bench run $test, [llength $sources] sources, all registers unknown at the start"
-set status [run_status $work/simulation.log {*}$env(FOUR_STATE_BENCH_SIM) cgeq_tb {*}$sources +test=$test]
+set status [in_folder $folder {
+    run_status $work/simulation.log {*}$env(FOUR_STATE_BENCH_SIM) cgeq_tb {*}$full_sources +test=$test
+}]
 set result [read_file $work/simulation.log]
 
 # Collect the bench's own verdict and its count of unknown output bits for each case
