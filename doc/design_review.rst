@@ -199,8 +199,9 @@ written.
      - medium
      - The interface says that the races are checked against the Timeout races table, not the model. The bench
        finds X from the port cycles and sets the expected CAUSE and DROPS from the table.
-     - bench run ``abort_race`` on the patched RTL: well-formed, header-only, long and RB at or above RBS packets
-       on both streams, last beats in X - 3 to X + 1
+     - bench test ``abort_race`` (run after ``timeout`` in one bench run) on the patched RTL: well-formed,
+       header-only, long and RB at or above RBS packets on both streams, last beats in X - 3 to X + 1, and both
+       slots ending in one cycle
    * - E2
      - One chain grows by the four new flops, but the integration notes still gave 1,855 flops a chain and
        14,840 in all, and the plan named no chain, so neither the expected chain lengths nor the shift length could
@@ -217,15 +218,16 @@ written.
      - medium
      - The interface says that a slot that aborts in cycle 1 of the pulse or later sends no abort packet, and that
        a packet offered in cycles 1 to 3 carries its CAUSE and is lost unless taken by cycle 3.
-     - bench run ``abort_reset`` on the patched RTL: abort event at pulse cycles -2 to 5 in LOAD and WAIT, with
-       the packet held in the buffer and on the port by ``dmap_tready`` low
+     - bench test ``abort_reset`` (run after ``reset_offsets`` in one bench run) on the patched RTL: abort event
+       at pulse cycles -2 to 5 in LOAD and WAIT, with the packet held in the buffer and on the port by
+       ``dmap_tready`` low
    * - E4
      - A malformed packet whose last beat is taken in X - 1 is counted in DROPS only from cycle X + 2, so the
        abort packet includes that drop only when it waits behind a result. The interface did not say which packet
        carries it.
      - low
      - The interface gives the cycle from which such a drop is counted and when the abort packet includes it.
-     - bench run ``abort_race``, with the output idle and busy
+     - bench test ``abort_race``, with the output idle and busy
    * - E5
      - The integration notes said both that a fault is never hidden behind a timeout and that a timeout can hide a
        malformed packet, and blamed every timeout on the producer, although a prior header held by the block for
@@ -233,7 +235,7 @@ written.
      - low
      - The notes say that a malformed packet that ends the batch is never reported as a timeout, and name the
        block's own holds as a source of timeouts.
-     - documentation
+     - documentation, and a held prior header that times out the other slot's priors in ``abort_race``
    * - E6
      - The plan's RTL freeze section counted three changes and listed five.
      - low

@@ -50,9 +50,9 @@
       "+test=malformed +case_dir=build/eco1/src/tests/cases",
       "+test=limits +case_dir=build/eco1/src/tests/cases",
       "+test=sigma +case_dir=build/eco1/src/tests/cases",
-      "+test=timeout +case_dir=build/eco1/src/tests/cases",
+      "+test=timeout +then=abort_race +case_dir=build/eco1/src/tests/cases",
       "+test=reset +seed=1 +case_dir=build/eco1/src/tests/cases",
-      "+test=reset_offsets +case_dir=build/eco1/src/tests/cases",
+      "+test=reset_offsets +then=abort_reset +case_dir=build/eco1/src/tests/cases",
       "+test=random_start +case=sigma +verilator+rand+reset+2 +verilator+seed+3 +case_dir=build/eco1/src/tests/cases",
       "+test=random_start +case=malformed +verilator+rand+reset+2 +verilator+seed+4 +case_dir=build/eco1/src/tests/cases"
     ]
