@@ -19,7 +19,7 @@ include $(sort $(wildcard eco/*/*.mk))
 .PHONY: views ci ci-flow synth floorplan place clock-tree global-route detailed-route eco final handoff signoff \
     check-floorplan early equiv picture clean-flow FORCE
 
-ci: model-tests cases-check function-checks ci-flow early equiv
+ci: model-tests cases-check function-checks eco1-function-checks ci-flow early equiv
 
 synth: $(BUILD)/synth/cgeq.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -192,17 +192,31 @@ views-trial: views
 	        flow/views_trial.tcl 2>&1 | grep -v '^\[INFO' | tee $(LOGS)/views.trial.$$corner.log || exit 1; \
 	done
 
-# Whole sign-off, from a clean build
-# The project's own checks run also when sign-off fails, and any failure fails the target.
+# Whole sign-off of release 1.1 and of ECO eco1 on its layout, from a clean build
+# The project's checks of both layouts run in the background while sign-off judges one layout after the other,
+# and run also when sign-off fails. Any failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO1_BUILD) build/checks build/checks-eco1
 	$(MAKE) final
-	signoff run signoff/cgeq.toml $(SIGNOFF_FLAGS) --out build/signoff/full; status=$$?; \
-	    $(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def || status=1; \
-	    $(MAKE) own-checks || status=1; \
-	    exit $$status
+	$(MAKE) eco1
+	@mkdir -p build/checks
+	{ status=0; \
+	  $(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) reset-window || status=1; \
+	  $(MAKE) own-checks-eco1 || status=1; \
+	  $(MAKE) reset-window RESET_WINDOW_RTL=$(ECO1_SRC)/rtl RESET_WINDOW_DIR=build/checks-eco1/reset_window \
+	      || status=1; \
+	  echo $$status > build/checks/all.status; } > build/checks/all.log 2>&1 & \
+	checks=$$!; status=0; \
+	signoff run signoff/cgeq.toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	signoff run signoff/cgeq_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff/eco1 || status=1; \
+	echo "signoff: waiting for the project's checks (build/checks/all.log)"; \
+	wait $$checks; cat build/checks/all.log; \
+	[ "$$(cat build/checks/all.status 2>/dev/null)" = 0 ] || { echo "signoff: a project check failed"; status=1; }; \
+	exit $$status
 
 # Flow through placement, with its checks
 # The keep-out and the pins are judged on the legalized placement, since global placement lets cells overlap the
@@ -235,6 +249,12 @@ picture: $(PICTURE_DEF)
 	@mkdir -p runs
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=runs/cgeq_layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl 2>&1 | tail -3
+
+# Picture of the cells that ECO eco1 added, drawn from its DEF
+.PHONY: eco1-picture
+eco1-picture:
+	$(PYTHON) eco/eco1/picture.py $(ECO1_BUILD)/final.def runs/eco1_cells.png '^eco1_|^u_sequencer[.]g_slot.*[.]cause' \
+	    $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -87,10 +87,12 @@ The SRAMs have only a typical view, so the constraints derate their delays by 10
 Scan test
 ---------
 
-The flops form eight chains, from ``scan_in[n]`` to ``scan_out[n]``. On the release layout each chain holds 1,855
-flops, 14,840 in all. The chains are stitched by placement and reordered by clock leaf after the tree, so their order is given by
+The flops form eight chains, from ``scan_in[n]`` to ``scan_out[n]``. On release 1.1's layout each chain holds 1,855
+flops, 14,840 in all. Release 1.2 adds the four flops of the abort cause to chain 0, which then holds 1,859, for
+14,844 in all. The chains are stitched by placement and reordered by clock leaf after the tree, so their order is given by
 the netlist, not by the RTL. Each scan flop passes its inverted output to the next one, so a chain of odd length
-inverts. With 1,855 flops a bit that enters ``scan_in[n]`` leaves ``scan_out[n]`` complemented, 1,855 cycles later.
+inverts. A bit that enters ``scan_in[n]`` leaves ``scan_out[n]`` complemented, as many cycles later as the chain has
+flops.
 
 To shift, hold ``scan_en`` high and run ``clk`` at 10 ns. While ``scan_en`` is high every clock gate is open and
 every SRAM holds its chip enable low, so a shift keeps the SRAM contents. Shift mode is timed at 10 ns with

@@ -645,5 +645,7 @@ clock net. The two header flops of the output unit's write port for bits 57 and 
 and gain an OR term, the selected cause bit while the port is free for an abort beat. That condition, no result
 being written and no gain beat due, is formed from the result-valid, writer-active and gain-stage flops, and in it
 release 1.1 writes zero there. The new flops join the sequencer's gated unit clock at a leaf of its tree as new
-sinks and are scan flops, stitched into one chain next to them.
+sinks. They are scan flops, stitched into chain 0 between two flops of the sequencer's output credit, which pass
+that leaf. Chain 0 grows from 1,855 to 1,859 flops and the other seven keep 1,855, so every chain stays odd and
+inverts.
 

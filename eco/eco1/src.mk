@@ -6,7 +6,7 @@ ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_COPIED := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv model/*.py tb/*.sv tests/cases/*/*))
 ECO1_RTL := $(sort $(wildcard $(ECO1_SRC)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)))
 
-.PHONY: eco1-src eco1-cases-check
+.PHONY: eco1-src
 
 eco1-src: $(ECO1_SRC)/applied
 
@@ -27,7 +27,3 @@ $(ECO1_SRC)/applied: $(ECO1_BUILD)/stamps/src.sum
 	@if find $(ECO1_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "eco1: a patch left rejects"; exit 1; fi
 	touch $@
 
-# Check that the patched vectors match the patched model
-eco1-cases-check: $(ECO1_SRC)/applied
-	@echo "eco1: vectors against the patched model"
-	cd $(ECO1_SRC) && $(PYTHON) model/make_cases.py --check
