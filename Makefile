@@ -173,6 +173,30 @@ HANDOFF_FILES := $(BUILD)/final.gds $(VIEWS)/cgeq.lef $(VIEWS)/cgeq_slow.lib $(V
     $(VIEWS)/cgeq_fast.lib $(BUILD)/final.v $(BUILD)/final.spef $(VIEWS)/cgeq_func.sdc $(VIEWS)/cgeq_shift.sdc
 handoff: $(HANDOFF_FILES) $(VIEWS)/cgeq.lef.pass
 
+# Hand-off set of a release, built from its layout
+# RELEASE=1.2 (the default) takes ECO eco1's layout and RELEASE=1.1 the flow's. Both run the rules below with
+# RELEASE=built on that layout's folder, where the ECO's final database stands under the stage name that the view
+# scripts read.
+RELEASE ?= 1.2
+ECO1_RELEASE := $(ECO1_BUILD)/release
+ECO1_RELEASE_FILES := 9_eco.odb 9_eco.spef final.def final.gds final.v final.spef
+
+ifneq ($(RELEASE),built)
+views views-trial:
+	@if [ "$(RELEASE)" = 1.2 ]; then \
+	    $(MAKE) eco1 && mkdir -p $(ECO1_RELEASE)/logs && \
+	    for file in 1_functional_eco.odb:9_eco.odb 1_functional_eco.spef:9_eco.spef final.def:final.def \
+	        final.gds:final.gds final.v:final.v final.spef:final.spef; do \
+	        ln -sfn ../$${file%%:*} $(ECO1_RELEASE)/$${file##*:} || exit 1; \
+	    done && \
+	    $(MAKE) RELEASE=built BUILD=$(ECO1_RELEASE) $(addprefix -o $(ECO1_RELEASE)/,$(ECO1_RELEASE_FILES)) $@; \
+	elif [ "$(RELEASE)" = 1.1 ]; then \
+	    $(MAKE) RELEASE=built $@; \
+	else \
+	    echo "views: RELEASE must be 1.1 or 1.2"; exit 1; \
+	fi
+else
+
 # Hand-off views under their customary name
 views: handoff
 	@mkdir -p $(BUILD)/handoff
@@ -191,6 +215,7 @@ views-trial: views
 	    VIEW_CORNER=$$corner HANDOFF_DIR=$(BUILD)/handoff TRIAL_DIR=$(VIEWS)/trial openroad -threads 1 -exit \
 	        flow/views_trial.tcl 2>&1 | grep -v '^\[INFO' | tee $(LOGS)/views.trial.$$corner.log || exit 1; \
 	done
+endif
 
 # Whole sign-off of release 1.1 and of ECO eco1 on its layout, from a clean build
 # The project's checks of both layouts run in the background while sign-off judges one layout after the other,
