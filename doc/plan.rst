@@ -649,3 +649,11 @@ sinks. They are scan flops, stitched into chain 0 between two flops of the seque
 that leaf. Chain 0 grows from 1,855 to 1,859 flops and the other seven keep 1,855, so every chain stays odd and
 inverts.
 
+The patched model gives CAUSE bit for bit, and the patched vectors carry it in every abort packet, with a case that
+aborts both slots with each cause. The timeout races and the resets around an abort depend on the cycle, which the
+model does not follow, so two directed tests of the patched bench check them against the interface's tables:
+``abort_race`` places the last beat of well-formed and malformed packets of both streams in each cycle from X - 3
+to X + 1, also with both slots ending in one cycle, and ``abort_reset`` places an abort in each cycle from 2 before
+to 5 into a reset pulse, with the packet held in the buffer or on the port. The reset-window bench, which resets
+the block in each cycle around a pair start, runs on both release 1.1's and the patched RTL.
+

@@ -83,3 +83,31 @@ count failed on AB's idle trace (40,000 toggles of each ungated macro clock with
 test on that trace with one chip-enable net removed. The Vt-mix, gated-flop and port-skew
 checks were run on faulted layouts of the first pass (all cells SLVT, clock gates bypassed), whose verdicts were
 not kept in a record. The ungated 0.2% of the flops are the reset tree, the skid buffers' port registers and the SRAM read flags.
+
+Release 1.2
+-----------
+
+``make signoff`` also runs every check on the ECO's layout with the patched sources (``make own-checks-eco1``),
+and the reset-window bench on both RTLs. The figures of run AG, the clean-checkout ``make signoff`` of commit
+010ed0c:
+
+::
+
+    FLOORPLAN CHECK PASS
+    SCAN SHIFT PASS: 8 chains shift 256 bits each, lengths 1855 to 1859, as expected
+    RESET XPROP PASS: control outputs known from reset cycle 4 of 8 and in all 200 cycles after
+    RESET NETLIST PASS: control outputs known from reset cycle 4 of 8 and in all 250 cycles after, on the netlist of build/eco1/final.def
+    XPROP BENCH PASS: bench run sigma passed in four states, 1176 output beats in 3 cases with no unknown bit
+    VT MIX PASS: SLVT 16.7% of 84783 cells (limit 35%)
+    GATED FLOPS PASS: 99.8% of 14844 flops behind clock gates (limit 90%)
+    PORT SKEW PASS: slow +12.1 ps (mean insertion 345 ps, 241 port flops), fast +10.4 ps (mean insertion 200 ps, 241 port flops) from the mean, limit 30.0 ps, extracted parasitics
+    POWER PASS: standard cells idle 5.4% of full (limit 15%), standard cells half load 58.0% of full (limit 60%), standard cells full load 12.18 mW (limit 12.60 mW), whole block idle 8.6% of full (limit 15%), whole block half load 56.2% of full (limit 60%). 0.65 / 7.06 / 12.18 mW of standard cells and 1.43 / 9.32 / 16.58 mW for the whole block, estimates on extracted parasitics and typical-only SRAM views
+
+The scan shift check was given the specification's lengths, chain 0 at 1,859 and the others at 1,855, and on
+release 1.1's layout eight chains of 1,855. The floorplan check gave 54.64% utilization (17,019.5 um2 of cells and
+macros over the same core). Against release 1.1's table the power check's rows moved only
+for the sequencer (0.088 to 0.094 mW at half and full load, where its new flops sit on the unit clock), the clock
+tree (+0.003 mW, the four new sinks) and "Everything else" (+0.001 mW, where the ECO's 20 gates count, since their names carry no
+unit). Standard-cell full load rose by 0.009 mW to 12.183 mW. Run AG repeated release
+1.1's figures above exactly, and the reset-window bench passed on release 1.1's RTL and on the patched RTL.
+

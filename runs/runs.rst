@@ -103,6 +103,13 @@ AD    sign-off of AD (fails record,     sign-off    +38.3     0.0        +6.0  3
 AE    AD's commit and the ICGx4 model;  ECO         +27.7     0.0        +6.0  3        0     18,448      59%
       clean rebuild, same DEF as AD
 AE    sign-off of AE (SIGNOFF PASS)     sign-off    +38.3     0.0        +6.0  3        0     18,448      58.6%
+AF    ECO eco1 (abort cause) on AE's    functional  +27.7     0.0        +6.0  --       0     18,452      59%
+      layout, 24 cells                  ECO
+AG    clean rebuild of release 1.1 (DEF sign-off    +38.3     0.0        +6.0  3        0     18,448      58.6%
+      as AE) and sign-off (SIGNOFF
+      PASS)
+AG    ECO eco1 (DEF as AF) and its      sign-off    +38.3     0.0        +6.0  --       0     18,452      58.6%
+      sign-off (SIGNOFF PASS)
 ===== ================================= =========== ========= ========== ===== ======== ===== =========== ======
 
 Util is the placer's figure after repair, taps and port buffers included, and after the tree also the tree and hold
@@ -124,4 +131,5 @@ Records:
 * ``views_trial.rst``: the hand-off views of the release layout and their trial as an integrator would take them.
 * ``review_draws.rst``: review draws of DRC windows and mutants on run AA, and the stronger bench of run AB.
 * ``power_sram_gates.rst``: runs AC to AE, the SRAM clock gates of release 1.1 and their power.
+* ``eco1.rst``: runs AF and AG, the functional ECO of release 1.2 on release 1.1's layout, and its sign-off.
 

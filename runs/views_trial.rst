@@ -50,3 +50,31 @@ own timing. The trial reads the abstract but routes nothing to it; pin access at
 
 On release 1.0's layout (run AB) the same trial gave mean arrivals of 290.8, 216.6 and 174.9 ps and a slowest
 clock-to-output of 642.8 ps.
+
+Release 1.2
+-----------
+
+``make views views-trial`` builds the set from the ECO's layout (``build/eco1/release/handoff``), where the ECO's
+database stands under the stage name that the view scripts read. On run AG's layout, with commit 088452d's rule,
+the trial gave:
+
+::
+
+    Trial: abstract cgeq is 222.75 x 148.50 um with 222 pins
+    Trial: slow view, clock 941 ps, registers outside at the mean clock arrival of 277.9 ps, SRAM on port paths: none
+    Trial: gram_tdata[62]  setup               -96.6      376 input        340.5       71.8
+    Trial: prior_tdata[43] setup               -84.9      518 input        186.6       84.5
+    Trial: dmap_tdata[54]  clock-to-output     570.4      423 output       183.7      178.8
+    Trial: typical view, clock 941 ps, registers outside at the mean clock arrival of 207.6 ps, SRAM on port paths: none
+    Trial: gram_tdata[62]  setup               -86.4      376 input        404.5       43.2
+    Trial: prior_tdata[7]  setup               -73.3      518 input        249.5       53.3
+    Trial: dmap_tdata[54]  clock-to-output     411.2      423 output       276.0      125.3
+    Trial: fast view, clock 941 ps, registers outside at the mean clock arrival of 168.2 ps, SRAM on port paths: none
+    Trial: gram_tdata[62]  setup               -75.2      376 input        434.9       26.9
+    Trial: prior_tdata[3]  setup               -65.5      518 input        283.3       36.4
+    Trial: dmap_tdata[54]  clock-to-output     323.5      423 output       326.3       91.6
+    Trial: dmap_tdata[54] clock-to-output 323.5 ps fast against 570.4 ps slow: pass
+
+The ECO touched no port path, so every figure is within 0.1 ps of release 1.1's. ``make views views-trial
+RELEASE=1.1`` still builds and tries release 1.1's set from the flow's layout, and on the working build gave the
+figures above for release 1.1.
