@@ -1,6 +1,36 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+The release run ``signoff run signoff/cgeq_eco1.toml --release -j 8`` ran on run AG's ECO layout (the
+clean-checkout ``make signoff`` of commit 010ed0c, in its own checkout and build folder), with runs/signoff.csv
+holding run AG's record of both configurations and signoff/pending holding no row. It ran beside run AG's own
+checks of the ECO's layout, took 42 minutes and passed every check, the frozen table and the record included:
+
+::
+
+    PASS  bench        15 of 15 items passed, 223 s
+    PASS  frozen       11 of 11 items passed, 552 s
+    PASS  equiv        6 of 6 items passed, 596 s
+    PASS  lvs          7 of 7 items passed, 794 s
+    PASS  power        3 of 3 items passed, 1541 s
+    PASS  clocks       10 of 10 items passed, 1914 s
+    PASS  ir           2 of 2 items passed, 1925 s
+    PASS  rtl          7 of 7 items passed, 2094 s
+    PASS  gatesim      24 of 24 items passed, 2188 s
+    PASS  drc          3 of 3 items passed, 2439 s
+            note: the deck ran on 69 of the die's 345 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 2510 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cgeq_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At a release the coverage and mutant bars bind on the design's own bench alone, without the reset-window extra
+bench, and they passed at the same figures (100% of lines, 99.6% of branches, 28 of 30 and 16 of 20). Release
+1.1's own release run was not repeated on run AG's layout, which is byte for byte run AE's.
+
 Release 1.1
 -----------
 
