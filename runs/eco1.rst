@@ -153,8 +153,10 @@ without its reset term) still passed it, which agrees with that reason but does 
 Not checked
 -----------
 
-* DRC judges 69 of 345 windows. On run AF's layout six of them hold ECO cells, but none holds the sequencer's
-  gates in the rows at y = 84 to 88 um.
+* DRC judges 69 of 345 windows. In run AG six of them held ECO cells, none of the sequencer's gates in the rows
+  at y = 84 to 88 um. Two more draws on the same layout (``--only drc --seed 2`` and ``3``) found no marker
+  beyond the rules that stock blocks break, and their windows held 20 and 21 of the ECO cells. Together the three
+  draws judged windows holding 23 of the 24 cells. ``eco1_entry58`` lay in none of them.
 * The new bench tests ``abort_race`` and ``abort_reset`` passed on the RTL and, in sign-off's ``gatesim``, on the
   synthesized and the ECO's netlists from four starts each. Those netlist runs take no delays, so the races are
   checked as logic, not as timing.

@@ -137,3 +137,13 @@ repeat between draws, so the die may not be covered. Every mutant draw passes bo
 own text, so the wrappers' new lines moved some of them. Seed 5 lost one control mutant, a new draw: the load of
 subcarrier B's variance register held open (``rtl/cgeq_prior.sv:443``). The specification gives its reason from
 reading the RTL, which is not proved. Its other survivors on release 1.1 already had rows.
+
+Release 1.2
+-----------
+
+Two DRC draws ran on the ECO's layout (``signoff run signoff/cgeq_eco1.toml --only drc --seed 2`` and ``--seed 3``,
+on a DEF byte for byte equal to run AG's), chosen to look at the ECO's cells. Both passed, with 35,463 and 36,186
+markers in the rules that stock blocks break too and none in any other. Their windows held 20 and 21 of the ECO's 24
+cells, where sign-off's own draw in run AG held 6, so the three draws together judged 23 of the 24. Only the cell
+``eco1_entry58`` lay in no judged window. The cells were placed in windows by their origins, read from the DEF, and
+the windows by the extent of their shapes in each window's GDS.

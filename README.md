@@ -70,8 +70,8 @@ Also note:
   load on release 1.0's layout).
 * Sign-off's DRC deck judges 69 of the layout's 345 windows. On release 1.1's layout four more draws (`--seed 2` to
   `5`) found no marker beyond the rules that stock blocks also break, but windows can repeat between draws, so the
-  die may not be covered. On the ECO's layout six of the judged windows hold ECO cells, and none holds the
-  sequencer's new gates.
+  die may not be covered. On the ECO's layout two more draws (`--seed 2` and `3`) were clean as well, and with
+  sign-off's own draw the judged windows hold 23 of the 24 ECO cells, all but one of the two AO31 gates.
 * Hold slack at FF is +6.0 ps, a thin margin, on a scan shift path inside the output unit's reciprocal. A top
   level that times the block flat, with its own parasitics and clock, can read it a few picoseconds worse, so flat
   hold at the top should be checked.
@@ -83,7 +83,8 @@ Also note:
 * Mutation testing catches 28 of 30 and 16 of 20 mutants in sign-off's draw, on both RTLs. No mutant of that draw
   falls in the new logic, and six own mutants of it were each caught. The specification lists why no port sees
   each survivor left. Those reasons come from reading the RTL and are not proved. The bench now resets the block
-  in each cycle around a pair start, on both RTLs, and the reason that rested on that reset held.
+  in each cycle around a pair start, on both RTLs, and the survivor whose reason rested on that reset still
+  passes it, as the reason says, though that is no proof.
 * The new tests `abort_race` and `abort_reset` pass on the RTL and on both netlists, without delays. For an abort in
   cycles -2 to 0 of a reset pulse the bench accepts a sent or a lost packet, as long as a sent one is right, and
   does not predict which one comes.
