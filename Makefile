@@ -14,12 +14,11 @@ export FLOW_BUILD := $(BUILD)
 include tools/tools.mk
 -include scripts/checks.mk
 include verify.mk
-include $(sort $(wildcard eco/*/*.mk))
 
 .PHONY: views ci ci-flow synth floorplan place clock-tree global-route detailed-route eco final handoff signoff \
     check-floorplan early equiv picture clean-flow FORCE
 
-ci: model-tests cases-check function-checks eco1-function-checks ci-flow early equiv
+ci: model-tests cases-check function-checks ci-flow early equiv
 
 synth: $(BUILD)/synth/cgeq.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -173,30 +172,6 @@ HANDOFF_FILES := $(BUILD)/final.gds $(VIEWS)/cgeq.lef $(VIEWS)/cgeq_slow.lib $(V
     $(VIEWS)/cgeq_fast.lib $(BUILD)/final.v $(BUILD)/final.spef $(VIEWS)/cgeq_func.sdc $(VIEWS)/cgeq_shift.sdc
 handoff: $(HANDOFF_FILES) $(VIEWS)/cgeq.lef.pass
 
-# Hand-off set of a release, built from its layout
-# RELEASE=1.2 (the default) takes ECO eco1's layout and RELEASE=1.1 the flow's. Both run the rules below with
-# RELEASE=built on that layout's folder, where the ECO's final database stands under the stage name that the view
-# scripts read.
-RELEASE ?= 1.2
-ECO1_RELEASE := $(ECO1_BUILD)/release
-ECO1_RELEASE_FILES := 9_eco.odb 9_eco.spef final.def final.gds final.v final.spef
-
-ifneq ($(RELEASE),built)
-views views-trial:
-	@if [ "$(RELEASE)" = 1.2 ]; then \
-	    $(MAKE) eco1 && mkdir -p $(ECO1_RELEASE)/logs && \
-	    for file in 1_functional_eco.odb:9_eco.odb 1_functional_eco.spef:9_eco.spef final.def:final.def \
-	        final.gds:final.gds final.v:final.v final.spef:final.spef; do \
-	        ln -sfn ../$${file%%:*} $(ECO1_RELEASE)/$${file##*:} || exit 1; \
-	    done && \
-	    $(MAKE) RELEASE=built BUILD=$(ECO1_RELEASE) $(addprefix -o $(ECO1_RELEASE)/,$(ECO1_RELEASE_FILES)) $@; \
-	elif [ "$(RELEASE)" = 1.1 ]; then \
-	    $(MAKE) RELEASE=built $@; \
-	else \
-	    echo "views: RELEASE must be 1.1 or 1.2"; exit 1; \
-	fi
-else
-
 # Hand-off views under their customary name
 views: handoff
 	@mkdir -p $(BUILD)/handoff
@@ -215,29 +190,22 @@ views-trial: views
 	    VIEW_CORNER=$$corner HANDOFF_DIR=$(BUILD)/handoff TRIAL_DIR=$(VIEWS)/trial openroad -threads 1 -exit \
 	        flow/views_trial.tcl 2>&1 | grep -v '^\[INFO' | tee $(LOGS)/views.trial.$$corner.log || exit 1; \
 	done
-endif
 
-# Whole sign-off of release 1.1 and of ECO eco1 on its layout, from a clean build
-# The project's checks of both layouts run in the background while sign-off judges one layout after the other,
-# and run also when sign-off fails. Any failure fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+# Whole sign-off from a clean build
+# The project's checks run in the background while sign-off judges the layout, and run also when sign-off fails.
+# Any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD) $(ECO1_BUILD) build/checks build/checks-eco1
+	rm -rf $(BUILD) build/checks
 	$(MAKE) final
-	$(MAKE) eco1
 	@mkdir -p build/checks
 	{ status=0; \
 	  $(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) reset-window || status=1; \
-	  $(MAKE) own-checks-eco1 || status=1; \
-	  $(MAKE) reset-window RESET_WINDOW_RTL=$(ECO1_SRC)/rtl RESET_WINDOW_DIR=build/checks-eco1/reset_window \
-	      || status=1; \
 	  echo $$status > build/checks/all.status; } > build/checks/all.log 2>&1 & \
 	checks=$$!; status=0; \
 	signoff run signoff/cgeq.toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	signoff run signoff/cgeq_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff/eco1 || status=1; \
 	echo "signoff: waiting for the project's checks (build/checks/all.log)"; \
 	wait $$checks; cat build/checks/all.log; \
 	[ "$$(cat build/checks/all.status 2>/dev/null)" = 0 ] || { echo "signoff: a project check failed"; status=1; }; \
@@ -275,10 +243,13 @@ picture: $(PICTURE_DEF)
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=runs/cgeq_layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl 2>&1 | tail -3
 
-# Picture of the cells that ECO eco1 added, drawn from its DEF
-.PHONY: eco1-picture
-eco1-picture:
-	$(PYTHON) eco/eco1/picture.py $(ECO1_BUILD)/final.def runs/eco1_cells.png '^eco1_|^u_sequencer[.]g_slot.*[.]cause' \
+# Picture of the cells whose names match CELLS_PATTERN, drawn from a DEF
+CELLS_DEF ?= $(BUILD)/final.def
+CELLS_PATTERN ?= ^spare_
+CELLS_PICTURE ?= runs/spare_cells.png
+.PHONY: cells-picture
+cells-picture:
+	$(PYTHON) flow/cells_picture.py $(CELLS_DEF) $(CELLS_PICTURE) '$(CELLS_PATTERN)' \
 	    $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef
 
 clean-flow:

@@ -50,9 +50,9 @@
       "+test=malformed",
       "+test=limits",
       "+test=sigma",
-      "+test=timeout",
+      "+test=timeout +then=abort_race",
       "+test=reset +seed=1",
-      "+test=reset_offsets",
+      "+test=reset_offsets +then=abort_reset",
       "+test=random_start +case=sigma +verilator+rand+reset+2 +verilator+seed+3",
       "+test=random_start +case=malformed +verilator+rand+reset+2 +verilator+seed+4"
     ]

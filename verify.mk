@@ -3,7 +3,7 @@
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/cgeq.toml
 
-.PHONY: model-tests cases-check function-checks eco1-function-checks
+.PHONY: model-tests cases-check function-checks
 
 # Run the model's own tests
 model-tests:
@@ -20,14 +20,7 @@ function-checks:
 	@echo "verify: lock, design, bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 
-# Run the patched model's tests, its vectors and the patched bench of ECO eco1 through sign-off
-eco1-function-checks: eco1-src
-	@echo "verify: model tests, vectors and bench of ECO eco1"
-	cd $(ECO1_SRC) && $(PYTHON) -m pytest -q model
-	cd $(ECO1_SRC) && $(PYTHON) model/make_cases.py --check
-	signoff run signoff/cgeq_eco1.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco1
-
-# Run the reset-window bench on an RTL: release 1.1's, or the patched copy of an ECO
+# Run the reset-window bench on an RTL
 # It also runs under sign-off as an extra bench, which only the coverage and mutant checks run.
 RESET_WINDOW_RTL ?= rtl
 RESET_WINDOW_DIR ?= build/checks/reset_window

@@ -33,14 +33,30 @@ proc output_net {inst} {
     return $net
 }
 
+# Chain lengths: odd wherever the count allows, so that every chain inverts
+# The kit's scan flop has only an inverted output. Each chain gets the largest odd length that fits, and the flops
+# left over go two at a time to the first chains.
+set base [expr {$total / $scan_chains}]
+if {$base % 2 == 0} {
+    incr base -1
+}
+set lengths [lrepeat $scan_chains $base]
+set left [expr {$total - $base * $scan_chains}]
+for {set k 0} {$left > 0} {set k [expr {($k + 1) % $scan_chains}]} {
+    set step [expr {$left >= 2 ? 2 : 1}]
+    lset lengths $k [expr {[lindex $lengths $k] + $step}]
+    incr left -$step
+}
+
 # Cut the flops into one column for each chain, west to east
 # Each chain runs north through the west half of its column and back south through the east half, so that it starts
 # and ends near its pins on the south edge.
 set report [open $build_dir/reports/scan_chains.rpt w]
+set first 0
 for {set k 0} {$k < $scan_chains} {incr k} {
-    set first [expr {$k * $total / $scan_chains}]
-    set last [expr {($k + 1) * $total / $scan_chains - 1}]
+    set last [expr {$first + [lindex $lengths $k] - 1}]
     set column [lrange $flops $first $last]
+    set first [expr {$last + 1}]
     set half [expr {[llength $column] / 2}]
     set chain [concat \
         [lsort -integer -index 2 [lrange $column 0 [expr {$half - 1}]]] \
@@ -86,6 +102,6 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 }
 close $report
 global_connect
-puts "Scan stitch: $total flops in $scan_chains chains"
+puts "Scan stitch: $total flops in $scan_chains chains of lengths $lengths"
 
 write_checkpoint 4_scan_stitch

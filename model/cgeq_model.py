@@ -12,6 +12,12 @@ TYPE_MF = 0x3
 TYPE_PRIOR = 0x4
 TYPE_OUT = 0x8
 
+# Abort causes in output header bits 58:57
+CAUSE_LOAD_TIMEOUT = 0
+CAUSE_LOAD_PACKET = 1
+CAUSE_PRIOR_TIMEOUT = 2
+CAUSE_PRIOR_PACKET = 3
+
 GRAM_LENGTH = 33
 MF_LENGTH = 49
 CFG_LENGTH = 2
@@ -315,6 +321,7 @@ def parse_output(packet):
     result = {
         "type": header >> 60,
         "abort": (header >> 59) & 1,
+        "cause": (header >> 57) & 3,
         "slot": (header >> 56) & 1,
         "tag": (header >> 48) & 0xFF,
         "pass": (header >> 46) & 3,
@@ -382,6 +389,18 @@ def decode_config(word):
     }
 
 
+# Give the code of an abort's cause, which a timeout takes from the state that it ends
+
+def abort_cause(cause, state):
+    if cause == "load packet":
+        return CAUSE_LOAD_PACKET
+    if cause == "prior packet":
+        return CAUSE_PRIOR_PACKET
+    if cause == "timeout" and state in (LOAD, WAIT):
+        return CAUSE_LOAD_TIMEOUT if state == LOAD else CAUSE_PRIOR_TIMEOUT
+    raise ValueError("no abort cause for %s in %s" % (cause, state))
+
+
 def config_valid(config):
     return 1 <= config["k"] <= 4 and 1 <= config["rbs"] <= 4 and 1 <= config["passes"] <= 3
 
@@ -425,14 +444,15 @@ class Block:
         self.outputs.append(packet)
         self.emitted.add((tag, pass_number))
 
-    def header(self, slot, pass_number, subcarrier, abort):
-        return ((TYPE_OUT << 60) | (abort << 59) | (slot.index << 56) | (slot.tag << 48)
+    def header(self, slot, pass_number, subcarrier, abort, cause=0):
+        return ((TYPE_OUT << 60) | (abort << 59) | (cause << 57) | (slot.index << 56) | (slot.tag << 48)
                 | (pass_number << 46) | (subcarrier << 40) | (self.drops << 32))
 
     def abort(self, slot, cause):
         pass_number = slot.pass_number if slot.state == WAIT else 0
         self.log("abort", slot.index, slot.tag, pass_number, cause)
-        self.emit(make_packet([self.header(slot, pass_number, 0, 1)]), slot.tag, pass_number)
+        code = abort_cause(cause, slot.state)
+        self.emit(make_packet([self.header(slot, pass_number, 0, 1, code)]), slot.tag, pass_number)
         self.set_state(slot, DRAIN)
         self.set_state(slot, FREE)
 

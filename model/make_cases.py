@@ -684,6 +684,48 @@ def case_small_diagonal():
     return gram, [], notes
 
 
+def case_abort_causes():
+    rng = random.Random(1019)
+
+    # Round 1: priors of a header alone in slot 0, then a load timeout in slot 1
+    header_only = Batch(rng, 0, 0xF1, q12(0.1), 0xFF, 1, 1, 2, timeout=0)
+    no_mf = Batch(rng, 1, 0xF2, q12(0.1), 0xFF, 1, 1, 1, timeout=1)
+    short_gram = Batch(rng, 0, 0xF3, q12(0.1), 0xFF, 1, 1, 1)
+    no_priors = Batch(rng, 1, 0xF4, q12(0.12), 0xFF, 1, 1, 2, timeout=0)
+    gram = header_only.load() + no_mf.config() + no_mf.gram(0)
+    gram += short_gram.config() + short_gram.gram(0)[:-2] + [(short_gram.gram(0)[-2][0], 1)]
+    gram += no_priors.load()
+    prior = model.make_packet([model.prior_header(header_only.tag, 1)])
+
+    # Round 2: the slots swapped, with a long prior packet and a load packet beyond RBS
+    long_prior = Batch(rng, 1, 0xF5, q12(0.08), 0xFF, 1, 1, 2, timeout=0)
+    no_gram = Batch(rng, 0, 0xF6, q12(0.1), 0xFF, 1, 1, 1, timeout=1)
+    wide_mf = Batch(rng, 1, 0xF7, q12(0.1), 0xFF, 1, 1, 1)
+    late_priors = Batch(rng, 0, 0xF8, q12(0.15), 0xFF, 1, 1, 2, timeout=0)
+    gram += long_prior.load() + no_gram.config() + no_gram.mf(0)
+    gram += wide_mf.config() + model.mf_packet(1, 1, wide_mf.vectors[:12])
+    gram += late_priors.load()
+    prior += lengthen(long_prior.prior(1))
+
+    notes = [
+        "Eight batches, two rounds of four, with every abort cause in both slots. Each configuration waits "
+        "until its slot frees.",
+        "Round 1. Batch f1 in slot 0 (RBS 1, K 1, PASSES 2, TIMEOUT 0) runs pass 0, and its pass-1 priors are "
+        "a header alone, held until pass 0 ends and then taken (dropped, CAUSE 3, pass 1). Batch f2 in slot 1 "
+        "(TIMEOUT 1) gets its Gram packet and no MF packet (CAUSE 0, pass 0). Batch f3 then opens slot 0 and "
+        "gets a Gram packet one beat short (dropped, CAUSE 1, pass 0). Batch f4 then opens slot 1 (PASSES 2, "
+        "TIMEOUT 0), runs pass 0 and gets no priors (CAUSE 2, pass 1).",
+        "Round 2 repeats this with the slots swapped. Batch f5 in slot 1 gets pass-1 priors one beat too long "
+        "(dropped, CAUSE 3), batch f6 in slot 0 (TIMEOUT 1) gets an MF packet and no Gram packet (CAUSE 0), "
+        "batch f7 in slot 1 gets an MF packet for resource block 1 with RBS 1 (dropped, CAUSE 1), and batch f8 "
+        "in slot 0 gets no priors (CAUSE 2).",
+        "Each drop comes at least 1000 cycles before the next timeout and well after the last output before "
+        "it, so DROPS is exact in every header.",
+        PRIOR_NOTE,
+    ]
+    return gram, prior, notes
+
+
 CASES = {
     "workload": case_workload,
     "halfload": case_halfload,
@@ -703,6 +745,7 @@ CASES = {
     "mask_change": case_mask_change,
     "weak_channel": case_weak_channel,
     "small_diagonal": case_small_diagonal,
+    "abort_causes": case_abort_causes,
 }
 
 

@@ -135,6 +135,7 @@ module cgeq #(
   logic         abort_ready;
   logic         abort_slot;
   logic [1:0]   abort_pass;
+  logic [1:0]   abort_cause;
   logic [1:0]   pass_written;
   logic [1:0]   slot_drained;
   logic         beat_released;
@@ -228,7 +229,8 @@ module cgeq #(
     .abort_valid      (abort_valid),
     .abort_ready      (abort_ready),
     .abort_slot       (abort_slot),
-    .abort_pass       (abort_pass)
+    .abort_pass       (abort_pass),
+    .abort_cause      (abort_cause)
   );
 
   cgeq_prior u_prior (
@@ -343,6 +345,7 @@ module cgeq #(
     .abort_ready          (abort_ready),
     .abort_slot           (abort_slot),
     .abort_pass           (abort_pass),
+    .abort_cause          (abort_cause),
     .pass_written         (pass_written),
     .slot_drained         (slot_drained),
     .beat_released        (beat_released),

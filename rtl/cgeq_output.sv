@@ -22,6 +22,7 @@ module cgeq_output (
   output logic             abort_ready,
   input  logic             abort_slot,
   input  logic [1:0]       abort_pass,
+  input  logic [1:0]       abort_cause,
 
   output logic [1:0]       pass_written,
   output logic [1:0]       slot_drained,
@@ -213,7 +214,7 @@ module cgeq_output (
   assign abort_entry.slot       = abort_slot;
   assign abort_entry.final_beat = 1'b1;
   assign abort_entry.last       = 1'b1;
-  assign abort_entry.data       = {4'h8, 1'b1, 2'b00, abort_slot, slot_tag[abort_slot], abort_pass, 6'd0, drop_count, 32'd0};
+  assign abort_entry.data       = {4'h8, 1'b1, abort_cause, abort_slot, slot_tag[abort_slot], abort_pass, 6'd0, drop_count, 32'd0};
 
   // Buffer write port
   always_comb begin

@@ -46,7 +46,8 @@ module cgeq_sequencer (
   output logic             abort_valid,
   input  logic             abort_ready,
   output logic             abort_slot,
-  output logic [1:0]       abort_pass
+  output logic [1:0]       abort_pass,
+  output logic [1:0]       abort_cause
 );
 
   typedef enum logic [2:0] {
@@ -69,6 +70,7 @@ module cgeq_sequencer (
   logic [1:0]       timer_expired;
   logic [1:0]       abort_event;
   logic [1:0]       abort_pending;
+  logic [1:0][1:0]  slot_cause;
   logic [1:0][4:0]  next_pair;
   logic [1:0][4:0]  pair_total;
   logic [1:0]       candidate;
@@ -213,6 +215,19 @@ module cgeq_sequencer (
       end
     end
 
+    // Abort cause
+    // Written in every cycle of LOAD and WAIT, so it holds the cause of the abort through DRAIN. A hold
+    // multiplexer on the unit clock is used because the ECO that added it adds no clock net.
+    logic [1:0] cause;
+
+    always_ff @(posedge unit_clk) begin
+      if (slot_loading[s] || slot_waiting[s]) begin
+        cause <= {slot_waiting[s], slot_waiting[s] ? prior_abort[s] : ingress_abort[s]};
+      end
+    end
+
+    assign slot_cause[s] = cause;
+
     assign slot_free[s]    = (state[s] == FREE);
     assign slot_loading[s] = (state[s] == LOAD);
     assign slot_running[s] = (state[s] == RUN);
@@ -299,6 +314,7 @@ module cgeq_sequencer (
   assign abort_valid = (abort_pending != 2'b00) & (credit != 6'd0);
   assign abort_slot  = ~abort_pending[0];
   assign abort_pass  = slot_pass[abort_slot];
+  assign abort_cause = slot_cause[abort_slot];
   assign abort_fire  = abort_valid & abort_ready;
   assign pair_start  = prefetch_busy & operands_valid & pair_ready & (credit >= PAIR_BEATS) & ~abort_fire;
 

@@ -13,8 +13,8 @@ CHECKS_SRAM_MODELS ?= $(sort $(wildcard rtl/macros/*.sv))
 CHECK_SOURCE_ENV = CHECK_BENCH='$(CHECKS_BENCH)' CHECK_CASES='$(CHECKS_CASES)' \
     CHECK_SRAM_MODELS='$(CHECKS_SRAM_MODELS)'
 
-# Chain lengths that the layout must have, chain 0 first, those of release 1.1 unless given
-CHECKS_CHAIN_LENGTHS ?= 1855 1855 1855 1855 1855 1855 1855 1855
+# Chain lengths that the layout must have, chain 0 first, those of the specification unless given
+CHECKS_CHAIN_LENGTHS ?= 1857 1857 1855 1855 1855 1855 1855 1855
 
 OWN_CHECKS := scan-shift reset-xprop reset-netlist xprop-bench vt-mix gated-flops port-skew power
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Picture of the ECO cells in the layout
+# Picture of chosen cells in the layout: macros, every cell as a dot, and the cells whose names match as large marks
 
 import re
 import struct
@@ -79,7 +79,7 @@ def main():
             for px in range(max(0, int(x0 * SCALE)), min(width, int(x1 * SCALE) + 1)):
                 pixels[(row + px) * 3:(row + px) * 3 + 3] = bytes(color)
 
-    # Draw the macros, then every cell as a dot, then the ECO cells as large marks
+    # Draw the macros, then every cell as a dot, then the chosen cells as large marks
     selected = re.compile(pattern)
     marked = []
     for name, master, x, y, orient in components:
