@@ -15,7 +15,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 include verify.mk
 
-.PHONY: views ci ci-flow synth floorplan place clock-tree global-route detailed-route eco final handoff signoff \
+.PHONY: views ci ci-flow synth floorplan place spare-cells clock-tree global-route detailed-route eco final handoff signoff \
     check-floorplan early equiv picture clean-flow FORCE
 
 ci: model-tests cases-check function-checks ci-flow early equiv
@@ -23,6 +23,7 @@ ci: model-tests cases-check function-checks ci-flow early equiv
 synth: $(BUILD)/synth/cgeq.v
 floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/5_place.odb
+spare-cells: $(BUILD)/5_1_spare_cells.odb
 clock-tree: $(BUILD)/6_clock_tree.odb
 global-route: $(BUILD)/7_global_route.odb
 detailed-route: $(BUILD)/8_detailed_route.odb
@@ -36,7 +37,8 @@ SCAN_SWAP_INPUTS := $(BUILD)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_SETUP)
 GLOBAL_PLACE_INPUTS := $(BUILD)/2_scan_swap.odb flow/global_place.tcl $(FLOW_SETUP) constraints/func.sdc
 SCAN_STITCH_INPUTS := $(BUILD)/3_global_place.odb flow/scan_stitch.tcl $(FLOW_SETUP)
 PLACE_INPUTS := $(BUILD)/4_scan_stitch.odb flow/place.tcl $(FLOW_SETUP) constraints/func.sdc
-CLOCK_TREE_INPUTS := $(BUILD)/5_place.odb flow/clock_tree.tcl $(FLOW_SETUP) constraints/func.sdc
+SPARE_CELLS_INPUTS := $(BUILD)/5_place.odb flow/spare_cells.tcl $(FLOW_SETUP) constraints/func.sdc
+CLOCK_TREE_INPUTS := $(BUILD)/5_1_spare_cells.odb flow/clock_tree.tcl $(FLOW_SETUP) constraints/func.sdc
 GLOBAL_ROUTE_INPUTS := $(BUILD)/6_clock_tree.odb flow/global_route.tcl $(FLOW_SETUP) constraints/func.sdc
 DETAILED_ROUTE_INPUTS := $(BUILD)/7_global_route.odb flow/detailed_route.tcl $(FLOW_SETUP) constraints/func.sdc
 ECO_INPUTS := $(BUILD)/8_detailed_route.odb flow/eco.tcl $(FLOW_SETUP) constraints/func.sdc
@@ -67,7 +69,10 @@ $(STAMPS)/scan_stitch.sum: $(BUILD)/3_global_place.odb FORCE
 $(STAMPS)/place.sum: $(BUILD)/4_scan_stitch.odb FORCE
 	$(call stamp,$(PLACE_INPUTS))
 
-$(STAMPS)/clock_tree.sum: $(BUILD)/5_place.odb FORCE
+$(STAMPS)/spare_cells.sum: $(BUILD)/5_place.odb FORCE
+	$(call stamp,$(SPARE_CELLS_INPUTS))
+
+$(STAMPS)/clock_tree.sum: $(BUILD)/5_1_spare_cells.odb FORCE
 	$(call stamp,$(CLOCK_TREE_INPUTS))
 
 $(STAMPS)/global_route.sum: $(BUILD)/6_clock_tree.odb FORCE
@@ -106,6 +111,10 @@ $(BUILD)/5_place.odb: $(STAMPS)/place.sum
 	@echo "flow: placement and repair"
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
 	CHECK_STAGE=5_place CHECK_MODE=func CHECK_CELLS=1 $(LAYOUT) flow/checks.tcl 2>&1 | tee $(LOGS)/5_place.checks.func.log
+
+$(BUILD)/5_1_spare_cells.odb: $(STAMPS)/spare_cells.sum
+	@echo "flow: spare cells"
+	$(LAYOUT) flow/spare_cells.tcl 2>&1 | tee $(LOGS)/5_1_spare_cells.log
 
 $(BUILD)/6_clock_tree.odb: $(STAMPS)/clock_tree.sum
 	@echo "flow: clock tree and repair"
@@ -214,7 +223,7 @@ signoff:
 # Flow through placement, with its checks
 # The keep-out and the pins are judged on the legalized placement, since global placement lets cells overlap the
 # keep-out's edge.
-ci-flow: $(BUILD)/5_place.odb
+ci-flow: $(BUILD)/5_place.odb $(BUILD)/5_1_spare_cells.odb
 	@echo "flow: constraint checks of 5_place"
 	CHECK_STAGE=5_place CHECK_MODE=shift CHECK_CELLS=1 $(LAYOUT) flow/checks.tcl 2>&1 | tee $(LOGS)/5_place.checks.shift.log
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/5_place.def

@@ -1,7 +1,7 @@
 # Clock tree
 
 source flow/load.tcl
-read_checkpoint 5_place {slow fast}
+read_checkpoint 5_1_spare_cells {slow fast}
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_wire_layer

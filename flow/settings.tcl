@@ -94,6 +94,22 @@ set port_buffer BUFx4_ASAP7_75t_L
 # Detailed placement
 set max_displacement {50 20}
 
+# Spare cells (specification, section Spare cells)
+# A group stands on each point of a lattice over the core, moved to the nearest place clear of the macros' halos,
+# the keep-out and the port band; its cells take two rows. Every input is tied low, at most 16 to a tie cell.
+set spare_prefix spare_
+set spare_pitch {24.0 21.6}
+set spare_reach 30.0
+set spare_plan_reach 26.0
+set spare_port_band 5.0
+set spare_clearance 1.0
+set spare_search 20.0
+set spare_search_step 0.54
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 16
+set spare_mix {SDFHx1 2 INVx1 3 INVx4 1 BUFx2 1 BUFx4 1 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 AOI22x1 3 OAI22x1 1
+    AO22x1 1 AO31x2 1 OA31x2 1 XOR2x1 1}
+
 # Clock tree
 # The tree is built from LVT buffers and estimated on M5, whose resistance is far below the platform's clock default.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
