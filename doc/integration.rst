@@ -87,9 +87,9 @@ The SRAMs have only a typical view, so the constraints derate their delays by 10
 Scan test
 ---------
 
-The flops form eight chains, from ``scan_in[n]`` to ``scan_out[n]``. On release 1.1's layout each chain holds 1,855
-flops, 14,840 in all. Release 1.2 adds the four flops of the abort cause to chain 0, which then holds 1,859, for
-14,844 in all. The chains are stitched by placement and reordered by clock leaf after the tree, so their order is given by
+The flops form eight chains, from ``scan_in[n]`` to ``scan_out[n]``. On release 2.0's layout chains 0 and 1 hold
+1,857 flops and chains 2 to 7 hold 1,855, 14,844 in all. On release 1.1's layout each chain holds 1,855 flops,
+14,840 in all, and release 1.2 adds the four flops of the abort cause to chain 0, which then holds 1,859. The chains are stitched by placement and reordered by clock leaf after the tree, so their order is given by
 the netlist, not by the RTL. Each scan flop passes its inverted output to the next one, so a chain of odd length
 inverts. A bit that enters ``scan_in[n]`` leaves ``scan_out[n]`` complemented, as many cycles later as the chain has
 flops.
@@ -103,7 +103,7 @@ before functional traffic.
 Abort causes
 ------------
 
-From release 1.2 an abort packet says why its batch was dropped, in CAUSE (output header bits 58:57, see
+From release 1.2 (and in release 2.0's RTL) an abort packet says why its batch was dropped, in CAUSE (output header bits 58:57, see
 Damavand-CGEQ interface, section Output packet). The table gives what firmware can learn from each value.
 
 ===== ==================== ========================================================================================

@@ -186,7 +186,8 @@ abort packet's DROPS includes it only if the abort packet enters the output buff
 result. Each slot keeps its own cause, so when both slots abort, each abort packet carries its own.
 
 Release 1.1 of the block sends 0 in bits 58:57 of every packet, abort packets included. CAUSE is sent from
-release 1.2 on.
+release 1.2 on: release 1.2 carries it as a change to release 1.1's layout, and release 2.0 in its RTL, with the
+same behaviour.
 
 Order and timing
 ----------------

@@ -382,8 +382,11 @@ on an RTL change needs a reason from a report, a review or a failing test. These
   their cases;
 * the clearing of the scalar unit's masks at reset, whose reason is the four-state run of the bench (review row P3);
 * the SRAM clock gates, whose reason is run AB's power report, with review rows M1 onwards;
-* the abort cause of release 1.2, made as an ECO on release 1.1's routed layout (section Abort cause by ECO),
-  with review rows E1 onwards.
+* the abort cause, made first as ECO eco1 on release 1.1's routed layout for release 1.2, with review rows E1
+  onwards, and folded into the RTL for release 2.0 (section Abort cause). This is the one RTL change of release
+  2.0. Its reason is the specification's output header, whose bits 58:57 carry the cause, and the bench and cases
+  that check it: once the sources carry them, eco1's patches no longer apply, and a base-layer revision should not
+  carry a functional change as a patch on an older layout.
 
 Scan
 ----
@@ -490,6 +493,109 @@ hold at the slow and fast corners in both modes.
 After the tree the scan chains are stitched again in the order of their clock leaves, so that shift paths run
 between neighbouring flops. The chains stitched before the tree needed 16,445 hold buffers, and reordered they need
 2,884.
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, so that a later functional change can be made in the metal layers alone, as the
+abort cause was for release 1.2. The cells stand in groups, and every standard cell of the design lies within
+30 um (Manhattan) of the centre of a group. A change then finds the cells it needs close to the logic it joins.
+
+The groups are placed by the stage ``5_1_spare_cells``, after placement and before the clock tree, so that the
+tree, repair and routing are built around them. The stage lays a square lattice with a pitch of 21.6 um (80 rows,
+400 sites) over the core, half a pitch in from its lower left corner. On a free core the farthest point from a
+lattice point is 21.6 um away. Each point moves to the nearest place, searched outward on a 0.54 um grid, where the group's two rows fit
+clear of the macros and their 2 um halo (with 1 um to spare), of the keep-out and of a 5 um band along the core
+edge in which the port buffers and port registers stand. A point that lands within half a pitch of another group
+is dropped. The moves around the macros leave some cells farther away, so while a placed cell lies more than
+26 um from every planned group, a group is added at the nearest place to that cell. The 4 um kept back from the
+30 um reach covers the spread of a group's cells after legalization and the cells that the tree and repair add.
+The stage then legalizes, fixes the spare cells, and marks them and their tie nets do-not-touch, so that repair,
+resizing, hold fixing, filling and the later legalizations leave them where they are.
+
+Each group holds 22 cells and four tie cells, 3.26 um2:
+
+========================= ===== ===============================================================================
+Cell                      Count Use
+========================= ===== ===============================================================================
+SDFHx1                    2     new state, with scan; eco1 needed four flops at one place, two groups' worth
+INVx1                     3     eco1 needed seven inverters over its 20 gates, about three in a group's reach
+INVx4                     1     a stronger inverter for a load or a long wire
+BUFx2, BUFx4              1, 1  buffers of two drives, for a repeater or a hold fix
+NAND2x1, NOR2x1           2, 2  eco1 used two NAND2 gates; NOR2 is the usual dual
+AOI21x1, OAI21x1          1, 1  the smallest complex gates, for enables and gating terms
+AOI22x1, OAI22x1          3, 1  eco1 used six AOI22 gates (next-state and select terms)
+AO22x1                    1     eco1 used two, as hold multiplexers
+AO31x2, OA31x2            1, 1  eco1 used two AO31 and one OA31, for the header bits and the ready term
+XOR2x1                    1     a parity or compare term, or an inverting multiplexer with an inverter
+TIELOx1                   4     ties; each drives at most 16 of the group's 58 inputs
+========================= ===== ===============================================================================
+
+The kit has no two-input multiplexer in the libraries the flow uses, so an AO22 with an inverter, or an XOR,
+stands for one. The share of the standard-cell area must lie between 1% and 3%. On the placement of the folded RTL
+the stage made 66 groups, 1,716 cells and 212.7 um2, 1.88% of the standard-cell area, with no cell farther than
+24.3 um from a group. The figures of a release are those of its final layout (runs/revision_2_0.rst).
+
+Every input of a spare cell, the flops' clock, data, scan-in and scan-enable pins included, is tied low through the
+group's tie cells, and every output is left open, so no spare cell switches. A spare flop stays off the clock
+tree and out of the scan chains. On the tree it would load a leaf with a register that never toggles, cost clock
+power in every cycle, and make the tree builder balance a sink that has no data. In a chain it would lengthen
+the chain and change the shift length that test patterns are built for. The kit's scan flop has no reset pin.
+
+To use a spare flop, a metal-only change must:
+
+* move CLK from the tie net to a leaf net of the clock tree that clocks its neighbours, as eco1 did, and check the
+  leaf's skew and slew;
+* move D to its logic, and SE to the nearest net of ``scan_en``;
+* either join the flop to a chain, by cutting the link between two flops of that leaf and passing it through SI and
+  QN, and then give the new chain length in the integration notes (a chain of even length no longer inverts), or
+  leave SI tied and the flop out of test, and list it;
+* give it a reset term in its D logic where the register needs one, as the kit's scan flop has none.
+
+A gate is used by moving its inputs from the tie net and joining its output, which is open. A change that uses
+spare cells is judged by sign-off like any other, with its [frozen] table listing the spare cells that it joins.
+
+Worked mapping of eco1
+~~~~~~~~~~~~~~~~~~~~~~
+
+eco1 added 24 cells (four SDFHx1, seven INVx1, two NAND2x1, six AOI22x1, two AO22x1, two AO31x2 and one OA31x2) on
+release 1.1's layout, whose outline, macros and keep-out release 2.0 keeps. ``scripts/spare_mapping.py`` takes
+each eco1 cell and the existing cells that it connects to on release 1.2's layout, and the spare groups of a
+release 2.0 layout, and gives each eco1 cell an unused spare cell of the same kind. The spare cell must lie within
+40 um (Manhattan, between cell centres) of the nearest existing pin of each net that the eco1 cell reads, and of
+every existing load of the net that it drives. A cell that joins only other eco1 cells must lie within 40 um of
+each of them. The cells are matched so that no spare cell serves twice.
+
+The binding cell is ``eco1_entry57``, the AO31 of header bit 57. It reads the writer-active flop of the output
+unit and drives the header flop, which stand 70 um apart, so only a spare in the narrow band between them serves.
+A lattice of 24.0 x 21.6 um, which was tried first, left no AO31 in that band, and the square lattice of 21.6 um
+does, at 39.7 um. The table of the mapping on release 2.0's layout is in runs/revision_2_0.rst.
+
+Hold margin
+-----------
+
+Sign-off times the block alone, with the clock port driven by a BUFx4 and no wire. In the uplink cluster the 32
+instances are timed flat, with the top's clock tree and the top's parasitics, and a hold path inside the block can
+read worse there for three reasons:
+
+* The top's tree drives ``clk`` with its own slew and wire. The clock up to the block's root buffer is common to
+  launch and capture, so only its effect on the root buffer's output slew reaches the two sides differently.
+  Measured on a release 2.0 layout with ``scripts/clock_pin_hold.tcl``, a clock-pin slew raised from the BUFx4's
+  to 60 ps moved the worst hold at FF by the figure given in runs/revision_2_0.rst.
+* Flat timing of blocks with their own parasitics has been seen to read hold inside a block 4 to 6 ps worse than
+  the block alone, from the top's wires and loads at the block's pins.
+* The top's derates apply to the top's part of the tree, which is common to launch and capture and is removed by
+  clock reconvergence pessimism removal, so it adds nothing to a path inside the block.
+
+These come to less than 10 ps, so the block keeps at least +15 ps of hold at FF in both modes on sign-off's own
+figure, a goal in signoff/cgeq.toml. It is reached by the flow alone: hold repair with a margin of 20 ps after the
+clock tree and at global route, and of 17 ps in the ECO on the routed layout, with the scan chains ordered by clock
+leaf so that shift paths need few hold buffers. Uncertainty, derates and exceptions are as in release 1.2.
+
+Port paths are a matter of the integration budget rather than of this margin. The constraints time an input's
+hold against registers clocked at the block's mean clock arrival, with no delay outside, so at the cluster the
+top's skew between two instances must stay below the launching block's fast clock-to-output delay and wire
+(Damavand-CGEQ integration notes, section Clock and port timing).
 
 Verification
 ------------
@@ -611,14 +717,14 @@ loaded in every cycle (seed 5, release   only on a priors read. Each fetch reads
 The four survivors of seed 6 are the last rows. No port sees them, so the bench gained no test for them, and a
 second run of that draw caught the same 27 of 30 and 19 of 20.
 
-Abort cause by ECO
-------------------
+Abort cause
+-----------
 
-Release 1.2 adds the cause of an abort to the abort packet (CAUSE, output header bits 58:57, specified in
-Damavand-CGEQ interface, section Output packet). Release 1.1's RTL and scripts stay as they are, so that
-``make`` still rebuilds its layout. The change is a patch in ``eco/eco1`` that ``make`` applies to a copy of the
-RTL, model, testbench and cases, and a scripted stage that edits release 1.1's routed database after its timing
-ECO. No cell of release 1.1 moves or is removed, and the ports, pins, outline, supply grid and clock tree stay.
+An abort packet carries the cause of its abort (CAUSE, output header bits 58:57, specified in Damavand-CGEQ
+interface, section Output packet). Release 1.1 writes zero there. Release 1.2 added the cause as a functional ECO,
+eco1, on release 1.1's routed layout: a patch of the RTL, model, bench and cases applied to a copy, and a scripted
+stage that added 24 cells in free sites and moved none. Release 2.0 carries the same RTL in ``rtl/``, and its layout
+is built by the flow from it. Releases 1.1 and 1.2 are rebuilt from their commits (README, section Releases).
 
 Each slot of the pass sequencer gets one 2-bit register:
 
@@ -637,23 +743,22 @@ in the same cycle set bit 0, so the packet wins. The register is not reset, beca
 packet, which follows a write. The sequencer passes the cause of the slot whose abort packet is due (slot 0 first)
 to the output unit, which writes it into bits 58:57 of the abort beat, where release 1.1 writes zero.
 
-In the netlist the next state of the four new flops needs only existing flops, the slot state (LOAD is 001 and
-WAIT is 011, so LOAD or WAIT is bit 0 set and bit 2 clear) and the ingress and prior abort flags. The first slot's
-pending abort selects the cause that goes to the output unit. The register loads through a hold multiplexer on
-the unit clock, not behind a clock gate of its own as other registers with an enable do, because the ECO adds no
-clock net. The two header flops of the output unit's write port for bits 57 and 58 keep their logic
-and gain an OR term, the selected cause bit while the port is free for an abort beat. That condition, no result
-being written and no gain beat due, is formed from the result-valid, writer-active and gain-stage flops, and in it
-release 1.1 writes zero there. The new flops join the sequencer's gated unit clock at a leaf of its tree as new
-sinks. They are scan flops, stitched into chain 0 between two flops of the sequencer's output credit, which pass
-that leaf. Chain 0 grows from 1,855 to 1,859 flops and the other seven keep 1,855, so every chain stays odd and
-inverts.
+The next state of the four cause flops needs only the slot state (LOAD is 001 and WAIT is 011, so LOAD or WAIT is
+bit 0 set and bit 2 clear) and the ingress and prior abort flags. The first slot's pending abort selects the cause
+that goes to the output unit. The two header flops of the output unit's write port for bits 57 and 58 gain an OR
+term, the selected cause bit while the port is free for an abort beat. That condition, no result being written and
+no gain beat due, is formed from the result-valid, writer-active and gain-stage flops.
 
-The patched model gives CAUSE bit for bit, and the patched vectors carry it in every abort packet, with a case that
-aborts both slots with each cause. The timeout races and the resets around an abort depend on the cycle, which the
-model does not follow, so two directed tests of the patched bench check them against the interface's tables:
+In release 1.2 the ECO built this from 24 cells: the register loads through a hold multiplexer on the unit clock,
+because the ECO adds no clock net, and the four flops joined chain 0, which grew from 1,855 to 1,859 flops. In
+release 2.0 synthesis maps the register like any other, and the scan stitch deals the 14,844 flops into chains of
+1,857, 1,857 and six of 1,855, so every chain is odd and inverts.
+
+The model gives CAUSE bit for bit, and the vectors carry it in every abort packet, with a case that aborts both
+slots with each cause. The timeout races and the resets around an abort depend on the cycle, which the model does
+not follow, so two directed tests of the bench check them against the interface's tables:
 ``abort_race`` places the last beat of well-formed and malformed packets of both streams in each cycle from X - 3
 to X + 1, also with both slots ending in one cycle, and ``abort_reset`` places an abort in each cycle from 2 before
-to 5 into a reset pulse, with the packet held in the buffer or on the port. The reset-window bench, which resets
-the block in each cycle around a pair start, runs on both release 1.1's and the patched RTL.
+to 5 into a reset pulse, with the packet held in the buffer or on the port. The reset-window bench resets the
+block in each cycle around a pair start.
 

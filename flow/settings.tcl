@@ -95,10 +95,11 @@ set port_buffer BUFx4_ASAP7_75t_L
 set max_displacement {50 20}
 
 # Spare cells (specification, section Spare cells)
-# A group stands on each point of a lattice over the core, moved to the nearest place clear of the macros' halos,
+# The core is cut into equal tiles of at most spare_pitch, with a group at the centre of each, moved to the nearest
+# place clear of the macros' halos,
 # the keep-out and the port band; its cells take two rows. Every input is tied low, at most 16 to a tie cell.
 set spare_prefix spare_
-set spare_pitch {24.0 21.6}
+set spare_pitch {21.6 21.6}
 set spare_reach 30.0
 set spare_plan_reach 26.0
 set spare_port_band 5.0
@@ -107,7 +108,7 @@ set spare_search 20.0
 set spare_search_step 0.54
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_tie_fanout 16
-set spare_mix {SDFHx1 2 INVx1 3 INVx4 1 BUFx2 1 BUFx4 1 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 AOI22x1 3 OAI22x1 1
+set spare_mix {SDFHx1 2 INVx1 3 INVx4 1 BUFx2 1 BUFx4 1 HB1xp67 1 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 AOI22x1 3 OAI22x1 1
     AO22x1 1 AO31x2 1 OA31x2 1 XOR2x1 1}
 
 # Clock tree
@@ -127,7 +128,7 @@ set gate_offset_limit 12
 
 # Timing repair
 set setup_margin 10
-set hold_margin 5
+set hold_margin 18
 
 # Global route
 # Repair keeps a margin on slew and load, which the extracted wires take up.
@@ -139,4 +140,4 @@ set layer_adjustments {M2 0.15 M3 0.20 M4 0.05 M5 0.15 M6 0.00 M7 0.10}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO on the routed layout
-set routed_hold_margin 3
+set routed_hold_margin 17

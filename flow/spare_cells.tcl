@@ -142,12 +142,15 @@ proc nearest_fit {px py} {
     return {}
 }
 
-# Lattice over the core, half a pitch in from its lower left corner
-lassign $spare_pitch pitch_x pitch_y
-set columns [expr {int(floor([to_um [expr {[$core xMax] - [$core xMin]}]] / $pitch_x))}]
-set lattice_rows [expr {int(floor([to_um [expr {[$core yMax] - [$core yMin]}]] / $pitch_y))}]
-set offset_x [expr {([to_um [expr {[$core xMax] - [$core xMin]}]] - $columns * $pitch_x) / 2 + $pitch_x / 2}]
-set offset_y [expr {([to_um [expr {[$core yMax] - [$core yMin]}]] - $lattice_rows * $pitch_y) / 2 + $pitch_y / 2}]
+# Cut the core into equal tiles no larger than the pitch, with a lattice point at each tile's centre
+set core_width [to_um [expr {[$core xMax] - [$core xMin]}]]
+set core_height [to_um [expr {[$core yMax] - [$core yMin]}]]
+set columns [expr {int(ceil($core_width / [lindex $spare_pitch 0]))}]
+set lattice_rows [expr {int(ceil($core_height / [lindex $spare_pitch 1]))}]
+set pitch_x [expr {$core_width / $columns}]
+set pitch_y [expr {$core_height / $lattice_rows}]
+set offset_x [expr {$pitch_x / 2}]
+set offset_y [expr {$pitch_y / 2}]
 set sites {}
 set dropped 0
 set merged 0
@@ -175,8 +178,8 @@ for {set r 0} {$r < $lattice_rows} {incr r} {
         lappend sites $fit
     }
 }
-puts [format "Spare cells: lattice %d x %d at %.2f x %.2f um, %d groups, %d points without a site, %d merged" \
-    $columns $lattice_rows $pitch_x $pitch_y [llength $sites] $dropped $merged]
+puts [format "Spare cells: lattice %d x %d at %.2f x %.2f um (free-core reach %.2f um), %d groups, %d points without a site, %d merged" \
+    $columns $lattice_rows $pitch_x $pitch_y [expr {($pitch_x + $pitch_y) / 2}] [llength $sites] $dropped $merged]
 
 # Centres of the standard cells, and the one farthest from every planned group
 set cell_centres {}

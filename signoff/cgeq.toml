@@ -39,3 +39,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[extra_bench]]
 top = "cgeq_reset_window_tb"
 files = ["tb/cgeq_reset_window_tb.sv"]
+
+# Hold at FF in both modes, with room for flat timing at the cluster (specification, section Hold margin)
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.015
