@@ -391,8 +391,9 @@ on an RTL change needs a reason from a report, a review or a failing test. These
 Scan
 ----
 
-Every flop is scanned. The flow swaps each flop for the kit's scan flop after the floorplan and stitches eight
-chains by location after global placement. The chains invert.
+Every flop of the design is scanned. The flow swaps each flop for the kit's scan flop after the floorplan and
+stitches eight chains by location after global placement, each of odd length where the count allows, so the chains
+invert. The spare flops (section Spare cells) stay out of the chains.
 
 Size
 ----
@@ -502,18 +503,19 @@ abort cause was for release 1.2. The cells stand in groups, and every standard c
 30 um (Manhattan) of the centre of a group. A change then finds the cells it needs close to the logic it joins.
 
 The groups are placed by the stage ``5_1_spare_cells``, after placement and before the clock tree, so that the
-tree, repair and routing are built around them. The stage lays a square lattice with a pitch of 21.6 um (80 rows,
-400 sites) over the core, half a pitch in from its lower left corner. On a free core the farthest point from a
-lattice point is 21.6 um away. Each point moves to the nearest place, searched outward on a 0.54 um grid, where the group's two rows fit
-clear of the macros and their 2 um halo (with 1 um to spare), of the keep-out and of a 5 um band along the core
-edge in which the port buffers and port registers stand. A point that lands within half a pitch of another group
-is dropped. The moves around the macros leave some cells farther away, so while a placed cell lies more than
-26 um from every planned group, a group is added at the nearest place to that cell. The 4 um kept back from the
-30 um reach covers the spread of a group's cells after legalization and the cells that the tree and repair add.
-The stage then legalizes, fixes the spare cells, and marks them and their tie nets do-not-touch, so that repair,
-resizing, hold fixing, filling and the later legalizations leave them where they are.
+tree, repair and routing are built around them. The stage cuts the core (218.43 x 144.18 um) into 11 x 7 equal
+tiles of 19.86 x 20.60 um, the fewest whose sides stay within 21.6 um, and puts a group at the centre of each
+tile. On a free core every point then lies within 20.2 um of a group, the corners and edges included. Each point
+moves to the nearest place, searched outward on a 0.54 um grid, where the group's two rows fit clear of the macros
+and their 2 um halo (with 1 um to spare), of the keep-out and of a 5 um band along the core edge in which the port
+buffers and port registers stand. A point that lands within 10.3 um (half a tile's height, Manhattan) of another
+group is dropped, which removes the points inside a macro whose moves meet. While a placed cell still lies more
+than 26 um from every planned group, a group is added at the nearest place to that cell. The 4 um kept back from
+the 30 um reach covers the cells that the tree, repair and hold fixing add after this stage, which are not yet
+placed. The stage then legalizes, fixes the spare cells, and marks them and their tie nets do-not-touch, so that
+repair, resizing, hold fixing, filling and the later legalizations leave them where they are.
 
-Each group holds 22 cells and four tie cells, 3.26 um2:
+Each group holds 23 cells and four tie cells, 3.28 um2 by the kit's cell sizes:
 
 ========================= ===== ===============================================================================
 Cell                      Count Use
@@ -522,38 +524,50 @@ SDFHx1                    2     new state, with scan; eco1 needed four flops at 
 INVx1                     3     eco1 needed seven inverters over its 20 gates, about three in a group's reach
 INVx4                     1     a stronger inverter for a load or a long wire
 BUFx2, BUFx4              1, 1  buffers of two drives, for a repeater or a hold fix
+HB1xp67                   1     a delay cell, for hold on a new scan link or a short new path
 NAND2x1, NOR2x1           2, 2  eco1 used two NAND2 gates; NOR2 is the usual dual
 AOI21x1, OAI21x1          1, 1  the smallest complex gates, for enables and gating terms
 AOI22x1, OAI22x1          3, 1  eco1 used six AOI22 gates (next-state and select terms)
 AO22x1                    1     eco1 used two, as hold multiplexers
 AO31x2, OA31x2            1, 1  eco1 used two AO31 and one OA31, for the header bits and the ready term
 XOR2x1                    1     a parity or compare term, or an inverting multiplexer with an inverter
-TIELOx1                   4     ties; each drives at most 16 of the group's 58 inputs
+TIELOx1                   4     ties; each drives at most 16 of the group's 59 inputs
 ========================= ===== ===============================================================================
 
 The kit has no two-input multiplexer in the libraries the flow uses, so an AO22 with an inverter, or an XOR,
-stands for one. The share of the standard-cell area must lie between 1% and 3%. On the placement of the folded RTL
-the stage made 66 groups, 1,716 cells and 212.7 um2, 1.88% of the standard-cell area, with no cell farther than
-24.3 um from a group. The figures of a release are those of its final layout (runs/revision_2_0.rst).
+stands for one. The spare cells, ties included, must take between 1% and 3% of the standard-cell area, which is
+the area of every cell of the final layout except the macros, tap cells and fillers, spare cells included. The
+figures of a release are those of its final layout (runs/revision_2_0.rst).
 
 Every input of a spare cell, the flops' clock, data, scan-in and scan-enable pins included, is tied low through the
 group's tie cells, and every output is left open, so no spare cell switches. A spare flop stays off the clock
-tree and out of the scan chains. On the tree it would load a leaf with a register that never toggles, cost clock
-power in every cycle, and make the tree builder balance a sink that has no data. In a chain it would lengthen
-the chain and change the shift length that test patterns are built for. The kit's scan flop has no reset pin.
+tree and out of the scan chains. On the tree it would load a leaf with a register that never toggles and cost
+clock power in every cycle. In a chain it would be tested as a register that holds nothing, and a later use would
+have to keep its place in the chain. A gated branch for the spare flops, with a clock gate whose enable is tied
+low, would keep their clock still in functional mode but not in shift, where every gate is open. The spare flops
+are therefore registers with no clock: they appear as unclocked registers in timing and are left out of the
+project's chain and clock checks by name, and only when the spare-cell check has found every input on a tie net
+of its group and every output open (scripts/README.rst, section spare-cells). The integration notes give the count.
 
 To use a spare flop, a metal-only change must:
 
-* move CLK from the tie net to a leaf net of the clock tree that clocks its neighbours, as eco1 did, and check the
-  leaf's skew and slew;
-* move D to its logic, and SE to the nearest net of ``scan_en``;
-* either join the flop to a chain, by cutting the link between two flops of that leaf and passing it through SI and
-  QN, and then give the new chain length in the integration notes (a chain of even length no longer inverts), or
-  leave SI tied and the flop out of test, and list it;
-* give it a reset term in its D logic where the register needs one, as the kit's scan flop has none.
+* move CLK from the tie net to a net of the clock that the register's function needs, behind the clock gate of
+  its unit or user where its enable calls for one, or load it through a hold multiplexer on the unit clock as eco1
+  did, and check the leaf's skew and slew;
+* move D to its logic, with a reset term where the register needs one, taken from the last stage of the reset
+  tree, because the kit's scan flop has no reset pin and only an inverted output (QN);
+* move SE to the nearest net of ``scan_en``, and either join the flop to a chain, by cutting the link between two
+  flops of its leaf and passing it through SI and QN, or leave SI tied and the flop out of test and list it;
+  a chain that gains a flop changes its length, and a chain of even length no longer inverts, so the integration
+  notes must give the new lengths;
+* fix hold on a new chain link with the group's delay cell or buffers, since same-leaf links meet hold with
+  little to spare;
+* repair antennas by a change of layer, as the kit has no diode cell;
+* name the spare flop after its RTL register in the netlist, so that equivalence matches it.
 
 A gate is used by moving its inputs from the tie net and joining its output, which is open. A change that uses
-spare cells is judged by sign-off like any other, with its [frozen] table listing the spare cells that it joins.
+spare cells is judged by sign-off like any other. Its [frozen] table keeps placement and every cell, so that
+``cells_added``, ``cells_moved`` and ``cells_removed`` of zero show that the change is in metal alone.
 
 Worked mapping of eco1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -566,36 +580,49 @@ release 2.0 layout, and gives each eco1 cell an unused spare cell of the same ki
 every existing load of the net that it drives. A cell that joins only other eco1 cells must lie within 40 um of
 each of them. The cells are matched so that no spare cell serves twice.
 
+The two layouts are placed apart, so the mapping shows that the spare pattern serves a change of eco1's size and
+spread at eco1's places on this floorplan. It is not a trial of eco1 on release 2.0's own layout, where the abort
+cause is already in the RTL. A net between two eco1 cells has no bound. Its ends are set by the logic it joins,
+and the longest, from the cause select in the sequencer to the header bits in the output unit, is about 60 um
+whichever spare cells are used, so a metal change routes it as a new wire or repeats it with a group's buffer.
+
 The binding cell is ``eco1_entry57``, the AO31 of header bit 57. It reads the writer-active flop of the output
 unit and drives the header flop, which stand 70 um apart, so only a spare in the narrow band between them serves.
-A lattice of 24.0 x 21.6 um, which was tried first, left no AO31 in that band, and the square lattice of 21.6 um
-does, at 39.7 um. The table of the mapping on release 2.0's layout is in runs/revision_2_0.rst.
+A lattice of 24.0 x 21.6 um, tried first, left no AO31 in that band. The table of the mapping on release 2.0's
+layout is in runs/revision_2_0.rst.
 
 Hold margin
 -----------
 
 Sign-off times the block alone, with the clock port driven by a BUFx4 and no wire. In the uplink cluster the 32
-instances are timed flat, with the top's clock tree and the top's parasitics, and a hold path inside the block can
-read worse there for three reasons:
+instances are timed flat, with the top's clock tree and parasitics. A hold path inside the block reads the same
+there as alone where the top times the block's cells with the same 5% derate, the same 10 ps hold uncertainty and
+the block's own parasitics, and removes clock reconvergence pessimism. The top's part of the tree, up to the
+block's clock pin, is then common to launch and capture and adds nothing. What remains is:
 
-* The top's tree drives ``clk`` with its own slew and wire. The clock up to the block's root buffer is common to
-  launch and capture, so only its effect on the root buffer's output slew reaches the two sides differently.
-  Measured on a release 2.0 layout with ``scripts/clock_pin_hold.tcl``, a clock-pin slew raised from the BUFx4's
-  to 60 ps moved the worst hold at FF by the figure given in runs/revision_2_0.rst.
-* Flat timing of blocks with their own parasitics has been seen to read hold inside a block 4 to 6 ps worse than
-  the block alone, from the top's wires and loads at the block's pins.
-* The top's derates apply to the top's part of the tree, which is common to launch and capture and is removed by
-  clock reconvergence pessimism removal, so it adds nothing to a path inside the block.
+========================================= ========== ==========================================================
+Term                                      Allowance  Basis
+========================================= ========== ==========================================================
+Slew and load at the clock pin            0 ps       ``scripts/clock_pin_hold.tcl`` on the 2.0 layout: pin
+                                                     loads up to 80 fF (slew 25 to 137 ps) moved no hold slack
+                                                     of the 2,000 worst endpoints at FF (runs/revision_2_0.rst)
+Top derates and CRPR as above             0 ps       stated to the integrator as conditions
+Timing differences that the block can't   5 ps       an allowance for the top's tool, extraction of the pin
+measure                                              wires and rounding, not a measured figure
+========================================= ========== ==========================================================
 
-These come to less than 10 ps, so the block keeps at least +15 ps of hold at FF in both modes on sign-off's own
-figure, a goal in signoff/cgeq.toml. It is reached by the flow alone: hold repair with a margin of 20 ps after the
-clock tree and at global route, and of 17 ps in the ECO on the routed layout, with the scan chains ordered by clock
-leaf so that shift paths need few hold buffers. Uncertainty, derates and exceptions are as in release 1.2.
+The terms come to 5 ps, so the block's goal of at least +15 ps of hold at FF in both modes, on sign-off's own
+figure, leaves 10 ps beyond them. It is a goal in signoff/cgeq.toml. It is met by the flow alone: hold repair with
+a margin of 18 ps after the clock tree and at global route, and of 17 ps in the ECO on the routed layout, which
+sign-off reads about 1 ps lower. Uncertainty, derates and exceptions are as in release 1.2. Most of the hold cells
+go on scan links between flops of one leaf, whose hold at FF is about 10 to 18 ps before repair. The chains stay
+ordered by clock leaf, which keeps the links short and their skew small, so one cell a link is enough. Repair uses
+BUFx2 as its hold cell, because the delay cells are outside the flow's cell list.
 
 Port paths are a matter of the integration budget rather than of this margin. The constraints time an input's
-hold against registers clocked at the block's mean clock arrival, with no delay outside, so at the cluster the
-top's skew between two instances must stay below the launching block's fast clock-to-output delay and wire
-(Damavand-CGEQ integration notes, section Clock and port timing).
+hold against registers clocked at the block's mean clock arrival, with no delay outside, and the integration notes
+give the port paths' hold slack at FF, which the top's skew between the launching register and this block must
+stay within (Damavand-CGEQ integration notes, section Clock and port timing).
 
 Verification
 ------------

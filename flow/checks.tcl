@@ -27,11 +27,45 @@ proc check_constraints {} {
     check_setup -verbose
 }
 tee -variable setup_text check_constraints
+
+# Pass the spare flops' clock pins, which are tied low on purpose, and nothing else
+# A clock pin passes only if it belongs to a spare cell and its net is driven by a tie cell of the spare cells.
+proc tied_spare_clock {pin_name} {
+    if {![regexp "^${::spare_prefix}\\S+/CLK$" $pin_name]} {
+        return 0
+    }
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+        return 0
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+            set inst [$driver getInst]
+            return [expr {[string match "${::spare_prefix}*" [$inst getName]] \
+                && [[$inst getMaster] getName] eq $::spare_tie && ![llength [$net getBTerms]]}]
+        }
+    }
+    return 0
+}
+set spare_clocks 0
+set unclocked_count -1
+set setup_lines {}
 foreach line [split [string trim $setup_text] \n] {
-    if {$line ne ""} {
+    if {$line eq ""} continue
+    if {[tied_spare_clock [string trim $line]]} {
+        incr spare_clocks
+    } elseif {[regexp {There are (\d+) unclocked register/latch pins} $line -> unclocked_count]} {
+        lappend setup_lines $line
+    } else {
         lappend failures "check_setup: $line"
     }
 }
+foreach line $setup_lines {
+    if {$unclocked_count != $spare_clocks} {
+        lappend failures "check_setup: $line"
+    }
+}
+puts "Checks: $spare_clocks clock pins of spare flops are tied low"
 
 # Check that each macro is placed, fixed, legal and apart from the others
 set core [$block getCoreArea]
