@@ -10,7 +10,9 @@ specification alone. Rows S1 and S2 are faults of the RTL found later by simulat
 to M6 come from the review of the SRAM clock gates of release 1.1, read in the same way while the RTL change was
 drafted, and applied before it was committed. Rows E1 to E7 come from the review of the abort cause of release
 1.2, read from the statement of work, the changed specification and release 1.1's RTL before the ECO's patch was
-written.
+written. Rows H1 to H10 come from the review of release 2.0's spare cells and hold margin, read from the statement
+of work and the changed specification while the spare-cell stage was first tried, and applied before the layout
+of release 2.0 was built.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +250,80 @@ written.
      - The plan gives the flops' inputs and the selection apart, and the reason for the multiplexer, which is that
        the ECO adds no clock net.
      - equivalence of the ECO's netlist with the patched RTL, and the own check ``gated-flops``
+   * - H1
+     - A spare flop with its clock on a tie net is an unclocked register. The stage checks fail on every
+       unclocked pin, and the floorplan check and scan-chain trace fail on every scan flop off a chain, so the
+       flow stops at its first checked stage with 126 faults.
+     - high
+     - The spare flops stay off the tree and the chains, as planned, with the reasons given in the plan. The
+       stage checks pass an unclocked pin only if it is a spare cell's clock pin on a spare tie net, and the
+       count only if it equals those. The chain checks leave out cells by the spare prefix, and the spare-cell
+       check finds every spare input on its group's tie net and every output open. The integration notes give
+       the number of spare flops.
+     - stage checks at every checked stage, seen to fail on a spare flop moved to another net; own checks
+       ``spare-cells``, ``scan-shift`` and the floorplan check on the final layout
+   * - H2
+     - The worked mapping reads eco1's connections on release 1.2's layout and the spare groups on release
+       2.0's, two placements of different netlists, and leaves nets between two eco1 cells without a bound.
+     - high
+     - The plan says what the mapping shows (the pattern serves a change of eco1's size and spread at eco1's
+       places on this floorplan) and what it doesn't (a trial on release 2.0's own layout), and why a net
+       between two new cells has no bound. A trial metal ECO on release 2.0 was not made.
+     - ``scripts/spare_mapping.py`` on release 2.0's final layout, seen to fail on the first lattice
+   * - H3
+     - The hold derivation rested on a figure not yet measured and on a flat-versus-alone difference with no
+       run behind it, and left out the top's derates, CRPR and uncertainty.
+     - high
+     - The plan gives each term with its basis: the clock pin's slew and load measured on the layout, the top's
+       derates, uncertainty and CRPR stated as conditions to the integrator, and 5 ps of allowance marked as not
+       measured. A flat timing run of two instances was not made.
+     - ``scripts/clock_pin_hold.tcl`` on the final layout; sign-off hold goal
+   * - H4
+     - The list of what a metal-only use of a spare flop must do named a neighbour's clock leaf, which may be
+       gated off when the register must load, and left out hold on a new chain link, the QN-only output, the
+       reset source, antennas without diodes and the register's name for equivalence.
+     - medium
+     - The list gives the clock that the function needs, the reset from the reset tree's last stage, hold on new
+       chain links (a delay cell joins each group), antenna repair by layer, and the register's name. Sign-off's
+       frozen table with no cell added, moved or removed shows that a change is in metal alone.
+     - documentation; a metal ECO with spare cells was not tried
+   * - H5
+     - Port hold at the cluster depends on the top's skew between the launching register and this block, and
+       the plan gave the integrator no number.
+     - medium
+     - The integration notes give the port paths' hold slack at FF, which bounds that skew. The constraints stay
+       as in release 1.2.
+     - ``scripts/clock_pin_hold.tcl`` port lines on the final layout
+   * - H6
+     - The lattice, laid from the lower left corner at 24.0 x 21.6 um, left the north and south edges up to
+       30.1 um and the corners 31.3 um from a group on a free core, over the 30 um reach, and its top row fell
+       in the port band.
+     - medium
+     - The core is cut into 11 x 7 equal tiles of 19.86 x 20.60 um with a group at each centre, so every point of
+       a free core is within 20.2 um. The stage prints that figure.
+     - stage log; own check ``spare-cells`` coverage on the final layout
+   * - H7
+     - The cost of the hold goal (hold cells, area, setup, power) was not estimated, and "shift paths need few
+       hold buffers" was not true at a 20 ps margin.
+     - medium
+     - A trial run at margins of 20 and 17 ps measured it before the release run (runs/revision_2_0.rst), and
+       the plan says where the hold cells go.
+     - run record of the revision; own check ``power``
+   * - H8
+     - Coverage was checked only in the stage, at 26 um, before the tree and repair, and the reason given for the
+       4 um kept back did not change any distance.
+     - medium
+     - The spare-cell check judges the final layout at 30 um with every rule of the plan, and the plan gives the
+       right reason for the 4 um.
+     - own check ``spare-cells``, seen to fail on bad layouts
+   * - H9
+     - The group area (3.26 um2) did not match the kit's cell sizes, and the share's denominator was not defined.
+     - low
+     - The plan gives 3.28 um2 for the group with its delay cell, and defines the standard-cell area.
+     - own check ``spare-cells`` area item
+   * - H10
+     - The integration notes did not say how to treat the spare flops in flat timing or test, or what a later
+       spare-flop change does to a chain.
+     - low
+     - The integration notes give the spare flops, their tied pins and the chain rule.
+     - documentation

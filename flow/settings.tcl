@@ -128,7 +128,7 @@ set gate_offset_limit 12
 
 # Timing repair
 set setup_margin 10
-set hold_margin 18
+set hold_margin 20
 
 # Global route
 # Repair keeps a margin on slew and load, which the extracted wires take up.
