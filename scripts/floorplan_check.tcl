@@ -274,15 +274,22 @@ proc readers {net {inverted 0}} {
 
 set flops {}
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    # Leave out the spare cells, whose scan pins stay tied low until a metal change uses them
+    if {[string match "${spare_prefix}*" [$inst getName]]} {
+        if {[string match SDFH* $master]} {
+            incr spare_flops
+        }
+    } elseif {[string match SDFH* $master]} {
         dict set flops [$inst getName] 0
     } elseif {[string match DFF* $master]} {
         incr plain
     }
 }
-verdict scan/every_flop [expr {!$plain && [dict size $flops]}] "[dict size $flops] scan flops, $plain plain flops"
+verdict scan/every_flop [expr {!$plain && [dict size $flops]}] \
+    "[dict size $flops] scan flops, $plain plain flops, $spare_flops spare flops left out"
 set chains 0
 set lengths {}
 for {set k 0} {$k < $scan_chains} {incr k} {
@@ -332,6 +339,8 @@ if {$scan_port ne "NULL" && [$scan_port getNet] ne "NULL"} {
 }
 set test_pins 0
 foreach inst [$block getInsts] {
+    # Spare cells hold SE low, so they are left out
+    if {[string match "${spare_prefix}*" [$inst getName]]} continue
     if {[$inst findITerm SE] ne "NULL"} {
         incr test_pins
     }

@@ -82,9 +82,15 @@ set sources {}
 set flops 0
 set gated 0
 set ungated {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(DFF|SDF)} $master]} continue
+    # Leave out the spare flops, whose clock pins stay tied low until a metal change uses them
+    if {[string match "${spare_prefix}*" [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     incr flops
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
@@ -104,7 +110,7 @@ if {!$flops} {
 }
 
 # Report the ungated flops by unit and clock source
-puts "gated_flops: $gated of $flops flops behind a clock gate"
+puts "gated_flops: $gated of $flops flops behind a clock gate, $spare_flops spare flops left out"
 dict for {group names} $ungated {
     puts [format "gated_flops: ungated %5d  %s" [llength $names] $group]
 }

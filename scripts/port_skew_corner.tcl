@@ -65,6 +65,8 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direc
     if {[get_property $pin is_clock] ne "1"} continue
     set cell [get_cells -of_objects $pin]
     if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+    # Leave out the spare flops, whose clock pins are tied low and have no arrival
+    if {[string match "${spare_prefix}*" [get_full_name $cell]]} continue
     dict set arrival [get_full_name $cell] [get_property $pin arrival_max_rise]
 }
 if {![dict size $arrival]} {

@@ -47,14 +47,20 @@ proc scan_readers {net inverted} {
 # Count the scan flops
 set scan_flops {}
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    # Leave out the spare cells, whose scan pins stay tied low until a metal change uses them
+    if {[string match "${spare_prefix}*" [$inst getName]]} {
+        if {[$inst findITerm SI] ne "NULL"} {
+            incr spare_flops
+        }
+    } elseif {[$inst findITerm SI] ne "NULL"} {
         dict set scan_flops [$inst getName] 0
     } elseif {[string match DFF* [[$inst getMaster] getName]]} {
         incr plain_flops
     }
 }
-puts "scan_chains: [dict size $scan_flops] scan flops, $plain_flops flops without scan"
+puts "scan_chains: [dict size $scan_flops] scan flops, $plain_flops flops without scan, $spare_flops spare flops left out"
 
 # Follow each chain from its scan input, each flop inverting through QN
 set table [open $env(CHAIN_TABLE) w]
