@@ -16,7 +16,7 @@ CHECK_SOURCE_ENV = CHECK_BENCH='$(CHECKS_BENCH)' CHECK_CASES='$(CHECKS_CASES)' \
 # Chain lengths that the layout must have, chain 0 first, those of the specification unless given
 CHECKS_CHAIN_LENGTHS ?= 1857 1857 1855 1855 1855 1855 1855 1855
 
-OWN_CHECKS := scan-shift reset-xprop reset-netlist xprop-bench vt-mix gated-flops port-skew power
+OWN_CHECKS := check-spare-cells scan-shift reset-xprop reset-netlist xprop-bench vt-mix gated-flops port-skew power
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -60,6 +60,10 @@ reset-netlist:
 xprop-bench:
 	$(call run_check,xprop_bench,10m,env FOUR_STATE_BENCH_SIM='$(FOUR_STATE_BENCH_SIM)' $(CHECK_SOURCE_ENV) \
 	    CHECK_WORK=$(CHECKS_DIR)/xprop_bench tclsh scripts/xprop_bench.tcl $(CHECKS_RTL))
+
+# The flow's stage target is spare-cells, so the check takes another name.
+check-spare-cells:
+	$(call run_check,spare_cells,10m,env CHECK_DEF=$(CHECKS_DEF) openroad -exit scripts/spare_cells.tcl)
 
 vt-mix:
 	$(call run_check,vt_mix,5m,tclsh scripts/vt_mix.tcl $(CHECKS_DEF))

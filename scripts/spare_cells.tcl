@@ -1,0 +1,470 @@
+# Spare cell check
+
+set settings [expr {[info exists env(SETTINGS)] ? $env(SETTINGS) : "flow/settings.tcl"}]
+if {[info exists env(CHECK_DEF)] && $env(CHECK_DEF) ne ""} {
+    set layout $env(CHECK_DEF)
+} elseif {[llength $argv]} {
+    set layout [lindex $argv 0]
+} else {
+    set layout build/flow/final.def
+}
+set failed {}
+
+proc verdict {name ok {detail ""}} {
+    puts [format "%-5s %-14s %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
+    if {!$ok} {
+        lappend ::failed $name
+    }
+}
+
+proc finish {passed figure} {
+    puts "SPARE CELLS [expr {$passed ? "PASS" : "FAIL"}]: $figure"
+    exit [expr {$passed ? 0 : 1}]
+}
+
+proc to_um {value} {
+    expr {double($value) / $::unit}
+}
+
+# Count and first entries of a list
+proc sample {items {count 3}} {
+    set text [llength $items]
+    if {[llength $items]} {
+        set more [expr {[llength $items] > $count ? ", ..." : ""}]
+        append text " ([join [lrange $items 0 [expr {$count - 1}]] {, }]$more)"
+    }
+    return $text
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+proc box_of {object} {
+    set box [$object getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Signal pins of an instance
+proc signal_iterms {inst} {
+    lmap iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set iterm
+    }
+}
+
+proc is_input {iterm} {
+    set mterm [$iterm getMTerm]
+    expr {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}}
+}
+
+# Read the settings and the layout
+puts "spare_cells: settings $settings, layout $layout"
+if {![file readable $layout]} {
+    finish 0 "missing layout $layout"
+}
+if {[catch {
+    source $settings
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    read_def $layout
+} message]} {
+    finish 0 "could not read the settings or the layout: $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    finish 0 "no design in $layout"
+}
+set db [ord::get_db]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+
+# Run the items, failing on a script error
+set status [catch {
+
+# Sort the spare cells into groups
+set prefix_pattern [string map {. \\.} $spare_prefix]
+set groups {}
+set misnamed {}
+set spare_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "${spare_prefix}*" $name]} continue
+    incr spare_count
+    if {![regexp "^${prefix_pattern}g(\\d+)_(\[a-z0-9\]+)_(\\d+)\$" $name -> group kind]} {
+        lappend misnamed $name
+        continue
+    }
+    dict lappend groups $group $inst
+}
+if {!$spare_count} {
+    finish 0 "no cells named ${spare_prefix}* in $layout"
+}
+puts "spare_cells: $spare_count spare cells in [dict size $groups] groups"
+
+# Masters of a group
+set tie_master [$db findMaster $spare_tie]
+if {$tie_master eq "NULL"} {
+    error "no tie master $spare_tie"
+}
+set mix {}
+set inputs 0
+foreach {cell count} $spare_mix {
+    set master [$db findMaster ${cell}_ASAP7_75t_L]
+    if {$master eq "NULL"} {
+        error "no master for $cell of spare_mix"
+    }
+    dict set mix [$master getName] $count
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+            incr inputs $count
+        }
+    }
+}
+set ties [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+dict set mix $spare_tie $ties
+set group_size [tcl::mathop::+ {*}[dict values $mix]]
+
+# Group and role of each spare cell
+set tie_of {}
+set group_of {}
+foreach {group insts} $groups {
+    foreach inst $insts {
+        dict set group_of [$inst getName] $group
+        if {[regexp {_tie_\d+$} [$inst getName]] && [[$inst getMaster] getName] eq $spare_tie} {
+            dict set tie_of [$inst getName] 1
+        }
+    }
+}
+
+# Mix of each group
+set wrong {}
+foreach {group insts} $groups {
+    set counts {}
+    foreach inst $insts {
+        set master [[$inst getMaster] getName]
+        set kind [lindex [regexp -inline "^${prefix_pattern}g\\d+_(\[a-z0-9\]+)_" [$inst getName]] 1]
+        set expected [expr {$master eq $spare_tie ? "tie" : [string tolower [regsub {_ASAP7_75t_\w+$} $master {}]]}]
+        if {$kind ne $expected} {
+            lappend wrong "[$inst getName] is a $master"
+        }
+        dict incr counts $master
+    }
+    foreach master [lsort -unique [concat [dict keys $mix] [dict keys $counts]]] {
+        set want [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}]
+        set have [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+        if {$have != $want} {
+            lappend wrong "g$group has $have $master, not $want"
+        }
+    }
+}
+foreach name $misnamed {
+    lappend wrong "$name is not named ${spare_prefix}gNN_CELL_INDEX"
+}
+verdict groups [expr {[dict size $groups] > 0 && ![llength $wrong]}] \
+    "[dict size $groups] groups of $group_size cells ([expr {$group_size - $ties}] from spare_mix, $ties ties\
+    for $inputs inputs); faults [sample $wrong]"
+
+# Share of the standard-cell area
+set spare_area 0.0
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|TAPCELL)} [$master getName]]} continue
+    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match "${spare_prefix}*" [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    }
+}
+set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
+verdict area [expr {$share >= 1.0 && $share <= 3.0}] [format "%d spare cells %.1f um2 of %d cells %.1f um2, %.2f%%\
+    (limits 1%% to 3%%)" $spare_count $spare_area $cells $cell_area $share]
+
+# Inputs on their group's tie nets
+set wrong {}
+set tied 0
+foreach {group insts} $groups {
+    foreach inst $insts {
+        if {[dict exists $tie_of [$inst getName]]} continue
+        foreach iterm [signal_iterms $inst] {
+            if {![is_input $iterm]} continue
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                lappend wrong "$pin open"
+                continue
+            }
+            set drivers [lmap other [$net getITerms] {
+                if {![$other isOutputSignal]} continue
+                $other getInst
+            }]
+            set ok [expr {[llength $drivers] == 1 && ![llength [$net getBTerms]]}]
+            if {$ok} {
+                set driver [[lindex $drivers 0] getName]
+                set ok [expr {[dict exists $tie_of $driver] && [dict get $group_of $driver] eq $group}]
+            }
+            if {$ok} {
+                incr tied
+            } else {
+                lappend wrong "$pin on [$net getName]"
+            }
+        }
+    }
+}
+set widest 0
+foreach name [dict keys $tie_of] {
+    set inst [$block findInst $name]
+    set group [dict get $group_of $name]
+    foreach iterm [signal_iterms $inst] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set loads 0
+        foreach other [$net getITerms] {
+            if {$other eq $iterm} continue
+            incr loads
+            set load [[$other getInst] getName]
+            if {![dict exists $group_of $load] || [dict get $group_of $load] ne $group || [dict exists $tie_of $load]} {
+                lappend wrong "tie net [$net getName] reaches $load/[[$other getMTerm] getName]"
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend wrong "tie net [$net getName] reaches port [$bterm getName]"
+        }
+        if {$loads > $spare_tie_fanout} {
+            lappend wrong "tie net [$net getName] has $loads loads"
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+}
+verdict ties [expr {![llength $wrong]}] "$tied inputs on their group's tie nets, at most $widest loads on a tie\
+    (limit $spare_tie_fanout); faults [sample $wrong]"
+
+# Open outputs
+set wrong {}
+set outputs 0
+foreach name [dict keys $group_of] {
+    if {[dict exists $tie_of $name]} continue
+    foreach iterm [signal_iterms [$block findInst $name]] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            lappend wrong "$name/[[$iterm getMTerm] getName] on [$net getName]"
+        }
+    }
+}
+verdict open_outputs [expr {![llength $wrong]}] "$outputs outputs, [sample $wrong] with a load"
+
+# Nets shared with the design
+set shared {}
+set nets {}
+foreach inst [$block getInsts] {
+    if {![string match "${spare_prefix}*" [$inst getName]]} continue
+    foreach iterm [signal_iterms $inst] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] 1
+        set outside {}
+        foreach other [$net getITerms] {
+            if {![string match "${spare_prefix}*" [[$other getInst] getName]]} {
+                lappend outside [[$other getInst] getName]/[[$other getMTerm] getName]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend outside "port [$bterm getName]"
+        }
+        if {[llength $outside]} {
+            lappend shared "[$net getName] to [join [lrange $outside 0 1] {, }]"
+        }
+    }
+}
+
+# Trace each scan chain
+proc chain_next {net} {
+    set next {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next {*}[chain_next [$output getNet]]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend next [list flop $inst]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match {scan_out*} [$bterm getName]]} {
+            lappend next [list port $bterm]
+        }
+    }
+    return $next
+}
+
+set chained {}
+set lengths {}
+set untraced {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+    set port [$block findBTerm "scan_in\[$k\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set end "no net on scan_in\[$k\]"
+    set seen {}
+    while {$net ne "NULL"} {
+        set next [chain_next $net]
+        if {[llength $next] != 1} {
+            set end "[llength $next] scan readers on [$net getName]"
+            break
+        }
+        lassign [lindex $next 0] kind object
+        if {$kind eq "port"} {
+            set end [expr {[$object getName] eq "scan_out\[$k\]" ? "" : "ends at [$object getName]"}]
+            break
+        }
+        if {[dict exists $seen [$object getName]]} {
+            set end "returns to [$object getName]"
+            break
+        }
+        dict set seen [$object getName] 1
+        incr length
+        if {[string match "${spare_prefix}*" [$object getName]]} {
+            lappend chained [$object getName]
+        }
+        set output [$object findITerm QN]
+        if {$output eq "NULL"} {
+            set output [$object findITerm Q]
+        }
+        set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+        set end "[$object getName] has no output net"
+    }
+    lappend lengths $length
+    if {$end ne ""} {
+        lappend untraced "chain $k: $end"
+    }
+}
+verdict isolation [expr {![llength $shared] && ![llength $chained] && ![llength $untraced]}] \
+    "[dict size $nets] spare nets, [sample $shared 2] shared with the design;\
+    chains of $lengths flops hold [sample $chained] spare cells; [sample $untraced 2] chains not traced to\
+    their scan_out"
+
+# Fixed placement
+# The DEF's FIXED reads as FIRM.
+set loose {}
+foreach name [dict keys $group_of] {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend loose "$name [$inst getPlacementStatus]"
+    }
+}
+foreach name $misnamed {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend loose "$name [$inst getPlacementStatus]"
+    }
+}
+verdict fixed [expr {![llength $loose]}] "[expr {$spare_count - [llength $loose]}] of $spare_count fixed,\
+    [sample $loose] not"
+
+# Group boxes against the blocked areas
+set halo [expr {round($macro_halo * $unit)}]
+set blocked {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [box_of $inst] x0 y0 x1 y1
+    lappend blocked [list "[$inst getName] and halo" \
+        [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]]
+}
+foreach blockage [$block getBlockages] {
+    lappend blocked [list "placement blockage" [box_of $blockage]]
+}
+
+# The settings' keep-out is added, in case the layout has lost its blockage.
+set die [$block getDieArea]
+lappend blocked [list keep-out [list [expr {[$die xMax] - round($keepout_width * $unit)}] \
+    [expr {[$die yMax] - round($keepout_height * $unit)}] [$die xMax] [$die yMax]]]
+set core [$block getCoreArea]
+set band [expr {round($spare_port_band * $unit)}]
+lassign [list [expr {[$core xMin] + $band}] [expr {[$core yMin] + $band}] [expr {[$core xMax] - $band}] \
+    [expr {[$core yMax] - $band}]] ix0 iy0 ix1 iy1
+set wrong {}
+set boxes {}
+set centres {}
+foreach {group insts} $groups {
+    set box {}
+    set sx 0.0
+    set sy 0.0
+    foreach inst $insts {
+        lassign [box_of $inst] x0 y0 x1 y1
+        if {![llength $box]} {
+            set box [list $x0 $y0 $x1 $y1]
+        }
+        lassign $box bx0 by0 bx1 by1
+        set box [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
+        set sx [expr {$sx + ($x0 + $x1) / 2.0}]
+        set sy [expr {$sy + ($y0 + $y1) / 2.0}]
+    }
+    dict set centres $group [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+    lassign $box bx0 by0 bx1 by1
+    set depth [expr {max($ix0 - $bx0, $iy0 - $by0, $bx1 - $ix1, $by1 - $iy1)}]
+    if {$depth > 0} {
+        lappend wrong [format "g%s %.2f um into the port band" $group [to_um $depth]]
+    }
+    foreach entry $blocked {
+        lassign $entry what area
+        if {[overlaps $box $area]} {
+            lappend wrong "g$group on $what"
+        }
+    }
+}
+verdict clear [expr {![llength $wrong]}] "[dict size $groups] group boxes against [llength $blocked] blocked areas\
+    and the core less $spare_port_band um; faults [sample $wrong 5]"
+
+# Distance of each cell to the nearest group
+set reach [expr {$spare_reach * $unit}]
+set worst -1.0
+set worst_name ""
+set design_cells 0
+set centre_list [dict values $centres]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|TAPCELL)} [$master getName]]} continue
+    if {[string match "${spare_prefix}*" [$inst getName]]} continue
+    incr design_cells
+    lassign [box_of $inst] x0 y0 x1 y1
+    set cx [expr {($x0 + $x1) / 2.0}]
+    set cy [expr {($y0 + $y1) / 2.0}]
+    set best 1e18
+    foreach centre $centre_list {
+        set distance [expr {abs($cx - [lindex $centre 0]) + abs($cy - [lindex $centre 1])}]
+        if {$distance < $best} {
+            set best $distance
+        }
+    }
+    if {$best > $worst} {
+        set worst $best
+        set worst_name [$inst getName]
+    }
+}
+verdict coverage [expr {$design_cells > 0 && $worst >= 0 && $worst <= $reach}] [format \
+    "%d cells, farthest %s at %.2f um from a group centre (reach %.1f um)" $design_cells $worst_name \
+    [to_um $worst] $spare_reach]
+
+} message options]
+if {$status} {
+    puts [dict get $options -errorinfo]
+    finish 0 "script error: $message"
+}
+
+if {[llength $failed]} {
+    finish 0 "[join $failed {, }] failed ([llength $failed] of 8 items)"
+}
+finish 1 [format "%d groups of %d cells, %.2f%% of the standard-cell area, farthest cell %.1f um from a group" \
+    [dict size $groups] $group_size $share [to_um $worst]]
