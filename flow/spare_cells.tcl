@@ -81,7 +81,8 @@ foreach entry $group_cells {
 set group_width [expr {max([lindex $row_width 0], [lindex $row_width 1])}]
 set group_height [expr {2 * $row_height}]
 
-# A footprint fits where it lies inside the inner core, on two rows, and clear of every blocked area
+# A footprint fits where it lies, with its clearance, inside the inner core and clear of every blocked area, on two
+# rows. The clearance leaves room for legalization, which can move a cell a site or a row.
 proc fits {x y} {
     set clear [um $::spare_clearance]
     set llx [expr {$x - $clear}]
@@ -89,7 +90,7 @@ proc fits {x y} {
     set urx [expr {$x + $::group_width + $clear}]
     set ury [expr {$y + $::group_height + $clear}]
     lassign $::inner ix0 iy0 ix1 iy1
-    if {$x < $ix0 || $y < $iy0 || $x + $::group_width > $ix1 || $y + $::group_height > $iy1} {
+    if {$llx < $ix0 || $lly < $iy0 || $urx > $ix1 || $ury > $iy1} {
         return 0
     }
     foreach box $::blocked {
