@@ -416,9 +416,9 @@ report_worst_slack -min >> $report.before.rpt
 
 # Repair setup, then hold at both corners and in both modes
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 read_mode shift
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 read_mode func
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

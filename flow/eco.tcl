@@ -15,14 +15,16 @@ report_worst_slack -min >> $report.before.rpt
 report_tns -min >> $report.before.rpt
 
 # Repair the last setup and hold misses in place, then route what changed
+# Hold repair here mends misses only. Padding the ends that already meet the margin put 2,700 hold cells on the
+# routed layout, and those on the solution registers' data pins cost 2.6 ps of setup.
 remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_hold $routed_hold_margin -hold_missed_only
 read_mode shift
 repair_design
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_hold $routed_hold_margin -hold_missed_only
 read_mode func
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental

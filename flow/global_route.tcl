@@ -20,10 +20,10 @@ report_worst_slack -min >> $report.before.rpt
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 read_mode shift
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 read_mode func
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

@@ -47,6 +47,14 @@ proc read_mode {mode} {
     }
 }
 
+# Repair hold with the kit's delay cells allowed
+# The delay cells are kept from every other repair, where their weak drive would serve no purpose.
+proc repair_hold {margin args} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin {*}$args
+    set_dont_use $::hold_cells
+}
+
 proc write_checkpoint {stage} {
     write_db $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def

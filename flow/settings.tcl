@@ -127,8 +127,11 @@ set sram_clock_lead 25
 set gate_offset_limit 12
 
 # Timing repair
+# Hold repair alone may use the delay cells, whose internal power is under half a BUFx2's for more delay, because
+# most hold cells sit on scan links that toggle with the functional data.
 set setup_margin 10
 set hold_margin 20
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Global route
 # Repair keeps a margin on slew and load, which the extracted wires take up.
