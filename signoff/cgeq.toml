@@ -48,3 +48,6 @@ min = 0.015
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.015
+
+# The spare cells need no [[allow]] entry: structure finds no constant output, unread input or undriven net in them,
+# and an entry that matches no finding fails the check.
