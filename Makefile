@@ -261,6 +261,23 @@ cells-picture:
 	$(PYTHON) flow/cells_picture.py $(CELLS_DEF) $(CELLS_PICTURE) '$(CELLS_PATTERN)' \
 	    $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef
 
+# Mapping of ECO eco1's cells onto the spare cells of the layout
+# ECO1_DEF is release 1.2's ECO layout, built at its commit by 'make eco1' into build/eco1/final.def.
+ECO1_DEF ?= build/eco1/final.def
+.PHONY: spare-mapping
+spare-mapping:
+	$(PYTHON) scripts/spare_mapping.py $(ECO1_DEF) $(BUILD)/final.def '^eco1_|^u_sequencer[.]g_slot.*[.]cause' \
+	    $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef
+
+# Hold at FF against the load on the clock pin, and the port paths' hold, one mode a session
+.PHONY: clock-pin-hold
+clock-pin-hold:
+	for mode in func shift; do \
+	    HOLD_MODE=$$mode $(LAYOUT) scripts/clock_pin_hold.tcl 2>&1 | grep -v '^\[INFO' \
+	        | tee $(LOGS)/clock_pin_hold.$$mode.log || exit 1; \
+	done
+
 clean-flow:
 	rm -rf $(BUILD)
 
