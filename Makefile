@@ -32,7 +32,7 @@ final: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spe
 
 # Inputs of each stage
 SYNTH_INPUTS := $(RTL) tools/synth.tcl constraints/func.sdc
-FLOORPLAN_INPUTS := $(BUILD)/synth/cgeq.v flow/floorplan.tcl $(FLOW_SETUP) constraints/func.sdc
+FLOORPLAN_INPUTS := $(BUILD)/synth/cgeq.v flow/floorplan.tcl $(FLOW_SETUP) constraints/func.sdc flow/pin_places.txt
 SCAN_SWAP_INPUTS := $(BUILD)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_SETUP)
 GLOBAL_PLACE_INPUTS := $(BUILD)/2_scan_swap.odb flow/global_place.tcl $(FLOW_SETUP) constraints/func.sdc
 SCAN_STITCH_INPUTS := $(BUILD)/3_global_place.odb flow/scan_stitch.tcl $(FLOW_SETUP)

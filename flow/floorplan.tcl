@@ -152,38 +152,30 @@ foreach {port x} $wanted {
     place_pin -pin_name $port -layer $pin_ver_layer -location [list $x 0] -force_to_die_boundary
 }
 
-# Place the stream pins on their edges
-proc ports_matching {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-            }
-        }
+# Place the stream pins where releases 1.1 and 1.2 have them
+# The pins were placed by edge region at release 1.0 and are frozen since, because the top level routes to them.
+# The list holds every stream port, and a port missing from it stops the stage.
+set listed 0
+set file [open $pin_places]
+foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line port layer x y width height
+    if {[$block findBTerm $port] eq "NULL"} {
+        error "pin list: no port $port"
     }
-    return [lsort -dictionary $names]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr listed
 }
-set matched_filter_top 0.0
-set gram_left $core_urx
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    if {[string match [dict get $macros matched_filter pattern] [$inst getName]]} {
-        set matched_filter_top [to_um [[$inst getBBox] yMax]]
+close $file
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    if {[regexp {^(gram|prior|dmap)_} $name]
+        && (![llength $pins] || [[lindex $pins 0] getPlacementStatus] eq "NONE")} {
+        error "pin list: stream port $name has no place"
     }
-    if {[[$inst getMaster] getName] eq [dict get $macros gram_0 master]} {
-        set gram_left [expr {min($gram_left, [to_um [[$inst getBBox] xMin]])}]
-    }
 }
-set regions [dict create \
-    west "left:[expr {$matched_filter_top + 2}]-[expr {$core_ury - 2}]" \
-    north "top:[expr {$core_llx + 2}]-[expr {$gram_left - 2}]" \
-    east "right:[expr {$core_lly + 2}]-[expr {$keepout_lly - 2}]"]
-foreach {group entry} $pin_groups {
-    set_io_pin_constraint -pin_names [ports_matching [dict get $entry ports]] \
-        -region [dict get $regions [dict get $entry edge]]
-}
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+puts "Floorplan: $listed stream pins placed from $pin_places"
 
 # Build the power grid
 # M8 straps run only over the macros, because a full-width M8 strap would stop the other net's stacked vias to the rails.
