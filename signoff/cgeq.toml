@@ -51,3 +51,10 @@ min = 0.015
 
 # The spare cells need no [[allow]] entry: structure finds no constant output, unread input or undriven net in them,
 # and an entry that matches no finding fails the check.
+
+# Release 1.2's outline, pins, pin order and macro places, which release 2.0 keeps
+[frozen]
+start = "signoff/release_1_2_floorplan.def"
+keep = ["ports", "outline", "pins", "pin_order", "placement"]
+layers = []
+reason = "release 2.0 is built anew from the RTL but keeps release 1.2's floorplan, to which the top level is drawn; the start holds release 1.2's die, rows, SRAMs and pins, so placement compares the SRAMs' places and the standard cells count as added"
