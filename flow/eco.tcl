@@ -20,7 +20,7 @@ report_tns -min >> $report.before.rpt
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_hold $routed_hold_margin -hold_missed_only
 read_mode shift
 repair_design

@@ -145,4 +145,6 @@ set layer_adjustments {M2 0.15 M3 0.20 M4 0.05 M5 0.15 M6 0.00 M7 0.10}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO on the routed layout
+# Setup repair on the routed layout aims at 20 ps, which resizes a few cells on the paths that routing slowed.
+set routed_setup_margin 20
 set routed_hold_margin 17
