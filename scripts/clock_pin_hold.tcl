@@ -23,7 +23,8 @@ set_propagated_clock [all_clocks]
 # Report the worst hold as the load on the clock pin grows
 # The constraints' driving cell then drives the top's wire and pin load, and the slower edge at the pin reaches
 # launch and capture through the block's own tree. Each load is also compared with no load over the 2,000 endpoints
-# of least hold slack, so that a change off the worst path shows.
+# of least hold slack, so that a change off the worst path shows. Port paths are given apart, because the outside
+# clock of the constraints stays at the mean arrival while the block's own insertion grows.
 proc endpoint_slacks {} {
     set slacks {}
     foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1] {
@@ -32,7 +33,14 @@ proc endpoint_slacks {} {
     return $slacks
 }
 
-puts [format "%-6s %8s %10s %14s %16s %s" mode load_ff slew_ps hold_slack_ps largest_loss_ps endpoint]
+# Find the worst hold from the data inputs and to the outputs, against the outside clock at the mean arrival
+set inputs [get_ports [lsearch -all -inline -not [lmap port [all_inputs] {get_full_name $port}] clk]]
+proc port_slack {option ports} {
+    get_property [lindex [find_timing_paths -path_delay min $option $ports] 0] slack
+}
+
+puts [format "%-6s %8s %10s %14s %16s %12s %12s %s" mode load_ff slew_ps hold_slack_ps largest_loss_ps inputs_ps \
+    outputs_ps endpoint]
 foreach load $loads {
     set_load -pin_load $load [get_ports clk]
     set slacks [endpoint_slacks]
@@ -49,14 +57,6 @@ foreach load $loads {
     set slack [get_property $path slack]
     set endpoint [get_full_name [get_property $path endpoint]]
     set slew [get_property [get_ports clk] actual_rise_transition_max]
-    puts [format "%-6s %8d %10.1f %14.2f %16.2f %s" $mode $load $slew $slack $loss $endpoint]
-}
-
-# Report the worst hold from the data inputs and to the outputs, against the outside clock at the mean arrival
-set_load -pin_load 0 [get_ports clk]
-set inputs [lsearch -all -inline -not [lmap port [all_inputs] {get_full_name $port}] clk]
-foreach {side option ports} [list inputs -from [get_ports $inputs] outputs -to [all_outputs]] {
-    set path [lindex [find_timing_paths -path_delay min $option $ports] 0]
-    puts [format "%-6s port paths from %-7s hold slack %8.2f ps at %s" $mode $side [get_property $path slack] \
-        [get_full_name [get_property $path endpoint]]]
+    puts [format "%-6s %8d %10.1f %14.2f %16.2f %12.2f %12.2f %s" $mode $load $slew $slack $loss \
+        [port_slack -from $inputs] [port_slack -to [all_outputs]] $endpoint]
 }

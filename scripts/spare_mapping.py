@@ -129,6 +129,10 @@ def main():
     for name, master, spare, reach in sorted(rows):
         print(f"{name:<48} {master:<20} {spare:<26} {reach:10.1f}")
     if missed:
+        for name in missed:
+            master = eco_cells[name][0]
+            nearest = min((distance(spare, targets[name]), spare) for spare, cell in spares.items() if cell[0] == master)
+            print(f"{name:<48} {master:<20} {nearest[1]:<26} {nearest[0]:10.1f} (nearest, out of reach)")
         print(f"MAPPING FAIL: {len(missed)} ECO cells without a spare cell within {REACH} um: {' '.join(missed)}")
         sys.exit(1)
     worst = max(row[3] for row in rows)
