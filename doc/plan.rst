@@ -460,7 +460,10 @@ Northeast corner                    keep-out of 18 x 24 um: placement blockage a
 =================================== ================================================================================
 
 Prior pins stand on the north edge west of the Gram macros, gram pins on the west edge above the matched-filter
-macro, and clk, rst_n and the scan ports on the south edge. Links between zones that are longer than about 40 um get
+macro, and clk, rst_n and the scan ports on the south edge. The stream pins were placed within these spans by the
+pin placer up to release 1.1, and have been frozen since, because the top level is drawn to them: the floorplan
+places each from ``flow/pin_places.txt``, a list written from release 1.1's routed DEF, and sign-off's frozen check
+compares the pins, their order, the outline and the SRAM places with release 1.2's. Links between zones that are longer than about 40 um get
 a pipeline register at each end, inside the recurrence budget where they lie on it.
 
 The power grid feeds the block from M9 straps (1.6 um wide at a 10.8 um pitch), which are its supply pins. Stacked
@@ -586,10 +589,14 @@ cause is already in the RTL. A net between two eco1 cells has no bound. Its ends
 and the longest, from the cause select in the sequencer to the header bits in the output unit, is about 60 um
 whichever spare cells are used, so a metal change routes it as a new wire or repeats it with a group's buffer.
 
-The binding cell is ``eco1_entry57``, the AO31 of header bit 57. It reads the writer-active flop of the output
-unit and drives the header flop, which stand 70 um apart, so only a spare in the narrow band between them serves.
-A lattice of 24.0 x 21.6 um, tried first, left no AO31 in that band. The table of the mapping on release 2.0's
-layout is in runs/revision_2_0.rst.
+On release 2.0's layout 23 of the 24 cells map within 40 um, and ``eco1_entry57``, the AO31 of header bit 57,
+does not: its nearest AO31 lies 40.1 um from the header flop that it drives. The cell reads the writer-active flop
+of the output unit and drives the header flop, whose pins stand 70.1 um apart on release 1.2's layout, so only a
+spare in a diagonal band about 10 um wide between them serves, and eco1's own AO31 stood 45.9 um from the
+writer-active flop. Three patterns were tried: a lattice of 24.0 x 21.6 um from the core's corner (no AO31 in the
+band), the tiles above (39.8 um on a placement whose pins had moved, 40.1 um on the release placement), and groups
+at the centre of each tile's cells (40.2 um). The miss stands in signoff/pending. A metal change would reach the
+band with a group's buffer on the writer-active net. The table of the mapping is in runs/revision_2_0.rst.
 
 Hold margin
 -----------
