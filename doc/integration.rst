@@ -35,7 +35,7 @@ the LEF abstract obstructs M1 to M8 over the whole outline. On M9 the abstract s
 must reach every strap, on M9 along the strap's own track or from the pad layer through V9. Place no wire or via of
 your own on M8 over the block, and nothing on M9 there but the joins of your grid to the straps.
 
-The block's own static drop was 0.91% of the supply on the release layout (run AE), against the specification's 2% per rail. It is an
+The block's own static drop was 1.06% of the supply on release 2.0's layout (run AN), against the specification's 2% per rail. It is an
 estimate that rests on the SRAMs' power from their typical-only views under the bench's workload. The drop in your grid adds to
 it, so the two levels must share the 2%.
 
@@ -69,20 +69,39 @@ Ports                                   Edge   Functional     Scan shift
 The budgets hold in both directions of each stream, ``tready`` included. ``rst_n`` has half the period, and the scan
 ports have 30% of the period in either mode. In functional mode ``scan_en`` is held low.
 
-On the release layout (run AE) sign-off measured the mean clock arrival at the block's registers, with the
-constraints' driver on ``clk``, at 317 ps at the slow corner, 232 ps at the typical one and 185 ps at the fast one.
-Every functional port register lay within 14.8 ps of that mean at the slow corner (sign-off's bar is 5% of the period,
-47 ps), and the project's own check, against the specification's 30 ps bar for these registers, found them within 12.1
-ps at the slow corner and 10.4 ps at the fast one. The Liberty views give the arrival from an ideal edge at ``clk``
-without the port driver (278, 208 and 168 ps). To use the budgets as they stand, clock your registers on each
+On release 2.0's layout (run AN) sign-off measured the mean clock arrival at the block's registers, with the
+constraints' driver on ``clk``, at 317 ps at the slow corner, 231 ps at the typical one and 184 ps at the fast one.
+Every functional port register lay within 22.0 ps of that mean at the slow corner (sign-off's bar is 5% of the
+period, 47 ps), and the project's own check, against the specification's 30 ps bar for these registers, found them
+within 28.0 ps at the slow corner and 15.8 ps at the fast one (the prior skid buffer's valid register, early). The
+Liberty views give the arrival from an ideal edge at ``clk`` without the port driver (276, 205 and 165 ps). To use the budgets as they stand, clock your registers on each
 interface at the block's mean arrival, which lies that insertion after the edge at the ``clk`` pin. The Liberty views
 carry the insertion in their arcs, so a top-level timing run with them sees it at each corner.
 
-Sign-off's shift-mode port-skew figure (38.7 ps on run AE, against 5% of the 10 ns shift period) counts every
+Sign-off's shift-mode port-skew figure (22.0 ps on run AN, against 5% of the 10 ns shift period) counts every
 register of the block, because ``scan_en`` reaches them all. It is not the figure that the specification's 30 ps
 bar applies to, which is that of the functional port registers above.
 
 The SRAMs have only a typical view, so the constraints derate their delays by 10% at both corners.
+
+Hold at the cluster
+-------------------
+
+On release 2.0's layout (run AN) sign-off measured hold at FF of +17.8 ps in both modes, against the block's goal
+of +15 ps. The margin is meant for flat timing of the cluster, and it holds there under these conditions:
+
+* the block's cells are timed with the specification's 5% derate and 10 ps of hold uncertainty, on the delivered
+  SPEF, with clock reconvergence pessimism removed down to the block's clock pin;
+* the clock may reach ``clk`` with the top's own slew and wire. A load of up to 80 fF on the pin (a slew of 24 to
+  135 ps at FF) moved no internal hold slack of the block's 2,000 worst endpoints by more than 0.01 ps.
+
+Of the margin, 5 ps are kept for differences between your timing and the block's that the block can't measure.
+Port paths are timed with no delay outside the block, against the block's mean clock arrival. Their worst hold
+slack at FF, by the flow's timer on the same layout, is +24.7 ps from the inputs and +34.1 ps to the outputs. The
+clock skew between a register that launches into the block and the block's mean arrival, less that register's
+fast clock-to-output delay and wire, must stay within those figures, and likewise for a register that the block's
+outputs reach. A slower clock edge at ``clk`` delays the block's registers against that mean: with 80 fF on the pin
+(135 ps of slew) the inputs' figure falls to +18.7 ps.
 
 Scan test
 ---------
@@ -99,6 +118,12 @@ every SRAM holds its chip enable low, so a shift keeps the SRAM contents. Shift 
 ``scan_en`` free, so a capture edge at the shift clock is timed too. A capture at the functional clock is not part
 of either mode. A shift leaves the control registers with chain data, so hold ``rst_n`` low for at least 8 cycles
 before functional traffic.
+
+The netlist also holds 126 spare scan flops (``spare_g*_sdfhx1_*``, two in each of 63 spare groups), which are not
+in any chain. Their clock, data, scan-in and scan-enable pins are tied low and their outputs are open, so they
+appear in timing as unclocked registers and in test as flops outside the chains. Leave them out of your fault
+list. A later metal-only change that uses a spare flop may join it to a chain, which then grows by one flop and no
+longer inverts if its length becomes even; such a change gives the new lengths.
 
 Abort causes
 ------------
@@ -174,12 +199,12 @@ their own power, so every figure below is an estimate.
 ======================= ============================== ============================== =========================
 Activity                Standard cells                 Whole block, SRAMs included    Limit, both columns
 ======================= ============================== ============================== =========================
-Idle                    0.65 mW, 5.4% of full load     1.43 mW, 8.6% of full load     at most 15% of full load
-Half load, four users   7.05 mW, 57.9% of full load    9.31 mW, 56.2% of full load    at most 60% of full load
-Full load, eight users  12.17 mW                       16.57 mW                       none, the reference
+Idle                    0.57 mW, 4.7% of full load     1.35 mW, 8.1% of full load     at most 15% of full load
+Half load, four users   6.96 mW, 57.1% of full load    9.22 mW, 55.6% of full load    at most 60% of full load
+Full load, eight users  12.20 mW                       16.60 mW                       none, the reference
 ======================= ============================== ============================== =========================
 
-The figures are those of the release layout (run AE). The idle window is 20,000 cycles with no traffic; the load
+The figures are those of release 2.0's layout (run AN). The idle window is 20,000 cycles with no traffic; the load
 windows are six passes (27,648 cycles) from the second pass's first result on ``dmap`` to the eighth's. Each SRAM is
 clocked only in the cycles in which it is read or written, so an idle SRAM draws its leakage alone (0.13 mW). The
 SRAM figures leave out the macros' read-data outputs, whose activity the timer doesn't take. A breakdown by unit and

@@ -619,13 +619,20 @@ measure                                              wires and rounding, not a m
 ========================================= ========== ==========================================================
 
 The terms come to 5 ps, so the block's goal of at least +15 ps of hold at FF in both modes, on sign-off's own
-figure, leaves 10 ps beyond them. It is a goal in signoff/cgeq.toml. It is met by the flow alone: hold repair with
-a margin of 20 ps after the clock tree and at global route, and of 17 ps in the ECO on the routed layout, which
-sign-off reads about 1 ps lower. With 18 ps before routing, detailed routing left hold at 14.8 ps, and the ECO's
-3,000 hold cells on the routed layout broke setup by 15.8 ps (runs/revision_2_0.rst). Uncertainty, derates and exceptions are as in release 1.2. Most of the hold cells
-go on scan links between flops of one leaf, whose hold at FF is about 10 to 18 ps before repair. The chains stay
-ordered by clock leaf, which keeps the links short and their skew small, so one cell a link is enough. Repair uses
-BUFx2 as its hold cell, because the delay cells are outside the flow's cell list.
+figure, leaves 10 ps beyond them. It is a goal in signoff/cgeq.toml, and uncertainty, derates and exceptions are as
+in release 1.2. The flow alone meets it:
+
+* Hold repair aims at 20 ps after the clock tree and at global route. With 18 ps, detailed routing left hold at
+  +14.8 ps, and the ECO's 3,000 hold cells on the routed layout then broke setup by 15.8 ps.
+* The ECO on the routed layout mends only ends under 17 ps, and pads none that meet it, since padding put hold
+  cells on data pins of setup-critical registers. Its setup repair aims at 20 ps.
+* Hold repair alone may use the kit's delay cells (HB1xp67 to HB4xp67), whose internal power is under half a
+  BUFx2's for as much delay. Most hold cells go on scan links between flops of one leaf, which toggle with the
+  functional data, and with BUFx2 the standard cells' full-load power went over its limit.
+* The chains stay ordered by clock leaf, which keeps the links short and their skew small, so one cell a link is
+  enough.
+
+Sign-off reads hold about 1 ps lower than the flow. The figures of each trial are in runs/revision_2_0.rst.
 
 Port paths are a matter of the integration budget rather than of this margin. The constraints time an input's
 hold against registers clocked at the block's mean clock arrival, with no delay outside, and the integration notes

@@ -1,8 +1,8 @@
 Own checks
 ==========
 
-The project's own checks (``make own-checks``) run inside ``make signoff`` after the whole sign-off, on the layout
-that it has just rebuilt. The figures below are those of run AE, the clean-checkout ``make signoff`` of commit
+The project's own checks (``make own-checks``) run inside ``make signoff`` beside the whole sign-off, on the layout
+that it has just rebuilt. Release 2.0's figures are in its section below. The figures that follow first are those of run AE, the clean-checkout ``make signoff`` of commit
 6549b11, which is the layout of release 1.1:
 
 ::
@@ -83,6 +83,69 @@ count failed on AB's idle trace (40,000 toggles of each ungated macro clock with
 test on that trace with one chip-enable net removed. The Vt-mix, gated-flop and port-skew
 checks were run on faulted layouts of the first pass (all cells SLVT, clock gates bypassed), whose verdicts were
 not kept in a record. The ungated 0.2% of the flops are the reset tree, the skid buffers' port registers and the SRAM read flags.
+
+Release 2.0
+-----------
+
+The figures of run AN, the clean-checkout ``make signoff`` of commit 06474f5, which is the layout of release 2.0:
+
+::
+
+    FLOORPLAN CHECK PASS
+    SPARE CELLS PASS: 63 groups of 27 cells, 1.64% of the standard-cell area, farthest cell 23.5 um from a group
+    SCAN SHIFT PASS: 8 chains shift 256 bits each, lengths 1855 to 1857, as expected
+    RESET XPROP PASS: control outputs known from reset cycle 4 of 8 and in all 200 cycles after
+    RESET NETLIST PASS: control outputs known from reset cycle 4 of 8 and in all 250 cycles after, on the netlist of build/flow/final.def
+    XPROP BENCH PASS: bench run sigma passed in four states, 1176 output beats in 3 cases with no unknown bit
+    VT MIX PASS: SLVT 14.7% of 95121 cells (limit 35%)
+    GATED FLOPS PASS: 99.8% of 14844 flops behind clock gates (limit 90%)
+    PORT SKEW PASS: slow -28.0 ps (mean insertion 343 ps, 241 port flops), fast -15.8 ps (mean insertion 197 ps, 241 port flops) from the mean, limit 30.0 ps, extracted parasitics
+    POWER PASS: standard cells idle 4.7% of full (limit 15%), standard cells half load 57.1% of full (limit 60%), standard cells full load 12.20 mW (limit 12.60 mW), whole block idle 8.1% of full (limit 15%), whole block half load 55.6% of full (limit 60%). 0.57 / 6.96 / 12.20 mW of standard cells and 1.35 / 9.22 / 16.60 mW for the whole block, estimates on extracted parasitics and typical-only SRAM views
+
+The reset-window bench passed (``BENCH PASS``, offsets -1 to 4 around pair 2 of passes 0 and 1). The scan shift
+check was given the specification's lengths (1,857, 1,857 and six of 1,855). The floorplan check gave 54.64%
+utilization by the plan's definition (17,019.5 um2 of cells and macros over the core's 31,147.3 um2), spare cells
+included. The spare flops are left out of the scan, gating and port-skew checks by name, and the spare-cell check
+judges them (scripts/README.rst). The Vt mix and the power figures count the spare cells, whose leakage is in the
+standard cells' figures. The power check's table:
+
+::
+
+    ==================================== ========== ========== ========== =========
+    Part                                  Idle (mW)  Half (mW)  Full (mW) Half/Full
+    ==================================== ========== ========== ========== =========
+    Matrix-vector array (u_matvec)            0.031      1.627      4.459       36%
+    Scalar and update unit (u_scalar)         0.123      1.471      2.296       64%
+    Output unit (u_output)                    0.019      0.362      0.451       80%
+    Prior unit (u_prior)                      0.028      0.392      0.403       97%
+    Ingress (u_ingress)                       0.013      0.143      0.143      100%
+    Sequencer (u_sequencer)                   0.001      0.094      0.094      100%
+    Clock tree (clkbuf_*)                     0.289      2.113      2.838       74%
+    Hold and repair buffers                   0.042      0.658      1.265       52%
+    Everything else                           0.025      0.102      0.252       41%
+    ==================================== ========== ========== ========== =========
+    Standard cells                            0.573      6.963     12.199       57%
+    ==================================== ========== ========== ========== =========
+    Gram 0 (u_gram_ram0)                      0.129      0.501      1.571       32%
+    Gram 1 (u_gram_ram1)                      0.129      0.501      1.572       32%
+    Matched filter (u_mf_ram)                 0.129      0.209      0.209      100%
+    Priors (u_prior.u_prior_ram)              0.129      0.209      0.209      100%
+    Warm start (u_warm_ram)                   0.129      0.229      0.229      100%
+    Residual (u_scalar.u_residual_ram)        0.129      0.609      0.609      100%
+    ==================================== ========== ========== ========== =========
+    SRAM macros                               0.773      2.258      4.398       51%
+    ==================================== ========== ========== ========== =========
+    Whole block                               1.347      9.220     16.597       56%
+    ==================================== ========== ========== ========== =========
+
+Against release 1.1 (run AE), standard-cell full load rose by 0.03 mW to 12.20 mW. Hold and repair buffers rose by
+0.06 mW while the hold cells rose from 5,047 to 14,245, of which 14,200 are delay cells, whose internal power is
+under half a BUFx2's. Run AH, with 17,790 BUFx2 hold cells and no spare cells, failed this check at 12.62 mW of
+standard-cell full load, and run AL, with delay cells, passed at 12.41 mW, 0.30 mW of it in a clock tree that run
+AN did not repeat (runs/revision_2_0.rst).
+
+The port-skew check's worst register, ``u_prior.u_skid.port_valid``, is 28.0 ps early at SS, against the 30 ps bar,
+where release 1.1's worst was 12.1 ps.
 
 Release 1.2
 -----------

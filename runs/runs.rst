@@ -110,11 +110,31 @@ AG    clean rebuild of release 1.1 (DEF sign-off    +38.3     0.0        +6.0  3
       PASS)
 AG    ECO eco1 (DEF as AF) and its      sign-off    +38.3     0.0        +6.0  --       0     18,452      58.6%
       sign-off (SIGNOFF PASS)
+AH    abort cause in the RTL, hold      sign-off    +24.6     0.0        +18.2 1        0     19,415      62%
+      repair 20 ps (17 ps routed),
+      BUFx2 hold cells
+AI    AH with spare cells, hold repair  ECO         -15.8     -17.4      +18.5 1        0     19,628      62%
+      18 ps before routing
+AJ    AH with spare cells, clean        sign-off    +24.9     0.0        +18.5 1        0     19,720      62.6%
+      rebuild (SIGNOFF PASS)
+AK    AJ's spare checkpoint, delay      sign-off    +34.9     0.0        +18.0 1        0     19,148      60.8%
+      cells for hold, routed ECO mends
+      misses only
+AL    clean rebuild (DEF as AK,         sign-off    +34.9     0.0        +18.0 1        0     19,148      60.8%
+      SIGNOFF PASS), stream pins off
+      release 1.2's places
+AM    AL with release 1.2's stream      ECO         +7.1      0.0        +19.0 1        0     19,050      60%
+      pins, stopped in sign-off
+AN    AM with setup repair at 20 ps on  sign-off    +26.5     0.0        +17.8 1        0     19,051      60.5%
+      the routed layout, release 2.0
+      (SIGNOFF PASS)
 ===== ================================= =========== ========= ========== ===== ======== ===== =========== ======
 
 Util is the placer's figure after repair, taps and port buffers included, and after the tree also the tree and hold
 buffers. The sign-off row gives sign-off's own figures (setup at SS and hold at FF over both modes on its own
-extraction, the count of its routing check and its utilisation_pct) beside the ECO stage's area. By the plan's definition (flops at the scan flop's area, before taps and repair) each floorplan started at
+extraction, the count of its routing check and its utilisation_pct) beside the ECO stage's area. Runs AH and AK
+were judged by sign-off's parasitics and slack checks alone, so their DRC is the router's count, AH's Util is the
+placer's figure, and AK's is AL's, whose DEF is the same. Run AM's row gives the flow's own figures. By the plan's definition (flops at the scan flop's area, before taps and repair) each floorplan started at
 53.8% to 54.2%.
 
 Records:
@@ -132,4 +152,5 @@ Records:
 * ``review_draws.rst``: review draws of DRC windows and mutants on run AA, and the stronger bench of run AB.
 * ``power_sram_gates.rst``: runs AC to AE, the SRAM clock gates of release 1.1 and their power.
 * ``eco1.rst``: runs AF and AG, the functional ECO of release 1.2 on release 1.1's layout, and its sign-off.
+* ``revision_2_0.rst``: runs AH to AN, release 2.0 with the abort cause in the RTL, spare cells and the hold margin.
 

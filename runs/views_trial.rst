@@ -78,3 +78,34 @@ the trial gave:
 The ECO touched no port path, so every figure is within 0.1 ps of release 1.1's. ``make views views-trial
 RELEASE=1.1`` still builds and tries release 1.1's set from the flow's layout, and on the working build gave the
 figures above for release 1.1.
+
+Release 2.0
+-----------
+
+``make views views-trial`` ran on release 2.0's layout (run AN, the clean-checkout ``make signoff`` of commit
+06474f5) in about 40 seconds. The abstract check passed every item as above (220 signal pins, 20 straps of each
+supply, obstructions on M1 to M8 over the die and the keep-out), and the trial met every stream's budget at every
+corner:
+
+::
+
+    Views: slow model written, mean clock arrival 275.7 ps, SRAM on port paths: none
+    Views: typical model written, mean clock arrival 204.8 ps, SRAM on port paths: none
+    Views: fast model written, mean clock arrival 165.4 ps, SRAM on port paths: none
+    Trial: slow view, clock 941 ps, registers outside at the mean clock arrival of 275.7 ps, SRAM on port paths: none
+    Trial: gram_tdata[0]   setup               -49.6      376 input        295.9      103.1
+    Trial: prior_tdata[21] setup               -36.1      518 input        140.5      110.1
+    Trial: dmap_tdata[35]  clock-to-output     599.7      423 output       152.2      210.2
+    Trial: typical view, clock 941 ps, registers outside at the mean clock arrival of 204.8 ps, SRAM on port paths: none
+    Trial: gram_tdata[0]   setup               -52.5      376 input        373.7       67.5
+    Trial: prior_tdata[21] setup               -44.4      518 input        223.6       74.9
+    Trial: dmap_tdata[47]  clock-to-output     430.2      423 output       254.4      146.9
+    Trial: fast view, clock 941 ps, registers outside at the mean clock arrival of 165.4 ps, SRAM on port paths: none
+    Trial: gram_tdata[0]   setup               -50.6      376 input        413.2       44.4
+    Trial: prior_tdata[21] setup               -47.5      518 input        268.3       49.8
+    Trial: dmap_tdata[48]  clock-to-output     338.8      423 output       308.3      100.6
+    Trial: dmap_tdata[35] clock-to-output 330.5 ps fast against 599.7 ps slow: pass
+
+The slow clock-to-output of ``dmap_tdata`` rose from 570.4 to 599.7 ps against release 1.1, and its setup slack at
+the top fell from 183.7 to 152.2 ps. The pins are release 1.2's, so an integrator's routes to them stand. The trial
+reads the abstract but routes nothing to it; pin access at a top level was not tried.
