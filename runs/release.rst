@@ -1,6 +1,38 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+The release run ``signoff run signoff/cgeq.toml --release -j 8`` ran on run AN's layout (the clean-checkout
+``make signoff`` of commit 06474f5, in its own checkout and build folder), with the checkout brought to commit
+2149d02, whose later commits change no file that the flow reads. runs/signoff.csv held run AN's record, and
+signoff/pending held the project's own row for the eco1 mapping, which sign-off takes beside its checks. It ran
+beside run AN's power check and two DRC draws, took 45 minutes and passed every check, the frozen floorplan, the
+hold goals and the record included:
+
+::
+
+    PASS  bench        15 of 15 items passed, 225 s
+    PASS  frozen       5 of 5 items passed, 285 s
+    PASS  equiv        6 of 6 items passed, 321 s
+    PASS  lvs          7 of 7 items passed, 645 s
+    PASS  clocks       10 of 10 items passed, 1173 s
+    PASS  power        3 of 3 items passed, 1460 s
+    PASS  gatesim      24 of 24 items passed, 2270 s
+    PASS  rtl          7 of 7 items passed, 2274 s
+    PASS  ir           2 of 2 items passed, 2292 s
+    PASS  drc          3 of 3 items passed, 2581 s
+            note: the deck ran on 69 of the die's 345 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 2669 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cgeq: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Two more DRC draws on the same layout, ``signoff run signoff/cgeq.toml --only drc --seed 2`` and ``--seed 3``,
+passed with no marker beyond the rules that stock blocks also break (34,647 and 33,682 such markers, not judged).
+Windows can repeat between draws, so the die may still not be covered.
+
 Release 1.2
 -----------
 

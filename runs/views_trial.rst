@@ -75,7 +75,7 @@ the trial gave:
     Trial: dmap_tdata[54]  clock-to-output     323.5      423 output       326.3       91.6
     Trial: dmap_tdata[54] clock-to-output 323.5 ps fast against 570.4 ps slow: pass
 
-The ECO touched no port path, so every figure is within 0.1 ps of release 1.1's. ``make views views-trial
+The ECO touched no port path, so every figure is within 0.1 ps of release 1.1's. At commit 010ed0c, ``make views views-trial
 RELEASE=1.1`` still builds and tries release 1.1's set from the flow's layout, and on the working build gave the
 figures above for release 1.1.
 
