@@ -282,3 +282,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Header mask ECO on release 2.0
+ECO2_SRC ?= build/eco2/src
+include eco/eco2/flow.mk
