@@ -1,0 +1,54 @@
+include = "signoff/cgeq.limits.toml"
+design = "eco/eco2/design.json"
+
+[files]
+synth = "build/eco2/synth/cgeq.v"
+def = "build/eco2/final.def"
+gds = "build/eco2/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM macros and their models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Resets in each cycle around a pair start, with traffic before and an access right after
+# The patched bench reads the patched cases, whose headers carry MASK.
+[[extra_bench]]
+top = "cgeq_reset_window_tb"
+files = ["build/eco2/src/tb/cgeq_reset_window_tb.sv"]
+plusargs = ["+case_dir=build/eco2/src/tests/cases"]
+
+# Hold at FF in both modes, with room for flat timing at the cluster (specification, section Hold margin)
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.015
+
+# The spare cells need no [[allow]] entry: structure finds no constant output, unread input or undriven net in them,
+# and an entry that matches no finding fails the check.
+
+# Release 2.0's routed layout, which the ECO edits in place
+# [frozen] table of the layout ECO
