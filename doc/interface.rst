@@ -153,7 +153,11 @@ Bits         Field     Meaning
 47:46        PASS      pass, 0 to 2
 45:40        SC        subcarrier, 0 to 12 * RBS - 1
 39:32        DROPS     packets dropped on either input since reset, saturating at 255
+31:24        MASK      MASK of the batch's configuration packet, bit k for user k, in result and abort packets
+                       alike (from release 2.1)
 ============ ========= =======================================================================================
+
+Bits 23 to 0 of the header are reserved and zero.
 
 Data beats 0 to 3 carry the solution z in the layout of a matched-filter subcarrier (data beat j carries users 2j
 and 2j+1). Data beats 4 and 5 carry the gain estimates, data beat ``4 + j`` users ``4j`` to ``4j + 3``, user
@@ -188,6 +192,42 @@ result. Each slot keeps its own cause, so when both slots abort, each abort pack
 Release 1.1 of the block sends 0 in bits 58:57 of every packet, abort packets included. CAUSE is sent from
 release 1.2 on: release 1.2 carries it as a change to release 1.1's layout, and release 2.0 in its RTL, with the
 same behaviour.
+
+Active-user mask
+~~~~~~~~~~~~~~~~
+
+The demapper sees no configuration packet, and an inactive user's zero symbol and zero gain look the same as those
+of an active user whose estimate happens to be zero. Every output header therefore carries the MASK of its batch in
+bits 31:24, so that you can tell the two apart from the output stream alone, without a side channel. The field is
+taken from the slot's copy of MASK, which the configuration packet writes when it opens the slot and which nothing
+else changes until the next configuration opens the same slot.
+
+================================================== ==============================================================
+Case                                               Bits 31:24 of the headers
+================================================== ==============================================================
+results of a batch                                 the batch's MASK in every result header of every pass
+abort while loading (CAUSE 0 or 1)                 the MASK of the aborted batch
+abort while waiting for priors (CAUSE 2 or 3)      the MASK of the aborted batch, as in its results before the
+                                                   abort
+batch with MASK 8'h00                              8'h00. Every z and gain is zero, and only the header says that no
+                                                   user is active.
+batch with MASK 8'hFF                              8'hFF
+both slots in flight with different masks          each header carries the MASK of its own slot's batch, however
+                                                   the two slots' passes and abort packets interleave
+new batch in a slot after an abort                 the new batch's MASK alone. The slot frees only when its abort
+                                                   packet has left on ``dmap_tdata``, and only then can the next
+                                                   configuration write the slot's MASK.
+new batch in a slot after a reset                  the new batch's MASK alone. A reset keeps the slots' MASK
+                                                   registers, but no header reads them until a configuration after
+                                                   the reset has written them again.
+================================================== ==============================================================
+
+No header of a batch therefore carries a bit of the mask of a batch that ran, aborted or was cut by a reset before
+it in the same slot.
+
+Releases up to 2.0 send zero in bits 31:24 of every output packet. MASK is sent from release 2.1 on, which carries it
+as a change to release 2.0's layout. Every other behaviour of release 2.1 is that of release 2.0, including the
+throughput of 96 cycles for each subcarrier and pass.
 
 Order and timing
 ----------------
@@ -318,8 +358,8 @@ one clock and one reset, so there is no reset of one domain alone.
 
 An abort that meets a reset follows the same rules. A slot that aborts in cycle 1 of the pulse or later sends no
 abort packet, even where the packet has entered the output buffer, because the buffer is emptied before the packet
-can be offered. An abort packet offered on ``dmap_tdata`` in cycles 1 to 3 of the pulse carries its CAUSE and is
-lost if it is not taken by cycle 3, like any beat. The cause of each slot is not reset. It is written in every cycle
+can be offered. An abort packet offered on ``dmap_tdata`` in cycles 1 to 3 of the pulse carries its CAUSE and MASK and
+is lost if it is not taken by cycle 3, like any beat. The cause of each slot is not reset. It is written in every cycle
 in which the slot loads or waits, so an abort packet after a reset carries the cause of its own abort.
 
 ``rst_n`` must be held low for at least 8 cycles. Four of them cover the three reset registers and a first
