@@ -200,21 +200,24 @@ views-trial: views
 	        flow/views_trial.tcl 2>&1 | grep -v '^\[INFO' | tee $(LOGS)/views.trial.$$corner.log || exit 1; \
 	done
 
-# Whole sign-off from a clean build
-# The project's checks run in the background while sign-off judges the layout, and run also when sign-off fails.
+# Whole sign-off from a clean build: release 2.0 and its ECO eco2
+# The project's checks run in the background while sign-off judges the layouts, and run also when sign-off fails.
 # Any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD) build/checks
+	rm -rf $(BUILD) $(ECO2_BUILD) build/checks build/checks-eco2
 	$(MAKE) final
+	$(MAKE) eco2
 	@mkdir -p build/checks
 	{ status=0; \
 	  $(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) reset-window || status=1; \
+	  $(MAKE) own-checks-eco2 || status=1; \
 	  echo $$status > build/checks/all.status; } > build/checks/all.log 2>&1 & \
 	checks=$$!; status=0; \
 	signoff run signoff/cgeq.toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	signoff run signoff/cgeq_eco2.toml $(SIGNOFF_FLAGS) --out build/signoff/eco2 || status=1; \
 	echo "signoff: waiting for the project's checks (build/checks/all.log)"; \
 	wait $$checks; cat build/checks/all.log; \
 	[ "$$(cat build/checks/all.status 2>/dev/null)" = 0 ] || { echo "signoff: a project check failed"; status=1; }; \
@@ -284,5 +287,6 @@ clean-flow:
 FORCE:
 
 # Header mask ECO on release 2.0
-ECO2_SRC ?= build/eco2/src
+include eco/eco2/src.mk
 include eco/eco2/flow.mk
+include eco/eco2/checks.mk

@@ -23,6 +23,8 @@ function-checks:
 # Run the reset-window bench on an RTL
 # It also runs under sign-off as an extra bench, which only the coverage and mutant checks run.
 RESET_WINDOW_RTL ?= rtl
+RESET_WINDOW_BENCH ?= tb/cgeq_reset_window_tb.sv
+RESET_WINDOW_ARGS ?=
 RESET_WINDOW_DIR ?= build/checks/reset_window
 .PHONY: reset-window
 reset-window:
@@ -31,7 +33,8 @@ reset-window:
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
 	    -O1 --top-module cgeq_reset_window_tb -Mdir $(RESET_WINDOW_DIR)/obj -o bench scripts/clock_gate_cell.sv \
 	    $(sort $(wildcard rtl/macros/*.sv)) $$(ls $(RESET_WINDOW_RTL)/*_pkg.sv) \
-	    $$(ls $(RESET_WINDOW_RTL)/*.sv | grep -v '_pkg\.sv$$') tb/cgeq_reset_window_tb.sv \
+	    $$(ls $(RESET_WINDOW_RTL)/*.sv | grep -v '_pkg\.sv$$') $(RESET_WINDOW_BENCH) \
 	    > $(RESET_WINDOW_DIR)/build.log 2>&1 || { tail -20 $(RESET_WINDOW_DIR)/build.log; exit 1; }
-	$(RESET_WINDOW_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+1 2>&1 | tee $(RESET_WINDOW_DIR)/run.log
+	$(RESET_WINDOW_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+1 $(RESET_WINDOW_ARGS) 2>&1 \
+	    | tee $(RESET_WINDOW_DIR)/run.log
 	@grep -q '^BENCH PASS' $(RESET_WINDOW_DIR)/run.log || { echo "reset-window: no BENCH PASS"; exit 1; }

@@ -51,4 +51,33 @@ min = 0.015
 # and an entry that matches no finding fails the check.
 
 # Release 2.0's routed layout, which the ECO edits in place
-# [frozen] table of the layout ECO
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "outline", "pins", "pin_order", "placement", "base_layers", "clock_tree"]
+layers = ["M7", "V6", "V7", "M8", "V8", "M9"]
+reason = """\
+The change is made in metal on spare cells of release 2.0, so every cell, its place and the clock tree stay as they \
+are. Only the nets whose pins change are routed again, on M2 to M6 and reaching the pins through V1 with its M1 \
+pads, and every other wire is kept, so M7 to M9 and the vias between them keep release 2.0's masks."""
+
+# Targets of the ECO plan
+# No cell is added, removed, resized or moved, and the rerouted nets are those of the plan's list.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 129
