@@ -13,6 +13,9 @@ CHECKS_SRAM_MODELS ?= $(sort $(wildcard rtl/macros/*.sv))
 CHECK_SOURCE_ENV = CHECK_BENCH='$(CHECKS_BENCH)' CHECK_CASES='$(CHECKS_CASES)' \
     CHECK_SRAM_MODELS='$(CHECKS_SRAM_MODELS)'
 
+# Spare cells that a metal-only change has used, one a line, none for a release
+CHECKS_SPARE_USED ?=
+
 # Chain lengths that the layout must have, chain 0 first, those of the specification unless given
 CHECKS_CHAIN_LENGTHS ?= 1857 1857 1855 1855 1855 1855 1855 1855
 
@@ -63,7 +66,8 @@ xprop-bench:
 
 # The flow's stage target is spare-cells, so the check takes another name.
 check-spare-cells:
-	$(call run_check,spare_cells,10m,env CHECK_DEF=$(CHECKS_DEF) openroad -exit scripts/spare_cells.tcl)
+	$(call run_check,spare_cells,10m,env CHECK_DEF=$(CHECKS_DEF) SPARE_USED=$(CHECKS_SPARE_USED) \
+	    openroad -exit scripts/spare_cells.tcl)
 
 vt-mix:
 	$(call run_check,vt_mix,5m,tclsh scripts/vt_mix.tcl $(CHECKS_DEF))

@@ -8,6 +8,8 @@ if {[info exists env(CHECK_DEF)] && $env(CHECK_DEF) ne ""} {
 } else {
     set layout build/flow/final.def
 }
+set used_list [expr {[info exists env(SPARE_USED)] ? $env(SPARE_USED) : ""}]
+set items [expr {$used_list eq "" ? 8 : 9}]
 set failed {}
 
 proc verdict {name ok {detail ""}} {
@@ -36,6 +38,61 @@ proc sample {items {count 3}} {
     return $text
 }
 
+# Farthest point from its nearest site, Manhattan
+# Points are binned, and a bin is searched only if its corners can lie farther than the worst point found so far.
+proc farthest {points sites bin} {
+    set bins {}
+    foreach {name x y} $points {
+        dict lappend bins "[expr {int($x / $bin)}] [expr {int($y / $bin)}]" $name $x $y
+    }
+
+    # Bound each bin by its nearest site's distance to the bin's far corner
+    set order {}
+    foreach key [dict keys $bins] {
+        lassign $key i j
+        set x0 [expr {$i * $bin}]
+        set y0 [expr {$j * $bin}]
+        set x1 [expr {$x0 + $bin}]
+        set y1 [expr {$y0 + $bin}]
+        set bound 1e18
+        foreach {sx sy} $sites {
+            set far [expr {max(abs($sx - $x0), abs($sx - $x1)) + max(abs($sy - $y0), abs($sy - $y1))}]
+            if {$far < $bound} {
+                set bound $far
+            }
+        }
+        lappend order [list $bound $key $x0 $y0 $x1 $y1]
+    }
+
+    # Search the bins, farthest bound first
+    set worst -1.0
+    set worst_name ""
+    foreach entry [lsort -real -decreasing -index 0 $order] {
+        lassign $entry bound key x0 y0 x1 y1
+        if {$bound <= $worst} break
+        set near {}
+        foreach {sx sy} $sites {
+            if {max($x0 - $sx, 0, $sx - $x1) + max($y0 - $sy, 0, $sy - $y1) <= $bound} {
+                lappend near $sx $sy
+            }
+        }
+        foreach {name x y} [dict get $bins $key] {
+            set best 1e18
+            foreach {sx sy} $near {
+                set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+                if {$distance < $best} {
+                    set best $distance
+                }
+            }
+            if {$best > $worst} {
+                set worst $best
+                set worst_name $name
+            }
+        }
+    }
+    list $worst $worst_name
+}
+
 proc overlaps {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -60,10 +117,55 @@ proc is_input {iterm} {
     expr {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}}
 }
 
+# Group of the tie cell that alone drives a net, or nothing
+proc tie_group {net} {
+    set drivers [lmap other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        $other getInst
+    }]
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+        return ""
+    }
+    set driver [[lindex $drivers 0] getName]
+    if {![dict exists $::tie_of $driver]} {
+        return ""
+    }
+    dict get $::group_of $driver
+}
+
+proc is_used {name} {
+    dict exists $::used $name
+}
+
 # Read the settings and the layout
 puts "spare_cells: settings $settings, layout $layout"
 if {![file readable $layout]} {
     finish 0 "missing layout $layout"
+}
+
+# Read the used spare cells
+set listed {}
+set unreadable {}
+if {$used_list ne ""} {
+    puts "spare_cells: used spare cells from $used_list"
+    if {![file isfile $used_list] || ![file readable $used_list]} {
+        finish 0 "missing list of used spare cells $used_list"
+    }
+    set channel [open $used_list]
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        set text [string trim $line]
+        if {$text eq "" || [string index $text 0] eq "#"} continue
+        set name [lindex [regexp -inline {^\S+} $text] 0]
+        if {![regexp {^[A-Za-z_][A-Za-z0-9_.\[\]/\\]*$} $name]} {
+            lappend unreadable "line $number '$text' unreadable"
+            continue
+        }
+        dict lappend listed $name $number
+    }
+    close $channel
+    puts "spare_cells: [dict size $listed] cells listed, [llength $unreadable] lines unreadable"
 }
 if {[catch {
     source $settings
@@ -168,6 +270,75 @@ verdict groups [expr {[dict size $groups] > 0 && ![llength $wrong]}] \
     "[dict size $groups] groups of $group_size cells ([expr {$group_size - $ties}] from spare_mix, $ties ties\
     for $inputs inputs); faults [sample $wrong]"
 
+# Check the used spare cells
+set used {}
+if {$used_list ne ""} {
+    set wrong $unreadable
+    foreach {name numbers} $listed {
+        if {[llength $numbers] > 1} {
+            lappend wrong "$name on lines [join $numbers {, }]"
+        }
+        if {![dict exists $group_of $name] || [dict exists $tie_of $name]} {
+            lappend wrong "$name on line [lindex $numbers 0] is not a spare cell"
+            continue
+        }
+        dict set used $name 1
+    }
+    foreach name [dict keys $used] {
+        set inst [$block findInst $name]
+        set group [dict get $group_of $name]
+
+        # Check its place within its group
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend wrong "$name [$inst getPlacementStatus]"
+        }
+        lassign [box_of $inst] x0 y0 x1 y1
+        set box {}
+        foreach other [dict get $groups $group] {
+            if {$other eq $inst} continue
+            lassign [box_of $other] ox0 oy0 ox1 oy1
+            if {![llength $box]} {
+                set box [list $ox0 $oy0 $ox1 $oy1]
+            }
+            lassign $box bx0 by0 bx1 by1
+            set box [list [expr {min($bx0, $ox0)}] [expr {min($by0, $oy0)}] [expr {max($bx1, $ox1)}] \
+                [expr {max($by1, $oy1)}]]
+        }
+        lassign $box bx0 by0 bx1 by1
+        set width [expr {$x1 - $x0}]
+        set height [expr {$y1 - $y0}]
+        if {$x0 < $bx0 - $width || $y0 < $by0 - $height || $x1 > $bx1 + $width || $y1 > $by1 + $height} {
+            lappend wrong [format "%s off its group, at (%.2f, %.2f)" $name [to_um $x0] [to_um $y0]]
+        }
+
+        # Find its inputs off the ties and its loads
+        set untied 0
+        set driving 0
+        foreach iterm [signal_iterms $inst] {
+            set pin "$name/[[$iterm getMTerm] getName]"
+            set net [$iterm getNet]
+            if {[is_input $iterm]} {
+                if {$net eq "NULL"} {
+                    lappend wrong "$pin open"
+                } elseif {[tie_group $net] ne $group} {
+                    incr untied
+                }
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL" \
+                && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                incr driving
+            }
+        }
+        if {!$untied} {
+            lappend wrong "$name still tied"
+        }
+        if {!$driving} {
+            lappend wrong "$name output open"
+        }
+    }
+    verdict used [expr {![llength $wrong]}] "[dict size $used] of [dict size $listed] listed cells are spare cells,\
+        judged placed, fixed, in their groups, driving a load and off their tie nets; faults [sample $wrong]"
+}
+
 # Share of the standard-cell area
 set spare_area 0.0
 set cell_area 0.0
@@ -191,7 +362,7 @@ set wrong {}
 set tied 0
 foreach {group insts} $groups {
     foreach inst $insts {
-        if {[dict exists $tie_of [$inst getName]]} continue
+        if {[dict exists $tie_of [$inst getName]] || [is_used [$inst getName]]} continue
         foreach iterm [signal_iterms $inst] {
             if {![is_input $iterm]} continue
             set pin "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -200,16 +371,7 @@ foreach {group insts} $groups {
                 lappend wrong "$pin open"
                 continue
             }
-            set drivers [lmap other [$net getITerms] {
-                if {![$other isOutputSignal]} continue
-                $other getInst
-            }]
-            set ok [expr {[llength $drivers] == 1 && ![llength [$net getBTerms]]}]
-            if {$ok} {
-                set driver [[lindex $drivers 0] getName]
-                set ok [expr {[dict exists $tie_of $driver] && [dict get $group_of $driver] eq $group}]
-            }
-            if {$ok} {
+            if {[tie_group $net] eq $group} {
                 incr tied
             } else {
                 lappend wrong "$pin on [$net getName]"
@@ -249,7 +411,7 @@ verdict ties [expr {![llength $wrong]}] "$tied inputs on their group's tie nets,
 set wrong {}
 set outputs 0
 foreach name [dict keys $group_of] {
-    if {[dict exists $tie_of $name]} continue
+    if {[dict exists $tie_of $name] || [is_used $name]} continue
     foreach iterm [signal_iterms [$block findInst $name]] {
         if {![$iterm isOutputSignal]} continue
         incr outputs
@@ -262,18 +424,21 @@ foreach name [dict keys $group_of] {
 verdict open_outputs [expr {![llength $wrong]}] "$outputs outputs, [sample $wrong] with a load"
 
 # Nets shared with the design
+# A used cell counts as one of the design's, except on its group's tie nets, which the ties item judges.
 set shared {}
 set nets {}
 foreach inst [$block getInsts] {
-    if {![string match "${spare_prefix}*" [$inst getName]]} continue
+    if {![string match "${spare_prefix}*" [$inst getName]] || [is_used [$inst getName]]} continue
     foreach iterm [signal_iterms $inst] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
         dict set nets [$net getName] 1
+        set tie_net [expr {[tie_group $net] ne ""}]
         set outside {}
         foreach other [$net getITerms] {
-            if {![string match "${spare_prefix}*" [[$other getInst] getName]]} {
-                lappend outside [[$other getInst] getName]/[[$other getMTerm] getName]
+            set other_name [[$other getInst] getName]
+            if {![string match "${spare_prefix}*" $other_name] || ([is_used $other_name] && !$tie_net)} {
+                lappend outside $other_name/[[$other getMTerm] getName]
             }
         }
         foreach bterm [$net getBTerms] {
@@ -335,7 +500,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         }
         dict set seen [$object getName] 1
         incr length
-        if {[string match "${spare_prefix}*" [$object getName]]} {
+        if {[string match "${spare_prefix}*" [$object getName]] && ![is_used [$object getName]]} {
             lappend chained [$object getName]
         }
         set output [$object findITerm QN]
@@ -427,20 +592,47 @@ foreach {group insts} $groups {
 verdict clear [expr {![llength $wrong]}] "[dict size $groups] group boxes against [llength $blocked] blocked areas\
     and the core less $spare_port_band um; faults [sample $wrong 5]"
 
+# Centres of the unused cells of each group
+# A group whose cells other than its ties are all used offers nothing and has no centre.
+if {[dict size $used]} {
+    set centres {}
+    foreach {group insts} $groups {
+        set sx 0.0
+        set sy 0.0
+        set count 0
+        set offers 0
+        foreach inst $insts {
+            if {[is_used [$inst getName]]} continue
+            lassign [box_of $inst] x0 y0 x1 y1
+            set sx [expr {$sx + ($x0 + $x1) / 2.0}]
+            set sy [expr {$sy + ($y0 + $y1) / 2.0}]
+            incr count
+            if {![dict exists $tie_of [$inst getName]]} {
+                set offers 1
+            }
+        }
+        if {$offers} {
+            dict set centres $group [list [expr {$sx / $count}] [expr {$sy / $count}]]
+        }
+    }
+}
+
 # Distance of each cell to the nearest group
 set reach [expr {$spare_reach * $unit}]
 set worst -1.0
 set worst_name ""
 set design_cells 0
+set points {}
 set centre_list [dict values $centres]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(FILLER|TAPCELL)} [$master getName]]} continue
-    if {[string match "${spare_prefix}*" [$inst getName]]} continue
+    if {[string match "${spare_prefix}*" [$inst getName]] && ![is_used [$inst getName]]} continue
     incr design_cells
     lassign [box_of $inst] x0 y0 x1 y1
     set cx [expr {($x0 + $x1) / 2.0}]
     set cy [expr {($y0 + $y1) / 2.0}]
+    lappend points [$inst getName] $cx $cy
     set best 1e18
     foreach centre $centre_list {
         set distance [expr {abs($cx - [lindex $centre 0]) + abs($cy - [lindex $centre 1])}]
@@ -457,6 +649,35 @@ verdict coverage [expr {$design_cells > 0 && $worst >= 0 && $worst <= $reach}] [
     "%d cells, farthest %s at %.2f um from a group centre (reach %.1f um)" $design_cells $worst_name \
     [to_um $worst] $spare_reach]
 
+# Reach of each kind's unused cells
+# This is reported and not judged: the coverage item above is the rule.
+set sites {}
+foreach name [dict keys $group_of] {
+    if {[dict exists $tie_of $name] || [is_used $name]} continue
+    set inst [$block findInst $name]
+    lassign [box_of $inst] x0 y0 x1 y1
+    dict lappend sites [[$inst getMaster] getName] [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+}
+set reaching {}
+set kinds [dict keys $mix]
+foreach master $kinds {
+    if {$master eq $spare_tie} continue
+    set unused [expr {[dict exists $sites $master] ? [llength [dict get $sites $master]] / 2 : 0}]
+    if {!$unused} {
+        puts [format "kind %-22s %4d unused, beyond reach" $master 0]
+        continue
+    }
+    lassign [farthest $points [dict get $sites $master] [expr {5.0 * $unit}]] distance name
+    set within [expr {$distance <= $reach}]
+    if {$within} {
+        lappend reaching [regsub {_ASAP7_75t_\w+$} $master {}]
+    }
+    puts [format "kind %-22s %4d unused, farthest %s at %.2f um, %s" $master $unused $name [to_um $distance] \
+        [expr {$within ? "within reach" : "beyond reach"}]]
+}
+puts "spare_cells: [llength $reaching] of [expr {[llength $kinds] - 1}] kinds within $spare_reach um of every cell\
+    ([join $reaching {, }])"
+
 } message options]
 if {$status} {
     puts [dict get $options -errorinfo]
@@ -464,7 +685,11 @@ if {$status} {
 }
 
 if {[llength $failed]} {
-    finish 0 "[join $failed {, }] failed ([llength $failed] of 8 items)"
+    finish 0 "[join $failed {, }] failed ([llength $failed] of $items items)"
 }
-finish 1 [format "%d groups of %d cells, %.2f%% of the standard-cell area, farthest cell %.1f um from a group" \
-    [dict size $groups] $group_size $share [to_um $worst]]
+set figure [format "%d groups of %d cells" [dict size $groups] $group_size]
+if {$used_list ne ""} {
+    append figure ", [dict size $used] used"
+}
+finish 1 [format "%s, %.2f%% of the standard-cell area, farthest cell %.1f um from a group" $figure $share \
+    [to_um $worst]]
