@@ -43,7 +43,7 @@ proc sample {items {count 3}} {
 proc farthest {points sites bin} {
     set bins {}
     foreach {name x y} $points {
-        dict lappend bins "[expr {int($x / $bin)}] [expr {int($y / $bin)}]" $name $x $y
+        dict lappend bins "[expr {int(floor($x / $bin))}] [expr {int(floor($y / $bin))}]" $name $x $y
     }
 
     # Bound each bin by its nearest site's distance to the bin's far corner
