@@ -20,7 +20,7 @@ own-checks-eco2: eco2-src
 	$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(ECO2_CHECKS_DIR) \
 	    CHECKS_DEF=$(ECO2_BUILD)/final.def CHECKS_SPEF=$(ECO2_BUILD)/final.spef \
 	    CHECKS_RTL="$(ECO2_CHECKS_RTL)" CHECKS_BENCH=$(ECO2_SRC)/tb/cgeq_tb.sv \
-	    CHECKS_CASES=$(ECO2_SRC)/tests/cases SPARE_USED=$(ECO2_BUILD)/spare_used.txt || status=1; \
+	    CHECKS_CASES=$(ECO2_SRC)/tests/cases CHECKS_SPARE_USED=$(ECO2_BUILD)/spare_used.txt || status=1; \
 	$(MAKE) --no-print-directory reset-window RESET_WINDOW_RTL=$(ECO2_SRC)/rtl \
 	    RESET_WINDOW_BENCH=$(ECO2_SRC)/tb/cgeq_reset_window_tb.sv RESET_WINDOW_ARGS=+case_dir=$(ECO2_SRC)/tests/cases \
 	    RESET_WINDOW_DIR=$(ECO2_CHECKS_DIR)/reset_window || status=1; \

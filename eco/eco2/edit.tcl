@@ -60,6 +60,31 @@ proc driver_of {net} {
     error "eco2: [$net getName] has no driver"
 }
 
+# Highest routing level of a net's wires, 0 for a net without wires
+proc wire_level {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set level 0
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        set level [expr {max($level, [$layer getRoutingLevel])}]
+    }
+    return $level
+}
+
 proc register_qn {name} {
     pin_net [find_inst $name] QN
 }
@@ -112,6 +137,7 @@ proc inverter_on {net point} {
 
 # Release 2.0 registers that the change reads
 # Scan flops give QN only, so a register label stands for the complement unless it ends in _true.
+set held_level 6
 set slot_mask {u_sequencer.g_slot[%d].mask[%d]$_DFF_P_}
 set result_mask {u_scalar.result_mask[%d]$_DFF_P_}
 set entry {u_output.stored_entry[%d]$_DFF_P_}
@@ -131,7 +157,27 @@ for {set k 0} {$k < 8} {incr k} {
     foreach slot {0 1} {
         dict set nets slot${slot}_mask_n$k [register_qn [format $slot_mask $slot $k]]
     }
-    dict set nets result_mask_n$k [register_qn [format $result_mask $k]]
+    # Read a result mask bit where its wires stay below M6, so that M6 keeps its mask
+    set qn [register_qn [format $result_mask $k]]
+    if {[wire_level $qn] < $held_level} {
+        dict set nets result_mask_n$k $qn
+    } else {
+        set best ""
+        foreach iterm [$qn getITerms] {
+            set inst [$iterm getInst]
+            if {![string match INV* [[$inst getMaster] getName]] || [$iterm isOutputSignal]} continue
+            set out [pin_net $inst Y]
+            if {[wire_level $out] >= $held_level} continue
+            if {$best eq "" || [llength [$out getITerms]] < [llength [$best getITerms]]} {
+                set best $out
+            }
+        }
+        if {$best eq ""} {
+            error "eco2: result mask bit $k runs on M6 and has no inverter below it"
+        }
+        dict set nets result_mask_true$k $best
+        puts "eco2: result mask bit $k is read from [$best getName], since its register output runs on M6"
+    }
     set flop [find_inst [format $entry [expr {24 + $k}]]]
     dict set targets $k $flop
     dict set nets entry$k [pin_net $flop D]
@@ -152,7 +198,7 @@ dict for {label net} $nets {
     puts "eco2: $label is [$net getName]"
 }
 dict for {k cells} $bypassed {
-    puts "eco2: entry bit [expr {24 + $k}] is taken ahead of $cells, which keep their inputs and lose their load"
+    puts "eco2: entry bit [expr {24 + $k}] is taken ahead of $cells, which keeps its input and loses its load"
 }
 
 # Time release 2.0 at the entry flops
@@ -183,31 +229,43 @@ foreach item [lsort -real -index 1 $release_slack] {
 # A label names a release 2.0 net above or a new net. abort_mask is the aborting slot's mask (pending[0] set means
 # slot 0 aborts), buffered for its run to the output unit. abort_header holds in the beat of an abort and result_header in the header beat of a result, both
 # only when no gain beat is written. The merge gate passes the old data beat unchanged and adds the mask in a
-# header beat, where the old value is zero.
+# header beat, where the old value is zero. An OAI21 or OAI22 whose other inputs stay tied low serves as a merge
+# NAND2, so that the groups next to the entry flops hold more bits. The relays repeat the long runs from the
+# sequencer and from the writer's decode to the output unit.
 set gates {}
 lappend gates pending {invx4 invx1} {pending 0} {A pending_n Y pending}
 lappend gates pending_n_copy {invx1 invx4} {pending 0} {A pending Y pending_n_copy}
 for {set k 0} {$k < 8} {incr k} {
-    lappend gates abort_mask_n$k aoi22x1 [list mask $k] \
-        [list A1 pending A2 slot0_mask_n$k B1 pending_n_copy B2 slot1_mask_n$k Y abort_mask_n$k]
-    lappend gates abort_mask$k {bufx4 bufx2} [list mask $k] [list A abort_mask_n$k Y abort_mask$k]
+    lappend gates abort_select$k aoi22x1 [list mask $k] \
+        [list A1 pending A2 slot0_mask_n$k B1 pending_n_copy B2 slot1_mask_n$k Y abort_select$k]
+    lappend gates abort_mask$k {bufx4 bufx2} [list mask $k] [list A abort_select$k Y abort_mask$k]
+    lappend gates abort_mask_far$k {bufx4 bufx2} [list mask_relay $k] [list A abort_mask$k Y abort_mask_far$k]
 }
 lappend gates {*}{
     valid_n         invx1   {decode 0} {A result_valid Y valid_n}
     writer_valid    nand2x1 {decode 0} {A valid_n B active_n Y writer_valid}
     first_beat      ao31x2  {decode 0} {A1 count0_n A2 count1_n A3 count2_n B result_valid Y first_beat}
     first_beat_n    nand2x1 {decode 0} {A writer_valid B first_beat Y first_beat_n}
-    result_header   nor2x1  {header 0} {A gain B first_beat_n Y result_header}
-    abort_header    nor2x1  {header 0} {A gain B writer_valid Y abort_header}
+    writer_valid_far {bufx4 bufx2} {relay 0} {A writer_valid Y writer_valid_far}
+    first_beat_n_far {bufx4 bufx2} {relay 0} {A first_beat_n Y first_beat_n_far}
+    result_header   nor2x1  {header 0} {A gain B first_beat_n_far Y result_header}
+    abort_header    nor2x1  {header 0} {A gain B writer_valid_far Y abort_header}
 }
 foreach k $bit_order {
-    lappend gates result_mask$k {invx4 invx1} [list result $k] [list A result_mask_n$k Y result_mask$k]
-    lappend gates header_mask_n$k aoi22x1 [list bit $k] \
-        [list A1 abort_header A2 abort_mask$k B1 result_header B2 result_mask$k Y header_mask_n$k]
-    if {![dict exists $nets entry_n$k]} {
-        lappend gates entry_n$k {invx1 invx4} [list old $k] [list A entry$k Y entry_n$k]
+    if {[dict exists $nets result_mask_n$k]} {
+        lappend gates result_mask$k {invx4 invx1} [list result $k] [list A result_mask_n$k Y result_mask$k]
+    } else {
+        lappend gates result_mask$k {bufx4 bufx2} [list result $k] [list A result_mask_true$k Y result_mask$k]
     }
-    lappend gates merge$k nand2x1 [list bit $k] [list A entry_n$k B header_mask_n$k Y next_entry$k]
+    lappend gates header_mask_n$k aoi22x1 [list header_mask $k] \
+        [list A1 abort_header A2 abort_mask_far$k B1 result_header B2 result_mask$k Y header_mask_n$k]
+    if {![dict exists $nets entry_n$k]} {
+        lappend gates entry_n$k {invx1 invx4} [list bit $k] [list A entry$k Y entry_n$k]
+    }
+    lappend gates merge$k {nand2x1 oai21x1 oai22x1} [list bit $k] [list \
+        nand2x1 [list A entry_n$k B header_mask_n$k Y next_entry$k] \
+        oai21x1 [list A1 entry_n$k B header_mask_n$k Y next_entry$k] \
+        oai22x1 [list A1 entry_n$k B1 header_mask_n$k Y next_entry$k]]
 }
 set net_prefix eco2_
 
@@ -234,18 +292,30 @@ dict for {group points} $members {
 }
 puts "eco2: [dict size $group_centre] spare groups"
 
-# Anchors: the registers that a gate reads, the gate that drove an entry flop, or the midpoint between the two
+# Anchors: the points that a set of gates joins, whose summed distance to a group is the group's cost
+# A merge gate and the inverter ahead of it join the gate that drove their entry flop and the flop itself, so
+# their cost is the length of the old data's path. A relay stands halfway along its run.
 set anchors {}
+set header_point [mean [lmap flop [dict values $targets] {centre $flop}]]
+set decode_point [mean [list $writer [centre [find_inst {u_output.writer_beat_count[0]$_SDFFE_PP0P_}]]]]
 for {set k 0} {$k < 8} {incr k} {
-    dict set anchors mask $k [mean [list [centre [find_inst [format $slot_mask 0 $k]]] \
+    set mask_point [mean [list [centre [find_inst [format $slot_mask 0 $k]]] \
         [centre [find_inst [format $slot_mask 1 $k]]]]]
-    dict set anchors result $k [centre [find_inst [format $result_mask $k]]]
-    dict set anchors old $k [centre [driver_of [dict get $nets entry$k]]]
-    dict set anchors bit $k [mean [list [centre [dict get $targets $k]] [dict get $anchors old $k]]]
+    dict set anchors mask $k [list $mask_point]
+    dict set anchors mask_relay $k [list [mean [list $mask_point [centre [dict get $targets $k]]]]]
+    if {[dict exists $nets result_mask_true$k]} {
+        dict set anchors result $k [list [centre [driver_of [dict get $nets result_mask_true$k]]]]
+    } else {
+        dict set anchors result $k [list [centre [find_inst [format $result_mask $k]]]]
+    }
+    set old_point [centre [driver_of [dict get $nets entry$k]]]
+    dict set anchors bit $k [list $old_point [centre [dict get $targets $k]]]
+    dict set anchors header_mask $k [list [centre [dict get $targets $k]]]
 }
-dict set anchors pending 0 $sequencer
-dict set anchors header 0 [mean [lmap flop [dict values $targets] {centre $flop}]]
-dict set anchors decode 0 [mean [list $writer [centre [find_inst {u_output.writer_beat_count[0]$_SDFFE_PP0P_}]]]]
+dict set anchors pending 0 [list $sequencer]
+dict set anchors header 0 [list $header_point]
+dict set anchors decode 0 [list $decode_point]
+dict set anchors relay 0 [list [mean [list $decode_point $header_point]]]
 
 # Take each set of gates with one anchor from the nearest group that still holds all of them
 # A gate may list several kinds, and takes the first that the group still has.
@@ -281,12 +351,15 @@ foreach {name kinds anchor pins} $gates {
 }
 set mapping {}
 dict for {anchor members} $sets {
-    set point [dict get $anchors {*}$anchor]
+    set points [dict get $anchors {*}$anchor]
     set best ""
     foreach group [lsort [dict keys $group_centre]] {
         set result [fit $group $members]
         if {$result eq ""} continue
-        set d [distance $point [dict get $group_centre $group]]
+        set d 0
+        foreach point $points {
+            incr d [distance $point [dict get $group_centre $group]]
+        }
         if {$best eq "" || $d < $best_distance} {
             set best $group
             set best_distance $d
@@ -313,8 +386,15 @@ proc connect {iterm net} {
     $iterm connect $net
     dict set ::touched [$net getName] 1
 }
-foreach {name kind anchor pins} $gates {
+proc kind_of {inst} {
+    regexp {_([a-z0-9]+)_\d+$} [$inst getName] -> kind
+    return $kind
+}
+foreach {name kinds anchor pins} $gates {
     set inst [dict get $mapping $name]
+    if {[lindex $pins 0] in $kinds} {
+        set pins [dict get $pins [kind_of $inst]]
+    }
     foreach {pin signal} $pins {
         if {![dict exists $nets $signal]} {
             dict set nets $signal [odb::dbNet_create $block $net_prefix$signal]

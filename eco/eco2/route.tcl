@@ -51,9 +51,9 @@ foreach net [$block getNets] {
 }
 puts "eco2: $held nets held as special wires"
 
-# Route the changed nets below M7
-# The router's layers stop at M6, so that M7 and the layers above it, with their vias, keep release 2.0's masks.
-set top_layer M6
+# Route the changed nets below M6
+# The router's layers stop at M5, so that M6 and the layers above it, with their vias, keep release 2.0's masks.
+set top_layer M5
 set_routing_layers -signal [lindex $signal_layers 0]-$top_layer
 global_route -congestion_report_file $report.congestion.rpt -verbose
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer $top_layer \
