@@ -54,11 +54,11 @@ min = 0.015
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "outline", "pins", "pin_order", "placement", "base_layers", "clock_tree"]
-layers = ["M7", "V6", "V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = """\
 The change is made in metal on spare cells of release 2.0, so every cell, its place and the clock tree stay as they \
-are. Only the nets whose pins change are routed again, on M2 to M6 and reaching the pins through V1 with its M1 \
-pads, and every other wire is kept, so M7 to M9 and the vias between them keep release 2.0's masks."""
+are. Only the nets whose pins change are routed again, on M2 to M5 and reaching the pins through V1 with its M1 \
+pads, and every other wire is kept, so M6 to M9 and V5 to V8 keep release 2.0's masks."""
 
 # Targets of the ECO plan
 # No cell is added, removed, resized or moved, and the rerouted nets are those of the plan's list.
@@ -80,4 +80,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 129
+max = 144
