@@ -14,6 +14,9 @@ export FLOW_BUILD := $(BUILD)
 include tools/tools.mk
 -include scripts/checks.mk
 include verify.mk
+include eco/eco2/src.mk
+include eco/eco2/flow.mk
+include eco/eco2/checks.mk
 
 .PHONY: views ci ci-flow synth floorplan place spare-cells clock-tree global-route detailed-route eco final handoff signoff \
     check-floorplan early equiv picture clean-flow FORCE
@@ -153,40 +156,56 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 	    | grep -v "purpose 'BLK'" | tee $(LOGS)/final.gds.log
 
 # Timing models and abstract for integration, one corner a session
-VIEWS := $(BUILD)/views
-VIEW_INPUTS := $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef flow/views.tcl $(FLOW_SETUP) constraints/func.sdc
+# The hand-off set is release 2.1's, from the ECO layout; VIEW_RELEASE=2.0 builds release 2.0's from its own.
+VIEW_RELEASE ?= 2.1
+ifeq ($(VIEW_RELEASE),2.0)
+VIEW_BUILD := $(BUILD)
+VIEW_STAGE := 9_eco
+else
+VIEW_BUILD := $(ECO2_BUILD)
+VIEW_STAGE := 3_metal_eco
+endif
+VIEWS := $(VIEW_BUILD)/views
+VIEW_LOGS := $(VIEW_BUILD)/logs
+VIEW_ENV := FLOW_BUILD=$(VIEW_BUILD) VIEW_STAGE=$(VIEW_STAGE)
+VIEW_INPUTS := $(VIEW_BUILD)/$(VIEW_STAGE).odb $(VIEW_BUILD)/$(VIEW_STAGE).spef flow/views.tcl $(FLOW_SETUP) \
+    constraints/func.sdc
 
 $(VIEWS)/cgeq_slow.lib $(VIEWS)/cgeq.lef &: $(VIEW_INPUTS)
-	@echo "flow: slow view and abstract"
-	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views.slow.log
+	@mkdir -p $(VIEW_LOGS)
+	@echo "flow: slow view and abstract of release $(VIEW_RELEASE)"
+	$(VIEW_ENV) VIEW_CORNER=slow $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEW_LOGS)/views.slow.log
 
 $(VIEWS)/cgeq_typical.lib $(VIEWS)/cgeq_fast.lib: $(VIEWS)/cgeq_%.lib: $(VIEW_INPUTS)
-	@echo "flow: $* view"
-	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views.$*.log
+	@mkdir -p $(VIEW_LOGS)
+	@echo "flow: $* view of release $(VIEW_RELEASE)"
+	$(VIEW_ENV) VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEW_LOGS)/views.$*.log
 
 # Constraints of each mode as the timer holds them on the final layout
-$(VIEWS)/cgeq_func.sdc $(VIEWS)/cgeq_shift.sdc: $(VIEWS)/cgeq_%.sdc: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef \
-    flow/views_sdc.tcl $(FLOW_SETUP) constraints/%.sdc
-	@echo "flow: $* constraints"
-	VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views.$*.sdc.log
+$(VIEWS)/cgeq_func.sdc $(VIEWS)/cgeq_shift.sdc: $(VIEWS)/cgeq_%.sdc: $(VIEW_BUILD)/$(VIEW_STAGE).odb \
+    $(VIEW_BUILD)/$(VIEW_STAGE).spef flow/views_sdc.tcl $(FLOW_SETUP) constraints/%.sdc
+	@mkdir -p $(VIEW_LOGS)
+	@echo "flow: $* constraints of release $(VIEW_RELEASE)"
+	$(VIEW_ENV) VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(VIEW_LOGS)/views.$*.sdc.log
 
 # Read the abstract back
 $(VIEWS)/cgeq.lef.pass: $(VIEWS)/cgeq.lef flow/views_check.tcl flow/settings.tcl
 	@echo "flow: abstract check"
-	CHECK_LEF=$< openroad -threads 1 -exit flow/views_check.tcl 2>&1 | grep -v '^\[INFO' | tee $(LOGS)/views.check.log
+	CHECK_LEF=$< openroad -threads 1 -exit flow/views_check.tcl 2>&1 | grep -v '^\[INFO' | tee $(VIEW_LOGS)/views.check.log
 	@touch $@
 
 # Hand-off set: GDS, LEF, Liberty, netlist, SPEF and SDC
-HANDOFF_FILES := $(BUILD)/final.gds $(VIEWS)/cgeq.lef $(VIEWS)/cgeq_slow.lib $(VIEWS)/cgeq_typical.lib \
-    $(VIEWS)/cgeq_fast.lib $(BUILD)/final.v $(BUILD)/final.spef $(VIEWS)/cgeq_func.sdc $(VIEWS)/cgeq_shift.sdc
+HANDOFF_FILES := $(VIEW_BUILD)/final.gds $(VIEWS)/cgeq.lef $(VIEWS)/cgeq_slow.lib $(VIEWS)/cgeq_typical.lib \
+    $(VIEWS)/cgeq_fast.lib $(VIEW_BUILD)/final.v $(VIEW_BUILD)/final.spef $(VIEWS)/cgeq_func.sdc \
+    $(VIEWS)/cgeq_shift.sdc
 handoff: $(HANDOFF_FILES) $(VIEWS)/cgeq.lef.pass
 
 # Hand-off views under their customary name
 views: handoff
-	@mkdir -p $(BUILD)/handoff
-	cp $(HANDOFF_FILES) $(BUILD)/handoff/
-	cmp $(BUILD)/final.gds $(BUILD)/handoff/final.gds
-	@echo "flow: hand-off views in $(BUILD)/handoff"
+	@mkdir -p $(VIEW_BUILD)/handoff
+	cp $(HANDOFF_FILES) $(VIEW_BUILD)/handoff/
+	cmp $(VIEW_BUILD)/final.gds $(VIEW_BUILD)/handoff/final.gds
+	@echo "flow: hand-off views of release $(VIEW_RELEASE) in $(VIEW_BUILD)/handoff"
 
 # Trial of the hand-off set as an integrator takes it, one corner a session
 # The fast corner compares its clock-to-output with the slow one's, so the slow corner runs first.
@@ -195,9 +214,9 @@ views-trial: views
 	@mkdir -p $(VIEWS)/trial
 	rm -f $(VIEWS)/trial/*.dmap
 	for corner in slow typical fast; do \
-	    echo "flow: integration trial at the $$corner corner"; \
-	    VIEW_CORNER=$$corner HANDOFF_DIR=$(BUILD)/handoff TRIAL_DIR=$(VIEWS)/trial openroad -threads 1 -exit \
-	        flow/views_trial.tcl 2>&1 | grep -v '^\[INFO' | tee $(LOGS)/views.trial.$$corner.log || exit 1; \
+	    echo "flow: integration trial of release $(VIEW_RELEASE) at the $$corner corner"; \
+	    VIEW_CORNER=$$corner HANDOFF_DIR=$(VIEW_BUILD)/handoff TRIAL_DIR=$(VIEWS)/trial openroad -threads 1 -exit \
+	        flow/views_trial.tcl 2>&1 | grep -v '^\[INFO' | tee $(VIEW_LOGS)/views.trial.$$corner.log || exit 1; \
 	done
 
 # Whole sign-off from a clean build: release 2.0 and its ECO eco2
@@ -286,7 +305,3 @@ clean-flow:
 
 FORCE:
 
-# Header mask ECO on release 2.0
-include eco/eco2/src.mk
-include eco/eco2/flow.mk
-include eco/eco2/checks.mk

@@ -18,8 +18,9 @@ if {$corner eq "typical"} {
 foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
-read_db $build_dir/9_eco.odb
-read_spef $build_dir/9_eco.spef
+set stage [expr {[info exists env(VIEW_STAGE)] ? $env(VIEW_STAGE) : "9_eco"}]
+read_db $build_dir/$stage.odb
+read_spef $build_dir/$stage.spef
 
 # Read the constraints without the port drivers
 # A driver named in the SDC would count into every arc of the model, and the top level brings its own.

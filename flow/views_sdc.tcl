@@ -7,8 +7,9 @@ file mkdir $view_dir
 
 # Read the final layout at the slow corner, at which the port budgets are judged
 read_libraries slow
-read_db $build_dir/9_eco.odb
-read_spef $build_dir/9_eco.spef
+set stage [expr {[info exists env(VIEW_STAGE)] ? $env(VIEW_STAGE) : "9_eco"}]
+read_db $build_dir/$stage.odb
+read_spef $build_dir/$stage.spef
 set ::clock_tree_built 1
 read_sdc [set ${mode}_sdc]
 set_propagated_clock [all_clocks]
