@@ -410,7 +410,7 @@ dict for {k flop} $targets {
 
 # Record the cells used, with the farthest driver of their inputs and the farthest load of their output
 set list [open $build_dir/spare_used.txt w]
-puts $list "# spare cell, kind, new gate, farthest input driver and output load in um"
+puts $list "# spare cell, kind, new gate, farthest input driver and output load in um, inputs left tied low"
 foreach {name kinds anchor pins} $gates {
     set inst [dict get $mapping $name]
     set far_in 0
@@ -427,9 +427,15 @@ foreach {name kinds anchor pins} $gates {
             }
         }
     }
-    regexp {_([a-z0-9]+)_\d+$} [$inst getName] -> kind
-    puts $list [format "%s %s %s %.1f %.1f" [$inst getName] $kind $name [expr {$far_in / 1000.0}] \
-        [expr {$far_out / 1000.0}]]
+    set tied {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match ${spare_prefix}*_low [[$iterm getNet] getName]]} {
+            lappend tied [[$iterm getMTerm] getName]
+        }
+    }
+    set tied [expr {[llength $tied] ? [join [lsort $tied] ,] : "-"}]
+    puts $list [format "%s %s %s %.1f %.1f %s" [$inst getName] [kind_of $inst] $name [expr {$far_in / 1000.0}] \
+        [expr {$far_out / 1000.0}] $tied]
     puts [format "eco2: %-16s on %-22s inputs from %5.1f um, output to %5.1f um" $name [$inst getName] \
         [expr {$far_in / 1000.0}] [expr {$far_out / 1000.0}]]
 }
