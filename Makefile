@@ -21,7 +21,7 @@ include eco/eco2/checks.mk
 .PHONY: views ci ci-flow synth floorplan place spare-cells clock-tree global-route detailed-route eco final handoff signoff \
     check-floorplan early equiv picture clean-flow FORCE
 
-ci: model-tests cases-check function-checks ci-flow early equiv
+ci: model-tests cases-check eco2-model-checks function-checks ci-flow early equiv
 
 synth: $(BUILD)/synth/cgeq.v
 floorplan: $(BUILD)/1_floorplan.odb

@@ -1,6 +1,10 @@
 include = "signoff/cgeq.limits.toml"
 design = "eco/eco2/design.json"
 
+# Equivalence compares the layout with a synthesis of the patched RTL, whose gates differ from release 2.0's
+# throughout, so its proofs get three times the usual time
+patience = 3
+
 [files]
 synth = "build/eco2/synth/cgeq.v"
 def = "build/eco2/final.def"

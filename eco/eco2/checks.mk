@@ -26,3 +26,10 @@ own-checks-eco2: eco2-src
 	    RESET_WINDOW_DIR=$(ECO2_CHECKS_DIR)/reset_window || status=1; \
 	if [ $$status -ne 0 ]; then echo "own-checks-eco2: failed, logs in $(ECO2_CHECKS_DIR)"; fi; \
 	exit $$status
+
+# Run the patched model's tests and check the patched cases against it, in the patched copy
+.PHONY: eco2-model-checks
+eco2-model-checks: eco2-src
+	@echo "verify: patched model tests and vectors"
+	cd $(ECO2_SRC) && $(PYTHON) -m pytest -q model
+	cd $(ECO2_SRC) && $(PYTHON) model/make_cases.py --check
