@@ -137,6 +137,22 @@ proc is_used {name} {
     dict exists $::used $name
 }
 
+# Whether a net is driven by tie cells alone
+# A master without signal inputs drives a constant, so the design's own tie cells count as well as the groups'.
+proc is_tie_net {net} {
+    set drivers 0
+    foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        incr drivers
+        foreach mterm [[[$other getInst] getMaster] getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+                return 0
+            }
+        }
+    }
+    expr {$drivers > 0 && ![llength [$net getBTerms]]}
+}
+
 # Read the settings and the layout
 puts "spare_cells: settings $settings, layout $layout"
 if {![file readable $layout]} {
@@ -153,19 +169,47 @@ if {$used_list ne ""} {
     }
     set channel [open $used_list]
     set number 0
+    set tied_lists {}
+    set column_faults {}
+    set unjudged {}
     while {[gets $channel line] >= 0} {
         incr number
         set text [string trim $line]
         if {$text eq "" || [string index $text 0] eq "#"} continue
-        set name [lindex [regexp -inline {^\S+} $text] 0]
+        set columns [regexp -all -inline {\S+} $text]
+        set name [lindex $columns 0]
         if {![regexp {^[A-Za-z_][A-Za-z0-9_.\[\]/\\]*$} $name]} {
             lappend unreadable "line $number '$text' unreadable"
             continue
         }
         dict lappend listed $name $number
+
+        # Read the inputs left tied from the sixth column
+        if {[llength $columns] < 6} {
+            lappend unjudged $number
+            continue
+        }
+        set column [lindex $columns 5]
+        if {[llength $columns] > 6} {
+            lappend column_faults "line $number has [llength $columns] columns, not 6"
+        } elseif {$column eq "-"} {
+            dict set tied_lists $name [list $number {}]
+        } elseif {![regexp {^[A-Za-z_][A-Za-z0-9_]*(,[A-Za-z_][A-Za-z0-9_]*)*$} $column]} {
+            lappend column_faults "line $number tied inputs '$column' unreadable"
+        } elseif {[llength [lsort -unique [split $column ,]]] != [llength [split $column ,]]} {
+            lappend column_faults "line $number names a tied input twice in '$column'"
+        } else {
+            dict set tied_lists $name [list $number [split $column ,]]
+        }
     }
     close $channel
     puts "spare_cells: [dict size $listed] cells listed, [llength $unreadable] lines unreadable"
+    if {[llength $unjudged]} {
+        set more [expr {[llength $unjudged] > 5 ? ", ..." : ""}]
+        set lines [expr {[llength $unjudged] == 1 ? "line" : "lines"}]
+        puts "spare_cells: note, the inputs left tied are not judged on [llength $unjudged] $lines without a sixth\
+            column ($lines [join [lrange $unjudged 0 4] {, }]$more)"
+    }
 }
 if {[catch {
     source $settings
@@ -273,7 +317,8 @@ verdict groups [expr {[dict size $groups] > 0 && ![llength $wrong]}] \
 # Check the used spare cells
 set used {}
 if {$used_list ne ""} {
-    set wrong $unreadable
+    set wrong [concat $unreadable $column_faults]
+    set judged 0
     foreach {name numbers} $listed {
         if {[llength $numbers] > 1} {
             lappend wrong "$name on lines [join $numbers {, }]"
@@ -334,9 +379,38 @@ if {$used_list ne ""} {
         if {!$driving} {
             lappend wrong "$name output open"
         }
+
+        # Match its inputs against the sixth column
+        if {![dict exists $tied_lists $name]} continue
+        lassign [dict get $tied_lists $name] number pins
+        set master [[$inst getMaster] getName]
+        set inputs {}
+        foreach iterm [signal_iterms $inst] {
+            if {[is_input $iterm]} {
+                dict set inputs [[$iterm getMTerm] getName] $iterm
+            }
+        }
+        foreach pin $pins {
+            if {![dict exists $inputs $pin]} {
+                lappend wrong "line $number names $pin, not an input of $master"
+            }
+        }
+        dict for {pin iterm} $inputs {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {$pin in $pins} {
+                if {[tie_group $net] ne $group} {
+                    lappend wrong "line $number lists $name/$pin as tied, but it is on [$net getName]"
+                }
+            } elseif {[is_tie_net $net]} {
+                lappend wrong "line $number leaves $name/$pin out, but it is on tie net [$net getName]"
+            }
+        }
+        incr judged
     }
     verdict used [expr {![llength $wrong]}] "[dict size $used] of [dict size $listed] listed cells are spare cells,\
-        judged placed, fixed, in their groups, driving a load and off their tie nets; faults [sample $wrong]"
+        judged placed, fixed, in their groups, driving a load and off their tie nets, $judged with their tied inputs\
+        matched to the list; faults [sample $wrong]"
 }
 
 # Share of the standard-cell area
