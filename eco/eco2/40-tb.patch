@@ -32,7 +32,7 @@ diff -ruN a/tb/cgeq_reset_window_tb.sv b/tb/cgeq_reset_window_tb.sv
 diff -ruN a/tb/cgeq_tb.sv b/tb/cgeq_tb.sv
 --- a/tb/cgeq_tb.sv
 +++ b/tb/cgeq_tb.sv
-@@ -441,6 +441,14 @@
+@@ -441,6 +441,16 @@
        report_error($sformatf("packet %s: CAUSE %0d (%s), expected %0d (%s)", label, header[58:57],
                               cause_name(int'(header[58:57])), wanted[58:57], cause_name(int'(wanted[58:57]))));
      end
@@ -44,10 +44,12 @@ diff -ruN a/tb/cgeq_tb.sv b/tb/cgeq_tb.sv
 +    if (header[23:0] != 24'd0) begin
 +      report_error($sformatf("packet %s: reserved header bits 23:0 are %h", label, header[23:0]));
 +    end
++
++    // Compare the length and the data beats
      if (packet_length != expect_length[match]) begin
        report_error($sformatf("packet %s: %0d beats, expected %0d", label, packet_length, expect_length[match]));
      end
-@@ -484,8 +492,8 @@
+@@ -484,8 +494,8 @@
      // Record pass progress and timing
      if (header[59]) begin
        check_abort_timing(tag, pass);
@@ -58,7 +60,7 @@ diff -ruN a/tb/cgeq_tb.sv b/tb/cgeq_tb.sv
        return;
      end
      pass_end_cycle[tag][pass] = cycle;
-@@ -509,8 +517,8 @@
+@@ -509,8 +519,8 @@
        last_pair_iterations = tag_iterations[tag];
      end
      if (received_by_pass[tag][pass] == expected_by_pass[tag][pass]) begin
@@ -69,7 +71,7 @@ diff -ruN a/tb/cgeq_tb.sv b/tb/cgeq_tb.sv
      end
    endtask
  
-@@ -1106,6 +1114,23 @@
+@@ -1106,6 +1116,23 @@
        wait (!restart_pending);
        wait_case();
      end
@@ -93,7 +95,7 @@ diff -ruN a/tb/cgeq_tb.sv b/tb/cgeq_tb.sv
    endtask
  
    // Run a further case in the same run
-@@ -1242,6 +1267,8 @@
+@@ -1242,6 +1269,8 @@
    int          drops_ceiling;
    int          next_tag;
    int          tag_slot [256];
@@ -102,7 +104,7 @@ diff -ruN a/tb/cgeq_tb.sv b/tb/cgeq_tb.sv
    int          result_count [256][4];
    int          result_end [256][4];
    int          result_header_cycle [256][4][64];
-@@ -1307,11 +1334,13 @@
+@@ -1307,11 +1336,13 @@
      drops = int'(header[39:32]);
      label = $sformatf("slot %0d tag %02h pass %0d subcarrier %0d%s", header[56], tag, pass, subcarrier,
                        header[59] ? " abort" : "");
@@ -117,7 +119,7 @@ diff -ruN a/tb/cgeq_tb.sv b/tb/cgeq_tb.sv
      end
      if (drops < directed_last_drops || drops > drops_ceiling) begin
        report_error($sformatf("packet %s: DROPS %0d outside %0d to %0d", label, drops, directed_last_drops,
-@@ -1329,8 +1358,9 @@
+@@ -1329,8 +1360,9 @@
        if (abort_count[tag] > 1) begin
          report_error($sformatf("abort packet %s came twice", label));
        end
@@ -129,7 +131,7 @@ diff -ruN a/tb/cgeq_tb.sv b/tb/cgeq_tb.sv
        return;
      end
      if (directed_length != 7) begin
-@@ -1440,6 +1470,8 @@
+@@ -1440,6 +1472,8 @@
        end
      end
      next_tag = 1;
@@ -138,7 +140,7 @@ diff -ruN a/tb/cgeq_tb.sv b/tb/cgeq_tb.sv
      busy_included = 0;
      busy_excluded = 0;
      reset_sent = 0;
-@@ -1491,12 +1523,16 @@
+@@ -1491,12 +1525,16 @@
    endtask
  
    // Take a fresh tag for a batch in a slot
@@ -155,7 +157,7 @@ diff -ruN a/tb/cgeq_tb.sv b/tb/cgeq_tb.sv
      abort_count[tag] = 0;
      result_drops_low[tag] = -1;
      result_drops_high[tag] = -1;
-@@ -1536,11 +1572,11 @@
+@@ -1536,11 +1574,11 @@
      return index;
    endfunction
  
@@ -170,7 +172,7 @@ diff -ruN a/tb/cgeq_tb.sv b/tb/cgeq_tb.sv
    endfunction
  
    // Gram packet of the identity matrix, or matched-filter packet of a constant y
-@@ -2394,6 +2430,7 @@
+@@ -2394,6 +2432,7 @@
          run_next("drops", 1'b0);
          run_next("load_abort", 1'b0);
          run_next("abort_causes", 1'b0);
@@ -178,7 +180,7 @@ diff -ruN a/tb/cgeq_tb.sv b/tb/cgeq_tb.sv
        end
        "limits": begin
          junk_remaining = 300;
-@@ -2401,6 +2438,7 @@
+@@ -2401,6 +2440,7 @@
          run_free(test_name, 1'b0);
          run_next("gapless", 1'b1);
          run_next("mask_change", 1'b1);
