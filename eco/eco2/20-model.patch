@@ -92,9 +92,9 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +def case_mask_reset_pre():
 +    rng = random.Random(1022)
 +    upper = Batch(rng, 1, 0x5C, q12(0.1), 0xF0, 1, 1, 1)
-+    lower = Batch(rng, 0, 0x5D, q12(0.12), 0x0F, 1, 2, 1)
++    lower = Batch(rng, 0, 0x5D, q12(0.12), 0x3C, 1, 2, 1)
 +    notes = [
-+        "Batch 5c in slot 1 (MASK f0, RBS 1) and then batch 5d in slot 0 (MASK 0f, RBS 2), each with K 1 and "
++        "Batch 5c in slot 1 (MASK f0, RBS 1) and then batch 5d in slot 0 (MASK 3c, RBS 2), each with K 1 and "
 +        "PASSES 1.",
 +        "The testbench cuts this traffic with a reset once both configurations have been taken. Outputs received "
 +        "before the reset match packets here, and none is expected after it. mask_reset_post follows.",
@@ -106,15 +106,15 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +def case_mask_reset_post():
 +    rng = random.Random(1023)
 +    aborted = Batch(rng, 1, 0x5E, q12(0.1), 0x0F, 1, 1, 1)
-+    batch = Batch(rng, 0, 0x5F, q12(0.1), 0xF0, 2, 1, 1)
++    batch = Batch(rng, 0, 0x5F, q12(0.1), 0xC3, 2, 1, 1)
 +    short_mf = aborted.mf(0)
 +    gram = aborted.config() + aborted.gram(0) + short_mf[:-2] + [(short_mf[-2][0], 1)]
 +    gram += batch.load()
 +    notes = [
-+        "Sent after the reset that cut mask_reset_pre, with the masks of the slots swapped. Batch 5e in slot 1 "
-+        "(MASK 0f) gets an MF packet one beat short (dropped, CAUSE 1, pass 0), and batch 5f in slot 0 (MASK f0, "
-+        "RBS 1, K 2, PASSES 1) runs.",
-+        "No header carries a bit of the mask that its slot held before the reset.",
++        "Sent after the reset that cut mask_reset_pre, with each slot's mask the complement of the one that it held "
++        "before the reset. Batch 5e in slot 1 (MASK 0f) gets an MF packet one beat short (dropped, CAUSE 1, pass 0) "
++        "while slot 0 still holds mask 3c, and batch 5f in slot 0 (MASK c3, RBS 1, K 2, PASSES 1) then runs.",
++        "No header carries a bit of the mask that its slot held before the reset, nor the other slot's mask.",
 +        "The drop happens before any output, so DROPS is exactly 1 in every header.",
 +    ]
 +    return gram, [], notes

@@ -76,7 +76,7 @@ diff -ruN a/tb/cgeq_tb.sv b/tb/cgeq_tb.sv
        wait_case();
      end
 +
-+    // Reset with a mask in each slot, then swap the masks
++    // Reset with a mask in each slot, then give each slot the complement of its mask
 +    start_case("mask_reset_pre");
 +    trigger_type = TYPE_OUT;
 +    trigger_beat = 3;
