@@ -12,7 +12,8 @@ drafted, and applied before it was committed. Rows E1 to E7 come from the review
 1.2, read from the statement of work, the changed specification and release 1.1's RTL before the ECO's patch was
 written. Rows H1 to H10 come from the review of release 2.0's spare cells and hold margin, read from the statement
 of work and the changed specification while the spare-cell stage was first tried, and applied before the layout
-of release 2.0 was built.
+of release 2.0 was built. Rows K1 to K5 come from the review of the header mask ECO of release 2.1, read from the
+specification and the plan's section on the change alone while the ECO's first layouts were tried.
 
 .. list-table::
    :header-rows: 1
@@ -327,3 +328,43 @@ of release 2.0 was built.
      - low
      - The integration notes give the spare flops, their tied pins and the chain rule.
      - documentation
+   * - K1
+     - The header mask ECO's timing was given only for the new paths, on wires estimated from the placement.
+       80 existing nets are routed again and 31 gain loads, among them QN nets that are scan links in shift mode
+       and the NOR3 of ``gain_write_now``, and no figure showed their setup or hold after routing.
+     - high
+     - The ECO's last stage extracts the spliced layout and times every endpoint at SS and FF in both modes,
+       apart from the new paths, and the plan gives those figures. Each group's delay cell is kept for a hold
+       miss.
+     - ECO stage report ``metal_eco.summary.rpt``; sign-off ``slack`` and the hold goals on the ECO layout
+   * - K2
+     - The relays were said to stand halfway, but legs of 60 and 121 um came out where the nearest groups'
+       buffers were taken, INVx1 cells drive result mask runs of 57 to 63 um, and no slew, load or antenna
+       figure was given.
+     - medium
+     - The plan states how a relay's group is chosen and the legs that result. The last stage reports every slew
+       and load miss and the antenna check after routing, and sign-off's electrical check judges both.
+     - ECO stage reports; sign-off ``electrical``
+   * - K3
+     - The section named only the RTL patch, and not the model, the cases, equivalence or gate-level
+       simulation, nor what the patched RTL writes to the entry flops in an idle cycle.
+     - medium
+     - A section Verification lists the patches, the new cases and the checks, and states that the entry flops
+       store nothing in an idle cycle.
+     - bench with the cases ``mask_aborts``, ``mask_slots``, ``mask_reset_pre`` and ``mask_reset_post``;
+       sign-off ``equiv``, ``gatesim`` and ``rtl``
+   * - K4
+     - The spare-cell check was to judge a used cell "off its ties", while two merge gates (an OAI21 and an OAI22)
+       keep inputs on their tie nets by design, so the check would either fail them or prove little.
+     - medium
+     - The ECO's list gives the inputs that each used cell leaves tied, and the check asks for exactly those on
+       the group's tie nets and every other input on a logic net.
+     - own check ``spare-cells``, seen to fail on a list that leaves a tied input out, on a layout whose listed
+       tied input is on a logic net, and on a pin that the cell lacks
+   * - K5
+     - After the change, coverage still passes while the groups by the output unit have no AOI22, NAND2 or
+       buffer left, since the rule asks only for a group's unused cells of any kind.
+     - low
+     - None to the rule: the plan's coverage rule is kept, and the distance to the nearest unused cell of each
+       kind is reported and recorded as the starting point for the next change.
+     - own check ``spare-cells`` kind report; the ECO's run record

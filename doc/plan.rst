@@ -681,7 +681,8 @@ between the group's centre and each point) to the points that the set joins:
 * the sequencer's gates, to the slot masks of their bit or to ``abort_pending[0]``;
 * the decode, to ``writer_active`` and ``writer_beat_count``;
 * the header gates, to the mean of the entry flops;
-* a relay, to the point halfway along its run;
+* a relay, to the point halfway along its run, so that it goes to the group nearest that point which still
+  holds a buffer;
 * a result mask inverter, to its flop or the existing inverter that it reads;
 * a merge gate with its inverter, to the gate that drove its entry flop and to the flop, so that the cost is
   the length of the old data's path;
@@ -762,7 +763,11 @@ merge1                    spare_g13_nand2x1_1          43.4     15.6
 ========================= ======================== ======== ========
 
 The longest runs are those from the sequencer, in the west of the core, to the entry flops of the output unit in
-the east (about 180 um), which the relays cut in two, and those from the writer's decode, about 80 um.
+the east (about 180 um), and those from the writer's decode, about 80 um. The relays cut them, but not always in
+equal legs: where the groups nearest the midpoint have given their buffers to other relays, a leg reaches 121 um
+(``abort_mask4``), and the decode's relays stand 60 um from their drivers and 20 um from their loads. The
+result mask runs of up to 85 um have no relay, and are driven by an INVx4 or a buffer where the group has one.
+The slew and load check after routing judges every one of these runs (section Timing after routing).
 
 Nets that change
 ~~~~~~~~~~~~~~~~
@@ -816,15 +821,32 @@ the merge gate (about 90 ps at SS) and the run to the merge group, and the regis
 whose leaf is clocked about 120 ps after the output unit's write gate. The runs from the sequencer start at the
 slot mask registers, which change only at a configuration packet, but are timed as any other path.
 
+Verification
+~~~~~~~~~~~~
+
+The model, the cases and the bench take the change as patches (eco/eco2) to copies of release 2.0's, as the RTL
+does. The model gives MASK in every header, the bench compares bits 31:24 and the reserved bits below them in
+every header with the model, and new cases cover aborts in LOAD and in WAIT for both slots, MASK 0 and 8'hFF, the
+two slots in flight with different masks, and a new batch in a slot after an abort and after a reset. Sign-off
+proves the ECO's netlist equal to a synthesis of the patched RTL register by register, runs the bench on the
+netlist, and compares the netlist with the patched RTL. The chains are release 2.0's, since no flop joins or leaves
+them, and the scan shift simulation runs through all eight on the ECO layout.
+
+In an idle cycle ``abort_header`` is set and ``abort_mask`` gives slot 1's mask, as the patched RTL's abort entry
+does with no abort pending. The entry flops are clocked only in cycles that write the buffer, so that value is
+never stored.
+
 Spare cells afterwards
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The spare-cell check reads the ECO's list of the cells that it used (``build/eco2/spare_used.txt``), judges each
-listed cell as used (fixed, in its group's place, driving a load and off its ties), and judges the other spare
-cells as before. A used cell that the list leaves out fails, since its inputs are off their tie nets and its output
+listed cell as used (fixed, in its group's place and driving a load, with exactly the inputs that the list names
+left on its group's tie nets and every other input on a logic net), and judges the other spare cells as before. A used cell that the list leaves out fails, since its inputs are off their tie nets and its output
 drives a load. The coverage rule still asks for every standard cell within 30 um of a group's unused cells, and the
 check reports for each spare kind how far its nearest unused cell lies from the farthest standard cell, since the
-groups near the output unit and the sequencer lose their buffers, AOI22 and merge gates.
+groups near the output unit and the sequencer lose their buffers, AOI22 and merge gates. These distances are the
+starting point of the next change's plan; they are reported and not judged. Each group still holds its delay
+cell (HB1xp67), which is where a hold miss of a new path would be mended.
 
 
 Hold margin

@@ -5,10 +5,14 @@ design = "eco/eco2/design.json"
 # throughout, so its proofs get three times the usual time
 patience = 3
 
+# The ECO's build folder; another one is judged with -D eco=FOLDER
+[vars]
+eco = "build/eco2"
+
 [files]
-synth = "build/eco2/synth/cgeq.v"
-def = "build/eco2/final.def"
-gds = "build/eco2/final.gds"
+synth = "$eco/synth/cgeq.v"
+def = "$eco/final.def"
+gds = "$eco/final.gds"
 
 # Modes
 [[mode]]
