@@ -821,6 +821,17 @@ the merge gate (about 90 ps at SS) and the run to the merge group, and the regis
 whose leaf is clocked about 120 ps after the output unit's write gate. The runs from the sequencer start at the
 slot mask registers, which change only at a configuration packet, but are timed as any other path.
 
+Timing after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The last stage (``eco/eco2/finish.tcl``) reads the spliced layout, checks antennas, extracts it and times every
+endpoint at SS and FF in both modes, the paths through the new cells apart. By the flow's timer the block keeps
++19.9 ps of setup at SS and +18.9 ps of hold at FF in both modes, against release 2.0's +20.5 and +19.0 ps by the
+same timer, and the new paths have +28.1 ps of setup and +44.7 ps of hold. The worst new path is the old data of
+bit 26, through the existing inverter ahead of its flop and a merge gate in the group 19 um south of it. The scan links through the 27 register outputs that gain a load are
+among the shift-mode endpoints. No pin breaks the slew or load limit, and the antenna check finds no violation.
+Sign-off's figures of the ECO layout are in the run record.
+
 Verification
 ~~~~~~~~~~~~
 

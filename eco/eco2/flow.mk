@@ -66,3 +66,10 @@ $(ECO2_BUILD)/final.gds: $(ECO2_BUILD)/final.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd layout_tech=$(PLATFORM)/KLayout/asap7.lyt -rd "lef_files=$(GDS_LEFS)" \
 	    -rd def_file=$(ECO2_BUILD)/final.def -rd "cell_gds=$(GDS_CELLS)" -rd gds_file_out=$@ 2>&1 \
 	    | grep -v "purpose 'BLK'" | tee $(ECO2_LOGS)/final.gds.log
+
+# Picture of the spare cells that the ECO used
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_BUILD)/final.def
+	$(PYTHON) flow/cells_picture.py $(ECO2_BUILD)/final.def runs/eco2_cells.png \
+	    "^($$(grep -v '^#' $(ECO2_BUILD)/spare_used.txt | awk '{print $$1}' | paste -sd '|'))$$" \
+	    $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef
