@@ -61,7 +61,16 @@ if {[llength $gates]} {
 }
 
 # Build the netlist, with the inner stages that guide the equivalence proof
-synthesize -effort high -stages $out_dir/stages
+# After a small change of the text, SYNTH_EARLIER names the folder of the run before it. Its operators and the
+# times at the unit borders are then kept where they still fit, so that the new netlist can be proved against
+# the old one's layout.
+set earlier {}
+if {[info exists env(SYNTH_EARLIER)] && $env(SYNTH_EARLIER) ne ""} {
+    set earlier [list -like $env(SYNTH_EARLIER)/choices.txt -borders $env(SYNTH_EARLIER)/borders.txt]
+}
+synthesize -effort high -stages $out_dir/stages {*}$earlier
+report_choices > $out_dir/choices.txt
+report_borders > $out_dir/borders.txt
 report_results > $out_dir/results.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
 report_cell_usage > $out_dir/cells.rpt
