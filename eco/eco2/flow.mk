@@ -13,16 +13,19 @@ eco2-layout: $(ECO2_BUILD)/$(ECO2_STAGE).odb
 eco2-final: $(ECO2_BUILD)/final.def $(ECO2_BUILD)/final.v $(ECO2_BUILD)/final.spef
 
 # Synthesis of the patched RTL, which equivalence compares with the layout
-# The patched copy of the sources is made by a rule of its own, so its files are listed when the recipe runs.
+# It builds the operators as release 2.0's synthesis did where they still fit, so that the proof against release
+# 2.0's layout finds the same arithmetic. The patched copy of the sources is made by a rule of its own, so its
+# files are listed when the recipe runs.
 ECO2_RTL_FILES = $$(ls $(ECO2_SRC)/rtl/*_pkg.sv) $$(ls $(ECO2_SRC)/rtl/*.sv | grep -v '_pkg\.sv$$')
 
-$(ECO2_STAMPS)/synth.sum: $(ECO2_SRC)/applied FORCE
-	$(call stamp,$(ECO2_RTL_FILES) tools/synth.tcl constraints/func.sdc)
+$(ECO2_STAMPS)/synth.sum: $(ECO2_SRC)/applied $(BUILD)/synth/cgeq.v FORCE
+	$(call stamp,$(ECO2_RTL_FILES) tools/synth.tcl constraints/func.sdc $(BUILD)/synth/cgeq.v)
 
 $(ECO2_BUILD)/synth/cgeq.v: $(ECO2_STAMPS)/synth.sum
 	@mkdir -p $(ECO2_LOGS) $(@D)
 	@echo "eco2: synthesis of the patched RTL"
-	$(SYNTHESIZE) $(@D) constraints/func.sdc $(ECO2_RTL_FILES) 2>&1 | tee $(ECO2_LOGS)/synth.log
+	SYNTH_EARLIER=$(BUILD)/synth $(SYNTHESIZE) $(@D) constraints/func.sdc $(ECO2_RTL_FILES) 2>&1 \
+	    | tee $(ECO2_LOGS)/synth.log
 
 # Edit the netlist of release 2.0's routed layout onto spare cells
 ECO2_EDIT_INPUTS := $(BUILD)/final.def eco/eco2/edit.tcl $(FLOW_SETUP) constraints/func.sdc constraints/shift.sdc
