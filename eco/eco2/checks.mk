@@ -24,6 +24,7 @@ own-checks-eco2: eco2-src
 	$(MAKE) --no-print-directory reset-window RESET_WINDOW_RTL=$(ECO2_SRC)/rtl \
 	    RESET_WINDOW_BENCH=$(ECO2_SRC)/tb/cgeq_reset_window_tb.sv RESET_WINDOW_ARGS=+case_dir=$(ECO2_SRC)/tests/cases \
 	    RESET_WINDOW_DIR=$(ECO2_CHECKS_DIR)/reset_window || status=1; \
+	$(MAKE) --no-print-directory eco2-cone-check CHECKS_DIR=$(ECO2_CHECKS_DIR) || status=1; \
 	if [ $$status -ne 0 ]; then echo "own-checks-eco2: failed, logs in $(ECO2_CHECKS_DIR)"; fi; \
 	exit $$status
 
@@ -33,3 +34,12 @@ eco2-model-checks: eco2-src
 	@echo "verify: patched model tests and vectors"
 	cd $(ECO2_SRC) && $(PYTHON) -m pytest -q model
 	cd $(ECO2_SRC) && $(PYTHON) model/make_cases.py --check
+
+# Check that the change reaches only the header flops of bits 24 to 31
+ECO2_REGISTERS := u_output\.stored_entry\[(2[4-9]|3[01])\]\$$_DFF_P_
+ECO2_CONE_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef
+.PHONY: eco2-cone-check
+eco2-cone-check:
+	$(call run_check,cone_check,10m,$(PYTHON) scripts/cone_check.py --before $(BUILD)/final.v \
+	    --after $(ECO2_BUILD)/final.v --expect '$(ECO2_REGISTERS)' --lef $(ECO2_CONE_LEFS))
