@@ -128,13 +128,26 @@ AM    AL with release 1.2's stream      ECO         +7.1      0.0        +19.0 1
 AN    AM with setup repair at 20 ps on  sign-off    +26.5     0.0        +17.8 1        0     19,051      60.5%
       the routed layout, release 2.0
       (SIGNOFF PASS)
+AO    eco2 on AN's layout: 54 spare     sign-off    +26.5     0.0        +17.8 --       0     19,051      60.5%
+      cells, new wires on M2 to M6
+      (equivalence undecided)
+AP    AO's equivalence at three times   sign-off    --        --         --    --       --    --          --
+      the time (547 undecided)
+AQ    eco2 with M6 held: 64 cells, 144  sign-off    +26.5     0.0        +17.8 --       0     19,051      60.5%
+      nets, relays (equivalence
+      undecided)
+AR    AQ against a synthesis with       sign-off    --        --         --    --       --    --          --
+      release 2.0's choices (165
+      undecided)
 ===== ================================= =========== ========= ========== ===== ======== ===== =========== ======
 
 Util is the placer's figure after repair, taps and port buffers included, and after the tree also the tree and hold
 buffers. The sign-off row gives sign-off's own figures (setup at SS and hold at FF over both modes on its own
 extraction, the count of its routing check and its utilisation_pct) beside the ECO stage's area. Runs AH and AK
 were judged by sign-off's parasitics and slack checks alone, so their DRC is the router's count, AH's Util is the
-placer's figure, and AK's is AL's, whose DEF is the same. Run AM's row gives the flow's own figures. By the plan's definition (flops at the scan flop's area, before taps and repair) each floorplan started at
+placer's figure, and AK's is AL's, whose DEF is the same. Runs AO to AT are eco2's on AN's layout; AP, AR and AS ran
+sign-off's equivalence check alone, and AO and AQ give sign-off's figures, with the area and utilization of AN,
+whose cells they keep. Run AM's row gives the flow's own figures. By the plan's definition (flops at the scan flop's area, before taps and repair) each floorplan started at
 53.8% to 54.2%.
 
 Records:
@@ -153,4 +166,5 @@ Records:
 * ``power_sram_gates.rst``: runs AC to AE, the SRAM clock gates of release 1.1 and their power.
 * ``eco1.rst``: runs AF and AG, the functional ECO of release 1.2 on release 1.1's layout, and its sign-off.
 * ``revision_2_0.rst``: runs AH to AN, release 2.0 with the abort cause in the RTL, spare cells and the hold margin.
+* ``eco2.rst``: runs AO to AT, the metal-only ECO of release 2.1 on release 2.0's layout, and its sign-off.
 
