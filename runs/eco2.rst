@@ -155,7 +155,36 @@ is the old data of bit 31 from ``gain_hold[31]`` (+44.7 ps), now that its hold b
 slew or load limit, and the antenna check after routing found no violation. The kit has no antenna rules in
 sign-off.
 
-EQUIVALENCE
+Equivalence
+-----------
+
+Sign-off's equivalence compares the ECO's netlist, register by register, with a synthesis of the patched RTL. It
+did not finish in any of four attempts:
+
+======================================================= ================================================
+Attempt                                                 Next states undecided (of 14,851)
+======================================================= ================================================
+Usual time, fresh synthesis of the patched RTL (AO)     14,848: the first proof step ran out of time
+Three times the time (AP, and AQ on the final layout)   547: update multipliers, step registers, reciprocals
+Synthesis that follows release 2.0's operator           165: the update multipliers of users 1 and 2 and
+choices, three times the time (AR)                      the step registers of the scalar unit
+The same at eight times the time (AS)                   165
+======================================================= ================================================
+
+A fresh synthesis of the patched RTL differs from release 2.0's throughout: the scalar unit alone has 1,264 cells
+fewer, because a small change of the text draws the cells anew. Where the multipliers are built otherwise than in
+the layout, the proof has no inner points to match, and more time did not help. With release 2.0's operator
+choices (``SYNTH_EARLIER``), 208 of 218 operators were built as before, and the ten that were not, whose timing
+differed, hold the 165 points. The item stands in signoff/pending as a ``tool:`` row.
+
+The ECO touches none of those registers. The own check ``eco2-cone-check`` compares the ECO's netlist with release
+2.0's and follows the 72 cells that read another driver than before (the 64 spare cells and the eight header flops)
+to the registers that they reach: the eight header flops of bits 24 to 31 and nothing else. Every other register
+keeps release 2.0's cone gate for gate, and run AN proved those cones equal to release 2.0's synthesis. Sign-off's
+``rtl`` check compared the ECO's netlist with the patched RTL and passed, with 1,657 of 45,255 compare points, all in
+the lanes' products, resting on 20,000 random cycles. The project's equivalence tool, run by hand on the ECO's
+netlist against the patched RTL with release 2.0's synthesis as hints, ended inconclusive after 15 minutes, with
+no relation found for 5,897 registers; it is not part of the flow.
 
 Runs
 ----
@@ -174,7 +203,7 @@ AQ      M6 and V5 held: new wires on M2 to M5, relays, merge  whole sign-off: ev
         release layout)                                        ``make views views-trial`` meets every budget
 AR      AQ's layout against a synthesis of the patched RTL    165 next states undecided
         that follows release 2.0's operator choices
-AS      AR at eight times the time                            RESULT_AS
+AS      AR at eight times the time                            165 next states undecided, the same as AR
 AT      ``make signoff SIGNOFF_FLAGS=--record`` on a clean     RESULT_AT
         checkout
 ======= ===================================================== ===================================================

@@ -174,3 +174,28 @@ tree (+0.003 mW, the four new sinks) and "Everything else" (+0.001 mW, where the
 unit). Standard-cell full load rose by 0.009 mW to 12.183 mW. Run AG repeated release
 1.1's figures above exactly, and the reset-window bench passed on release 1.1's RTL and on the patched RTL.
 
+
+Release 2.1
+-----------
+
+Run AT, the clean-checkout ``make signoff`` of commit c36af40, rebuilt release 2.0 and ran every check above on it
+with the same figures as run AN. It then ran the checks on the ECO layout of release 2.1 (``make
+own-checks-eco2``), with the patched RTL, bench and cases, the ECO's list of the spare cells that it used, and the
+cone check:
+
+::
+
+OWN_CHECKS_21
+
+The scan shift check was given release 2.0's lengths, since the ECO joins no flop to a chain and takes none out.
+The reset checks ran on the patched RTL and on the ECO's netlist, and the four-state bench run and the
+reset-window bench (``BENCH PASS``) on the patched bench and cases. The spare-cell check judged the 64 listed cells
+as used, each with exactly the inputs that the list leaves tied (two, on the OAI21 and OAI22 merge gates), and the
+other 1,637 as before. Its report of each kind's reach:
+
+::
+
+KINDS_21
+
+Power moved by less than 0.01 mW against release 2.0, within the figures' rounding: the new gates switch only in
+header beats and on configuration packets.

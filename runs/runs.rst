@@ -139,6 +139,11 @@ AQ    eco2 with M6 held: 64 cells, 144  sign-off    +26.5     0.0        +17.8 -
 AR    AQ against a synthesis with       sign-off    --        --         --    --       --    --          --
       release 2.0's choices (165
       undecided)
+AS    AR at eight times the time (165   sign-off    --        --         --    --       --    --          --
+      undecided)
+AT    clean rebuild of release 2.0 and  sign-off    +26.5     0.0        +17.8 --       0     19,051      60.5%
+      eco2 (2.0 SIGNOFF PASS, 2.1
+      SIGNOFF OPEN on equivalence)
 ===== ================================= =========== ========= ========== ===== ======== ===== =========== ======
 
 Util is the placer's figure after repair, taps and port buffers included, and after the tree also the tree and hold

@@ -11,101 +11,112 @@ the design review is in `doc/design_review.rst`, and the notes for chip integrat
 
 ![Routed layout](runs/cgeq_layout.png)
 
-Release 2.0 is a new layout built from the RTL: the abort cause of release 1.2 is now in the RTL, 63 groups of spare
-cells stand over the standard-cell area, and hold at FF keeps +15 ps or more for flat timing at the cluster
-(runs/revision_2_0.rst). Its figures come from run AN (runs/runs.rst): `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit 06474f5, which rebuilt the layout from the RTL to GDS, ran the whole sign-off and then the
-project's own checks. Release 1.2's figures are those of run AG (commit 010ed0c). The sign-off's main figures are
-in runs/signoff.csv, the own checks' verdicts in runs/own_checks.rst. The commits after 06474f5 add records,
-documents, the pending row below and more output from two measuring scripts, and change nothing that the flow or
-the project's checks read.
+Release 2.1 is release 2.0 with one change made in the metal layers alone: bits 31:24 of every output header carry
+MASK of the batch's configuration packet, so that the demapper can tell an inactive user from an active one. ECO
+eco2 maps the change onto 64 of release 2.0's spare cells and routes only the 144 nets whose pins change, on M2 to
+M5, so V5, M6 to M9 and the vias above M5 keep release 2.0's masks (runs/eco2.rst, doc/plan.rst section Header mask
+ECO). Release 2.0 is a new layout built from the RTL, with the abort cause of release 1.2 in the RTL, 63 groups of
+spare cells and hold at FF of +15 ps or more for flat timing at the cluster (runs/revision_2_0.rst).
+
+The figures of both come from run AT (runs/runs.rst): `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit c36af40, which rebuilt release 2.0 from the RTL to GDS, ran the ECO on its routed layout, judged both with
+the whole sign-off and ran the project's own checks on both. Release 2.0's layout came out byte for byte as run
+AN's. The sign-off's main figures are in runs/signoff.csv, the own checks' verdicts in runs/own_checks.rst.
 
 ## Targets and results
 
-| Target | Limit | Release 2.0 (run AN) | Release 1.2 (run AG) | Measured by |
+| Target | Limit | Release 2.1 (run AT, ECO layout) | Release 2.0 (run AT, as run AN) | Measured by |
 |---|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C | 941 ps, no negative slack | +26.5 ps | +38.3 ps | sign-off |
-| Hold at FF, both modes | no negative slack; release 2.0's goal at least +15 ps | +17.8 ps (goal met) | +6.0 ps | sign-off (goals `hold_slack_func_FF_ns`, `hold_slack_shift_FF_ns`) |
+| Header MASK | bits 31:24 of every output header carry the batch's MASK (release 2.1) | bench checks bits 31:24 and 23:0 of every header against the model, four new cases; pass | zero, as specified for releases up to 2.0 | sign-off bench with the patched bench and cases |
+| Metal-only change | no cell added, removed, resized or moved; only nets with changed pins routed; M7 to M9 and the vias above M6 unchanged | 0, 0, 0, 0; 144 nets rerouted, the plan's count; V5, M6, V6, M7, V7, M8, V8, M9 unchanged | -- | sign-off `frozen` against release 2.0's routed DEF, goals |
+| Base layers, ports, pins, outline, clock tree | as release 2.0 | 0 changes of each | as release 1.2's floorplan, 0 changes | sign-off `frozen` |
+| Clock, setup at SS 0.63 V 100 C | 941 ps, no negative slack | +26.5 ps; new paths +28.1 ps by the flow's timer | +26.5 ps | sign-off |
+| Hold at FF, both modes | no negative slack; goal at least +15 ps | +17.8 ps (goal met); new paths +44.7 ps by the flow's timer | +17.8 ps (goal met) | sign-off (goals `hold_slack_func_FF_ns`, `hold_slack_shift_FF_ns`) |
 | Throughput, K = 2, eight users | at most 96 cycles a subcarrier and pass | 96 | 96 | sign-off goal, bench run `workload` |
 | Bench, gate-level runs, coverage, mutants | all pass; 90% of lines and branches; 85% and 70% of mutants | pass; 100% and 99.6%; 28 of 30 and 16 of 20 | pass; 100% and 99.6%; 28 of 30 and 16 of 20 | sign-off |
-| Equivalence, RTL to routed netlist | proved | pass | pass (the patched RTL) | sign-off |
-| Outline | 222.75 x 148.50 um, fixed at the freeze (33,078 to 33,079 um2) | 33,078.4 um2 | 33,078.4 um2 | sign-off goal and floorplan check |
-| Outline, pins, pin order, keep-out, macro places, supply grid | as release 1.2 | as release 1.2: 0 changes of ports, outline, pins, pin order and SRAM places; supply grid's DEF equal to release 1.2's | -- | sign-off `frozen` against release 1.2's floorplan, floorplan check, DEF comparison |
-| Static IR drop | 2% per rail | 1.06% | 0.91% | sign-off (estimate, typical-only SRAM views) |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, M1 pin access | the same | sign-off |
+| Equivalence, RTL to routed netlist | proved | **open**: 165 of 14,851 next states undecided against a synthesis of the patched RTL (signoff/pending, tool row); sign-off's `rtl` check passes; own check `eco2-cone-check`: only the eight header flops' cones changed | pass | sign-off; own check |
+| Outline | 222.75 x 148.50 um, fixed at the freeze | 33,078.4 um2 | 33,078.4 um2 | sign-off goal and floorplan check |
+| Static IR drop | 2% per rail | 1.06% | 1.06% | sign-off (estimate, typical-only SRAM views) |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, M1 pin access; the ECO's wires on M2 to M5 | M2 to M7 routed, M1 pin access | sign-off |
 | DRC, LVS | clean | 0 markers beyond the stock rules' (69 of 345 windows judged), pass | the same | sign-off |
-| Clock slew, port registers from the mean arrival | sign-off's bars (60 ps at TT, 5% of the period) | 26.3 ps; 22.0 ps in functional mode | 46.9 ps; 14.8 ps in functional mode | sign-off |
-| Cells | at most 100,000 | 73,342 logic cells, 95,121 placed (1,701 of them spare cells) | 73,342 logic cells, 84,783 placed | sign-off |
-| Spare cells | groups within 30 um of every cell, 1% to 3% of the standard-cell area, inputs tied, outputs open, fixed, off chains and tree | 63 groups of 27 cells, 1.64%, farthest cell 23.5 um | -- | own check `spare-cells` |
-| Hold cells | counted | 14,245 (873.1 um2), 14,200 of them delay cells | 5,047 (415.6 um2) | final DEF (runs/revision_2_0.rst) |
-| Utilization at the floorplan | reported on the fixed core | 54.6% by the plan's definition | 54.6% | floorplan check |
-| SLVT share | at most 35% of cells | 14.7% of 95,121 | 16.7% of 84,783 | own check `vt-mix` |
+| Clock slew, port registers from the mean arrival | sign-off's bars (60 ps at TT, 5% of the period) | 26.3 ps; 22.0 ps | 26.3 ps; 22.0 ps | sign-off |
+| Cells | at most 100,000 | 95,121 placed, 64 of the 1,701 spare cells used | 95,121 placed (1,701 spare cells) | sign-off |
+| Spare cells | groups within 30 um of every cell, 1% to 3% of the standard-cell area, unused ones tied and open, used ones as listed | 63 groups, 64 cells used and listed, farthest cell 23.5 um, 1.64% | 63 groups of 27 cells, 1.64%, farthest cell 23.5 um | own check `spare-cells` |
+| Utilization at the floorplan | reported on the fixed core | 54.6% | 54.6% | floorplan check |
+| SLVT share | at most 35% of cells | 14.7% of 95,121 | 14.7% of 95,121 | own check `vt-mix` |
 | Gated flops | at least 90% | 99.8% of 14,844 flops | 99.8% of 14,844 flops | own check `gated-flops` |
-| Scan shift through every chain | all eight chains, at the specified lengths | 2 chains of 1,857 flops, 6 of 1,855 | chain 0 of 1,859 flops, 7 of 1,855 | own check `scan-shift` |
-| No control output unknown after reset | none, RTL and routed netlist | none from reset cycle 4 of 8, on both | the same | own checks `reset-xprop` and `reset-netlist` |
-| No unknown output in a masked bench run | none | none in 1,176 beats | none in 1,176 beats | own check `xprop-bench` |
-| Functional port registers from the mean clock arrival | 30 ps | 28.0 ps at SS, 15.8 ps at FF | 12.1 ps at SS, 10.4 ps at FF | own check `port-skew` |
-| Idle power, standard cells | at most 15% of full load | 4.7% (0.57 of 12.20 mW) | 5.4% (0.65 of 12.18 mW) | own check `power` (estimates) |
-| Half-load power, standard cells | at most 60% of full load | 57.1% (6.96 of 12.20 mW) | 58.0% (7.06 of 12.18 mW) | own check `power` (estimates) |
-| Full-load power, standard cells | at most 12.60 mW | 12.20 mW | 12.18 mW | own check `power` (estimates) |
-| Idle power, whole block with the SRAMs | at most 15% of full load | 8.1% (1.35 of 16.60 mW) | 8.6% (1.43 of 16.58 mW) | own check `power` (estimates) |
-| Half-load power, whole block with the SRAMs | at most 60% of full load | 55.6% (9.22 of 16.60 mW) | 56.2% (9.32 of 16.58 mW) | own check `power` (estimates) |
-| Resets around a pair start | every beat right after a reset in each cycle from the one before a pair start to the one after its first operand fetch | pass | pass on both RTLs | `make reset-window`, extra bench in sign-off |
+| Scan shift through every chain | all eight chains, at the specified lengths | 2 chains of 1,857 flops, 6 of 1,855 | the same | own check `scan-shift` |
+| No control output unknown after reset | none, RTL and routed netlist | none from reset cycle 4 of 8, patched RTL and ECO netlist | none from reset cycle 4 of 8 | own checks `reset-xprop` and `reset-netlist` |
+| No unknown output in a masked bench run | none | none in 1,176 beats (patched bench) | none in 1,176 beats | own check `xprop-bench` |
+| Functional port registers from the mean clock arrival | 30 ps | 28.1 ps at SS, 15.8 ps at FF | 28.0 ps at SS, 15.8 ps at FF | own check `port-skew` |
+| Idle power, standard cells | at most 15% of full load | 4.7% (0.57 of 12.20 mW) | 4.7% (0.57 of 12.20 mW) | own check `power` (estimates) |
+| Half-load power, standard cells | at most 60% of full load | 57.1% (6.97 of 12.20 mW) | 57.1% (6.96 of 12.20 mW) | own check `power` (estimates) |
+| Full-load power, standard cells | at most 12.60 mW | 12.20 mW | 12.20 mW | own check `power` (estimates) |
+| Idle power, whole block with the SRAMs | at most 15% of full load | 8.1% (1.35 of 16.60 mW) | 8.1% (1.35 of 16.60 mW) | own check `power` (estimates) |
+| Half-load power, whole block with the SRAMs | at most 60% of full load | 55.6% (9.23 of 16.60 mW) | 55.6% (9.22 of 16.60 mW) | own check `power` (estimates) |
+| Resets around a pair start | every beat right after a reset in each cycle from the one before a pair start to the one after its first operand fetch | pass (patched bench and RTL) | pass | `make reset-window`, extra bench in sign-off |
 | Keep-out, pin sides, macro orientation, chains | as the floorplan | pass | pass | floorplan check |
+| Hand-off views | every stream's budget at all three corners | met (`make views views-trial`) | met (`make views views-trial VIEW_RELEASE=2.0`) | views trial |
 
 ## What is closed and what is open
 
-cgeq is **signed off** as release 2.0: run AN, `make signoff` on a clean checkout of commit 06474f5, gave SIGNOFF
-PASS with the hold goals and the frozen check of release 1.2's outline, pins, pin order and SRAM places, and every
-project check passed (runs/own_checks.rst). The release run `signoff run signoff/cgeq.toml --release` on run AN's layout gave SIGNOFF
-PASS with 30 checks, the record included (runs/release.rst). signoff/pending holds one row, the project's own:
-the worked mapping of eco1 onto the spare cells leaves one cell 40.1 um from a spare cell of its kind, against
-40 um (below).
+Release 2.1 is **open** on one item. Run AT gave SIGNOFF OPEN for signoff/cgeq_eco2.toml: every check passes,
+the frozen check, the metal-only goals and the hold goals included, except equivalence, which leaves 165 of 14,851
+next states undecided against a synthesis of the patched RTL. All of them lie in the scalar unit's update
+multipliers and step registers, which the ECO does not touch and which that synthesis builds otherwise than
+release 2.0's layout holds them. Three attempts were made (runs AO, AP and AR: 14,848, 547 and 165 undecided),
+and a fourth at eight times the time left the same 165 (run AS). The item stands in signoff/pending as a `tool:` row. In its place, sign-off's `rtl` check compares the
+ECO netlist with the patched RTL and passes, and the own check `eco2-cone-check` shows that the ECO changes the
+cones of the eight header flops of bits 24 to 31 and no other, so every other register keeps release 2.0's cone,
+whose equivalence run AN proved. `signoff run signoff/cgeq_eco2.toml --release` RELEASE_RUN_README.
 
-What release 2.0 changed, and what it cost:
+Release 2.0 is **signed off**: run AT gave SIGNOFF PASS for signoff/cgeq.toml with the record, the hold goals and
+the frozen check of release 1.2's floorplan, as run AN did, and its release run passed (runs/release.rst). Every
+project check passed on both layouts (runs/own_checks.rst). signoff/pending also holds the project's own row of the
+eco1 mapping, which misses by 0.1 um (below).
 
-* The abort cause is in the RTL as release 1.2's ECO patch made it, the one RTL change of this revision, and the
-  bench and cases are release 1.2's.
-* 63 spare groups of 23 cells and 4 tie cells cover the core, every standard cell within 30 um of a group
-  (runs/revision_2_0.rst, doc/plan.rst section Spare cells). The plan and the hold derivation were reviewed before
-  the layout was built (rows H1 to H10 of the design review).
-* Hold at FF rose from +6.0 to +17.8 ps. The hold repair added 14,245 hold cells, most of them delay cells on
-  scan links, against 5,047 in release 1.1, and standard-cell full-load power rose from 12.18 to 12.20 mW.
-* Setup at SS is +26.5 ps against release 1.2's +38.3 ps (runs/revision_2_0.rst gives the paths).
+What release 2.1 changed, and what it cost:
+
+* 64 of the 1,701 spare cells became logic: the sequencer's select of the aborting slot's mask, the writer's decode
+  of the header beats, relays on the long runs, and an inverter and a merge gate in front of each of the eight
+  header flops. No cell was added, removed, resized or moved, and the 144 rerouted nets are the plan's list.
+* Setup and hold of the block are release 2.0's (+26.5 and +17.8 ps). The new paths have +28.1 ps of setup and
+  +44.7 ps of hold by the flow's timer; the old data of the header bits lost about 90 ps of its 116 to 169 ps of
+  slack to the merge gates.
+* The plan of the change was reviewed by a reader who had only the specification and the plan's section (rows K1 to
+  K5 of the design review), and its findings were applied before the release layout was built.
+* After the change, 10 of the 16 spare kinds still lie within 30 um of every standard cell. Six do not: BUFx2 and
+  BUFx4 (40.1 and 40.3 um), NAND2 (36.0 um), AOI22 (34.9 um), INVx4 (30.5 um) and AO31 (30.3 um), since the groups
+  by the output unit, the writer and the sequencer gave theirs to eco2 (own check `spare-cells`, reported and not
+  judged). The next change's plan starts from these distances.
 
 Also note:
 
 * The worked mapping of eco1 onto the spare cells maps 23 of its 24 cells within 40 um. The AO31 of header bit 57
   joins two flops 70.1 um apart, and its nearest spare AO31 lies 40.1 um away; three patterns of groups were
-  tried (doc/plan.rst, section Worked mapping of eco1). The mapping uses release 1.2's connections and release
-  2.0's groups, two placements. No metal-only change with spare cells has been tried on release 2.0's layout.
-* The functional port registers lie within 28.0 ps of the mean clock arrival at SS, against 30 ps, where release
-  1.1 had 12.1 ps; the worst is the prior skid buffer's valid register, clocked early.
+  tried (doc/plan.rst, section Worked mapping of eco1). It stands as the project's own row in signoff/pending.
+* The functional port registers lie within 28.1 ps of the mean clock arrival at SS, against 30 ps; the worst is the
+  prior skid buffer's valid register, clocked early.
 * The hold margin's derivation rests on a measured term (the clock pin's slew moved no hold slack) and on a 5 ps
   allowance that is not measured. No flat timing of several instances was run.
-* The spare cells need no entry in sign-off's structure table: structure finds nothing in them, and a trial entry
-  failed with "names that match no finding". The project's spare-cell check judges their ties, open outputs, place
-  and coverage instead.
-* A rebuild at release 1.2's or an older commit now fails sign-off's lock check (section Releases).
-* Power and static drop rest on the SRAMs' typical-only views and are estimates. The power figures are taken at
-  the typical corner over the bench's idle window and six passes of its `halfload` and `workload` runs. The SRAM
-  figures leave out the macros' read-data outputs, whose activity the timer doesn't take (about 0.55 mW at full
-  load on release 1.0's layout).
-* Sign-off's DRC deck judges 69 of the layout's 345 windows. Two more draws on release 2.0's layout
-  (`--seed 2` and `3`) found no marker beyond the rules that stock blocks also break, but windows can repeat
-  between draws, so the die may not be covered.
+* Power and static drop rest on the SRAMs' typical-only views and are estimates. The SRAM figures leave out the
+  macros' read-data outputs, whose activity the timer doesn't take (about 0.55 mW at full load on release 1.0's
+  layout).
+* Sign-off's DRC deck judges 69 of the layout's 345 windows, so the die may not be covered.
 * Sign-off's port skew in shift mode counts every register through scan_en; the specification's 30 ps bar is that
   of the functional port registers, which the own check `port-skew` measures.
-* Mutation testing catches 28 of 30 and 16 of 20 mutants in sign-off's draw. The specification lists why no port
-  sees each survivor left. Those reasons come from reading the RTL and are not proved.
+* Mutation testing catches 28 of 30 and 16 of 20 mutants in sign-off's draw on both RTLs. The specification lists
+  why no port sees each survivor left. Those reasons come from reading the RTL and are not proved.
 * The tests `abort_race` and `abort_reset` run without delays. For an abort in cycles -2 to 0 of a reset pulse the
   bench accepts a sent or a lost packet, as long as a sent one is right, and does not predict which one comes.
+* A rebuild at release 1.2's or an older commit fails sign-off's lock check (section Releases).
 
 ## Releases
 
 | Release | Commit of its design and flow | Sign-off | How to rebuild |
 |---|---|---|---|
-| 2.0 | 06474f5 | run AN: SIGNOFF PASS, goals and frozen floorplan included; release run SIGNOFF PASS, 30 checks (runs/release.rst) | `make signoff`, then `make views views-trial` |
+| 2.1 | c36af40, ECO eco2 on release 2.0's layout | run AT: SIGNOFF OPEN, equivalence undecided (signoff/pending); RELEASE_ROW | `make signoff` (release 2.0, then the ECO), then `make views views-trial` |
+| 2.0 | 06474f5 | run AN: SIGNOFF PASS, goals and frozen floorplan included; release run SIGNOFF PASS, 30 checks (runs/release.rst); repeated by run AT | `make signoff`, then `make views views-trial VIEW_RELEASE=2.0` |
 | 1.2 | 010ed0c, ECO eco1 on release 1.1's layout | run AG: SIGNOFF PASS for both configurations; release run of signoff/cgeq_eco1.toml SIGNOFF PASS, 30 checks (runs/release.rst) | `git checkout 010ed0c`, then `make signoff` and `make views views-trial` |
 | 1.1 | 6549b11 | run AE: SIGNOFF PASS; release run SIGNOFF PASS (runs/release.rst); repeated by run AG | `git checkout 6549b11`, then `make signoff` and `make views views-trial` |
 | 1.0 | cdb38cd | run AB: SIGNOFF PASS; release run SIGNOFF PASS | `git checkout cdb38cd`, then `make signoff` and `make views views-trial` |
@@ -118,15 +129,20 @@ same for signoff/cgeq_eco1.toml. A whole run at such a commit still rebuilds tha
 every other check, but its verdict is SIGNOFF FAIL on the lock; no whole run at an older commit was made after the
 lock changed.
 
-The hand-off set of release 2.0, built by `make views` from the routed layout into `build/flow/handoff`: the GDS
+The hand-off set of release 2.1, built by `make views` from the ECO layout into `build/eco2/handoff`, holds the same
+files as release 2.0's, which `make views VIEW_RELEASE=2.0` builds into `build/flow/handoff`. `make views-trial`
+met every stream's budget at all three corners on release 2.1's set (runs/views_trial.rst, section Release 2.1).
+
+The hand-off set of release 2.0, built from the routed layout: the GDS
 with the kit's cell layouts, the LEF abstract (pins on their edges, the M9 supply straps as pins, obstructions on
 M1 to M8 over the whole outline, the keep-out included), Liberty at the slow, typical and fast corners, each
 written in a session of its own, the routed netlist, the SPEF and the SDC of both modes as the timer holds them.
 `make views-trial` read the set as an integrator would and met every stream's budget at every corner
 (runs/views_trial.rst, section Release 2.0).
 
-A rebuild from a clean checkout takes about 48 minutes on 15 cores for `make signoff` (run AN), then
-about a minute for the views. Runs repeat exactly at the pinned thread counts, so the figures equal those above.
+A rebuild from a clean checkout took RUNTIME_AT for `make signoff` (run AT, both releases and both sets of own
+checks), then about a minute for the views. Runs repeat exactly at the pinned thread counts, so the figures equal
+those above.
 
 ## Using the repository
 
@@ -136,15 +152,18 @@ The tools that the project needs are the machine's synthesis, place-and-route, s
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, vector check, bench, coverage and mutants through sign-off, the flow through placement and the spare-cell stage with its checks, the early sign-off and equivalence |
+| `make ci` | the test command: model tests and vector check of release 2.0 and of eco2's patched copy, bench, coverage and mutants through sign-off, the flow through placement and the spare-cell stage with its checks, the early sign-off and equivalence |
 | `make place` | synthesis and the layout through placement into `build/flow/` |
-| `make signoff` | the whole flow to GDS, the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | release 2.0's flow to GDS, the ECO eco2 on it, the whole sign-off of both and the project's own checks on both (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make eco2` | the patched sources, their synthesis and the metal-only ECO on release 2.0's routed layout, into `build/eco2/` |
 | `make own-checks` | the project's own checks on the layout in `build/flow/` |
+| `make own-checks-eco2` | the project's own checks on the ECO layout with the patched RTL, bench and cases, the cone check included |
 | `make reset-window` | the reset-window bench on the RTL |
-| `make views` | the hand-off set in `build/flow/handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of both modes |
+| `make views` | release 2.1's hand-off set in `build/eco2/handoff` (`VIEW_RELEASE=2.0` for release 2.0's in `build/flow/handoff`): GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of both modes |
 | `make views-trial` | the hand-off set read into the router and the timer as an integrator would, with one port arc of each stream timed at each corner |
 | `make picture` | the layout picture under `runs/` |
 | `make cells-picture` | the picture of the spare cells under `runs/` (`CELLS_PATTERN` for other cells) |
+| `make eco2-picture` | the picture of the spare cells that eco2 used, `runs/eco2_cells.png` |
 | `make spare-mapping ECO1_DEF=...` | eco1's cells mapped onto the layout's spare cells, from release 1.2's ECO layout |
 | `make clock-pin-hold` | hold at FF against the load on the clock pin, and the port paths' hold |
 
