@@ -204,8 +204,10 @@ AQ      M6 and V5 held: new wires on M2 to M5, relays, merge  whole sign-off: ev
 AR      AQ's layout against a synthesis of the patched RTL    165 next states undecided
         that follows release 2.0's operator choices
 AS      AR at eight times the time                            165 next states undecided, the same as AR
-AT      ``make signoff SIGNOFF_FLAGS=--record`` on a clean     RESULT_AT
-        checkout
+AT      ``make signoff SIGNOFF_FLAGS=--record`` on a clean     release 2.0: SIGNOFF PASS, 29 checks, AN's
+        checkout of commit c36af40                             figures; release 2.1: SIGNOFF OPEN, 28 checks
+                                                              pass and equivalence is open (165 undecided);
+                                                              every own check passes on both layouts
 ======= ===================================================== ===================================================
 
 What failed on the way

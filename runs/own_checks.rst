@@ -185,7 +185,18 @@ cone check:
 
 ::
 
-OWN_CHECKS_21
+    FLOORPLAN CHECK PASS
+    SPARE CELLS PASS: 63 groups of 27 cells, 64 used, 1.64% of the standard-cell area, farthest cell 23.5 um from a group
+    SCAN SHIFT PASS: 8 chains shift 256 bits each, lengths 1855 to 1857, as expected
+    RESET XPROP PASS: control outputs known from reset cycle 4 of 8 and in all 200 cycles after
+    RESET NETLIST PASS: control outputs known from reset cycle 4 of 8 and in all 250 cycles after, on the netlist of build/eco2/final.def
+    XPROP BENCH PASS: bench run sigma passed in four states, 1176 output beats in 3 cases with no unknown bit
+    VT MIX PASS: SLVT 14.7% of 95121 cells (limit 35%)
+    GATED FLOPS PASS: 99.8% of 14844 flops behind clock gates (limit 90%)
+    PORT SKEW PASS: slow -28.1 ps (mean insertion 343 ps, 241 port flops), fast -15.8 ps (mean insertion 197 ps, 241 port flops) from the mean, limit 30.0 ps, extracted parasitics
+    POWER PASS: standard cells idle 4.7% of full (limit 15%), standard cells half load 57.1% of full (limit 60%), standard cells full load 12.20 mW (limit 12.60 mW), whole block idle 8.1% of full (limit 15%), whole block half load 55.6% of full (limit 60%). 0.57 / 6.97 / 12.20 mW of standard cells and 1.35 / 9.23 / 16.60 mW for the whole block, estimates on extracted parasitics and typical-only SRAM views
+    BENCH PASS
+    CONE CHECK PASS: the change reaches 8 registers, all of them its own, and the other 15225 registers and macros keep the release's cones
 
 The scan shift check was given release 2.0's lengths, since the ECO joins no flop to a chain and takes none out.
 The reset checks ran on the patched RTL and on the ECO's netlist, and the four-state bench run and the
@@ -195,7 +206,23 @@ other 1,637 as before. Its report of each kind's reach:
 
 ::
 
-KINDS_21
+    kind SDFHx1_ASAP7_75t_L      126 unused, farthest rebuffer2757 at 25.65 um, within reach
+    kind INVx1_ASAP7_75t_L       180 unused, farthest hold9545 at 25.06 um, within reach
+    kind INVx4_ASAP7_75t_L        57 unused, farthest u_scalar._56049_ at 30.46 um, beyond reach
+    kind BUFx2_ASAP7_75t_L        53 unused, farthest u_scalar._61674_ at 40.09 um, beyond reach
+    kind BUFx4_ASAP7_75t_L        53 unused, farthest u_scalar._57726_ at 40.34 um, beyond reach
+    kind HB1xp67_ASAP7_75t_L      63 unused, farthest u_matvec._14571_ at 23.60 um, within reach
+    kind NAND2x1_ASAP7_75t_L     118 unused, farthest u_output._11475_ at 35.99 um, beyond reach
+    kind NOR2x1_ASAP7_75t_L      124 unused, farthest u_output._11509_ at 25.68 um, within reach
+    kind AOI21x1_ASAP7_75t_L      63 unused, farthest u_matvec._13986_ at 23.44 um, within reach
+    kind OAI21x1_ASAP7_75t_L      62 unused, farthest u_output._11516_ at 26.70 um, within reach
+    kind AOI22x1_ASAP7_75t_L     173 unused, farthest hold20046 at 34.94 um, beyond reach
+    kind OAI22x1_ASAP7_75t_L      62 unused, farthest hold8273 at 27.05 um, within reach
+    kind AO22x1_ASAP7_75t_L       63 unused, farthest u_matvec._15062_ at 23.65 um, within reach
+    kind AO31x2_ASAP7_75t_L       62 unused, farthest u_scalar._49627_ at 30.32 um, beyond reach
+    kind OA31x2_ASAP7_75t_L       63 unused, farthest rebuffer2757 at 25.54 um, within reach
+    kind XOR2x1_ASAP7_75t_L       63 unused, farthest rebuffer2757 at 24.81 um, within reach
+    spare_cells: 10 of 16 kinds within 30.0 um of every cell (SDFHx1, INVx1, HB1xp67, NOR2x1, AOI21x1, OAI21x1, OAI22x1, AO22x1, OA31x2, XOR2x1)
 
 Power moved by less than 0.01 mW against release 2.0, within the figures' rounding: the new gates switch only in
 header beats and on configuration packets.

@@ -109,3 +109,31 @@ corner:
 The slow clock-to-output of ``dmap_tdata`` rose from 570.4 to 599.7 ps against release 1.1, and its setup slack at
 the top fell from 183.7 to 152.2 ps. The pins are release 1.2's, so an integrator's routes to them stand. The trial
 reads the abstract but routes nothing to it; pin access at a top level was not tried.
+
+Release 2.1
+-----------
+
+``make views views-trial`` ran on release 2.1's ECO layout (run AT, the clean-checkout ``make signoff`` of commit
+c36af40) and wrote the set into ``build/eco2/handoff``. The abstract check passed every item as above, with the
+same pins, straps and obstructions as release 2.0, and the trial met every stream's budget at every corner:
+
+::
+
+    Views: slow model written, mean clock arrival 275.8 ps, SRAM on port paths: none
+    Views: typical model written, mean clock arrival 204.9 ps, SRAM on port paths: none
+    Views: fast model written, mean clock arrival 165.4 ps, SRAM on port paths: none
+    Trial: gram_tdata[0]   setup               -49.7      376 input        296.0      103.0
+    Trial: prior_tdata[21] setup               -36.1      518 input        140.4      110.2
+    Trial: dmap_tdata[35]  clock-to-output     599.9      423 output       152.1      210.3
+    Trial: gram_tdata[0]   setup               -52.6      376 input        373.6       67.5
+    Trial: prior_tdata[21] setup               -44.4      518 input        223.5       75.0
+    Trial: dmap_tdata[47]  clock-to-output     430.3      423 output       254.3      147.0
+    Trial: gram_tdata[0]   setup               -50.6      376 input        413.3       44.3
+    Trial: prior_tdata[21] setup               -47.5      518 input        268.3       49.8
+    Trial: dmap_tdata[48]  clock-to-output     338.9      423 output       308.2      100.7
+    Trial: dmap_tdata[35] clock-to-output 330.6 ps fast against 599.9 ps slow: pass
+
+The lines are the slow, typical and fast corners in turn. Every figure lies within 0.2 ps of release 2.0's, since
+the change touches no port path. Release 2.0's set is still built by ``make views views-trial VIEW_RELEASE=2.0``
+into ``build/flow/handoff``; it was built that way from release 2.0's layout of the working tree (the same DEF as
+run AT's), and its trial gave the figures of the section above.

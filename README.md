@@ -140,7 +140,7 @@ written in a session of its own, the routed netlist, the SPEF and the SDC of bot
 `make views-trial` read the set as an integrator would and met every stream's budget at every corner
 (runs/views_trial.rst, section Release 2.0).
 
-A rebuild from a clean checkout took RUNTIME_AT for `make signoff` (run AT, both releases and both sets of own
+A rebuild from a clean checkout took 1 hour 43 minutes on 15 cores for `make signoff` (run AT, both releases and both sets of own
 checks), then about a minute for the views. Runs repeat exactly at the pinned thread counts, so the figures equal
 those above.
 
