@@ -189,26 +189,26 @@ no relation found for 5,897 registers; it is not part of the flow.
 Runs
 ----
 
-======= ===================================================== ===================================================
-Run     What                                                  Result
-======= ===================================================== ===================================================
-AO      first ECO layout: 54 cells, 129 nets, new wires on    whole sign-off: 28 checks pass, setup +26.5 ps,
-        M2 to M6, M6 and V5 changed by two result mask nets    hold +17.8 ps; equivalence left 14,848 of 14,851
-                                                              next states undecided (its proof ran out of
-                                                              time), no record row yet
-AP      AO's equivalence at three times the time              547 next states undecided, in the update
-                                                              multipliers and the step registers
-AQ      M6 and V5 held: new wires on M2 to M5, relays, merge  whole sign-off: every check passes but
+======= ====================================================== ==================================================
+Run     What                                                   Result
+======= ====================================================== ==================================================
+AO      first ECO layout: 54 cells, 129 nets, new wires on     whole sign-off: 28 checks pass, setup +26.5 ps,
+        M2 to M6; M6 and V5 changed by two result mask nets    hold +17.8 ps; equivalence left 14,848 of 14,851
+                                                               next states undecided (its proof ran out of
+                                                               time), no record row yet
+AP      AO's equivalence at three times the time               547 next states undecided, in the update
+                                                               multipliers and the step registers
+AQ      M6 and V5 held: new wires on M2 to M5, relays, merge   whole sign-off: every check passes but
         groups by path length, 64 cells, 144 nets (the         equivalence (547 undecided) and the record;
         release layout)                                        ``make views views-trial`` meets every budget
-AR      AQ's layout against a synthesis of the patched RTL    165 next states undecided
+AR      AQ's layout against a synthesis of the patched RTL     165 next states undecided
         that follows release 2.0's operator choices
-AS      AR at eight times the time                            165 next states undecided, the same as AR
+AS      AR at eight times the time                             165 next states undecided, the same as AR
 AT      ``make signoff SIGNOFF_FLAGS=--record`` on a clean     release 2.0: SIGNOFF PASS, 29 checks, AN's
         checkout of commit c36af40                             figures; release 2.1: SIGNOFF OPEN, 28 checks
-                                                              pass and equivalence is open (165 undecided);
-                                                              every own check passes on both layouts
-======= ===================================================== ===================================================
+                                                               pass and equivalence is open (165 undecided);
+                                                               every own check passes on both layouts
+======= ====================================================== ==================================================
 
 What failed on the way
 ----------------------
