@@ -1,6 +1,30 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+The release run ``signoff run signoff/cgeq_eco2.toml --release -j 8`` ran on run AT's ECO layout (the clean-checkout
+``make signoff`` of commit c36af40, in its own checkout and build folder), with runs/signoff.csv holding run AT's
+record. It took 51 minutes. Every check passed, the frozen check, the goals and the record included, except
+equivalence. The release bars take no open item, so the pending row of that check does not apply, and the
+verdict is FAIL:
+
+::
+
+    PASS  bench        15 of 15 items passed, 318 s
+    PASS  frozen       15 of 15 items passed, 598 s
+    PASS  rtl          7 of 7 items passed, 2355 s
+    ERROR equiv        5 of 6 items passed, 2547 s
+            error registers: 165 of 14851 registers' next states are undecided: u_scalar.g_update_user[1].g_part[0].u_multiplier.partial_high[10], ...
+    PASS  drc          3 of 3 items passed, 2773 s
+    PASS  mutants      2 of 2 items passed, 2868 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL cgeq_eco2 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+The undecided points are those of run AT and of runs AR and AS (runs/eco2.rst, section Equivalence).
+
 Release 2.0
 -----------
 

@@ -6,7 +6,9 @@ Damavand-CGEQ is a conjugate-gradient MMSE equalizer for turbo uplink detection,
 multiply-accumulate lanes, six SRAM macros and three 64-bit AXI4-Stream interfaces. Registers of users that a
 batch leaves out are not clocked, and each SRAM is clocked only in the cycles in which it is read or written, so
 power follows the number of active users and the block's idle power is small. An abort packet says why its batch
-was dropped, and groups of spare cells over the core allow a later change in metal alone. The specification is `doc/plan.rst`, the ports and packets are in `doc/interface.rst`,
+was dropped, every output header carries the batch's active-user mask from release 2.1, and groups of spare cells
+over the core allow a change in metal alone. The specification is `doc/plan.rst`, the ports and packets are in
+`doc/interface.rst`,
 the design review is in `doc/design_review.rst`, and the notes for chip integration are in `doc/integration.rst`.
 
 ![Routed layout](runs/cgeq_layout.png)
@@ -14,14 +16,15 @@ the design review is in `doc/design_review.rst`, and the notes for chip integrat
 Release 2.1 is release 2.0 with one change made in the metal layers alone: bits 31:24 of every output header carry
 MASK of the batch's configuration packet, so that the demapper can tell an inactive user from an active one. ECO
 eco2 maps the change onto 64 of release 2.0's spare cells and routes only the 144 nets whose pins change, on M2 to
-M5, so V5, M6 to M9 and the vias above M5 keep release 2.0's masks (runs/eco2.rst, doc/plan.rst section Header mask
-ECO). Release 2.0 is a new layout built from the RTL, with the abort cause of release 1.2 in the RTL, 63 groups of
+M5, so M6 to M9 and V5 to V8 keep release 2.0's masks (runs/eco2.rst, doc/plan.rst section Header mask ECO). Release 2.0 is a new layout built from the RTL, with the abort cause of release 1.2 in the RTL, 63 groups of
 spare cells and hold at FF of +15 ps or more for flat timing at the cluster (runs/revision_2_0.rst).
 
 The figures of both come from run AT (runs/runs.rst): `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
 commit c36af40, which rebuilt release 2.0 from the RTL to GDS, ran the ECO on its routed layout, judged both with
-the whole sign-off and ran the project's own checks on both. Release 2.0's layout came out byte for byte as run
-AN's. The sign-off's main figures are in runs/signoff.csv, the own checks' verdicts in runs/own_checks.rst.
+the whole sign-off and ran the project's own checks on both. Release 2.0 came out with run AN's figures, sign-off's
+and the own checks' alike. The sign-off's main figures are in runs/signoff.csv, the own checks' verdicts in
+runs/own_checks.rst. The commits after c36af40 add records and documents and install `patch` in CI, and change
+nothing that the flow or the checks read.
 
 ## Targets and results
 
@@ -68,7 +71,8 @@ release 2.0's layout holds them. Three attempts were made (runs AO, AP and AR: 1
 and a fourth at eight times the time left the same 165 (run AS). The item stands in signoff/pending as a `tool:` row. In its place, sign-off's `rtl` check compares the
 ECO netlist with the patched RTL and passes, and the own check `eco2-cone-check` shows that the ECO changes the
 cones of the eight header flops of bits 24 to 31 and no other, so every other register keeps release 2.0's cone,
-whose equivalence run AN proved. `signoff run signoff/cgeq_eco2.toml --release` RELEASE_RUN_README.
+whose equivalence run AN proved. `signoff run signoff/cgeq_eco2.toml --release` on run AT's layout passed 29 checks, the record included, and
+failed on equivalence alone, since the release bars take no open item (runs/release.rst).
 
 Release 2.0 is **signed off**: run AT gave SIGNOFF PASS for signoff/cgeq.toml with the record, the hold goals and
 the frozen check of release 1.2's floorplan, as run AN did, and its release run passed (runs/release.rst). Every
@@ -115,7 +119,7 @@ Also note:
 
 | Release | Commit of its design and flow | Sign-off | How to rebuild |
 |---|---|---|---|
-| 2.1 | c36af40, ECO eco2 on release 2.0's layout | run AT: SIGNOFF OPEN, equivalence undecided (signoff/pending); RELEASE_ROW | `make signoff` (release 2.0, then the ECO), then `make views views-trial` |
+| 2.1 | c36af40, ECO eco2 on release 2.0's layout | run AT: SIGNOFF OPEN, equivalence undecided (signoff/pending); release run SIGNOFF FAIL on equivalence alone, 29 checks pass (runs/release.rst) | `make signoff` (release 2.0, then the ECO), then `make views views-trial` |
 | 2.0 | 06474f5 | run AN: SIGNOFF PASS, goals and frozen floorplan included; release run SIGNOFF PASS, 30 checks (runs/release.rst); repeated by run AT | `make signoff`, then `make views views-trial VIEW_RELEASE=2.0` |
 | 1.2 | 010ed0c, ECO eco1 on release 1.1's layout | run AG: SIGNOFF PASS for both configurations; release run of signoff/cgeq_eco1.toml SIGNOFF PASS, 30 checks (runs/release.rst) | `git checkout 010ed0c`, then `make signoff` and `make views views-trial` |
 | 1.1 | 6549b11 | run AE: SIGNOFF PASS; release run SIGNOFF PASS (runs/release.rst); repeated by run AG | `git checkout 6549b11`, then `make signoff` and `make views views-trial` |
