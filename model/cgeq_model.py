@@ -327,6 +327,8 @@ def parse_output(packet):
         "pass": (header >> 46) & 3,
         "subcarrier": (header >> 40) & 0x3F,
         "drops": (header >> 32) & 0xFF,
+        "mask": (header >> 24) & 0xFF,
+        "reserved": header & 0xFFFFFF,
         "length": len(packet),
     }
     if len(packet) == OUT_LENGTH:
@@ -446,7 +448,7 @@ class Block:
 
     def header(self, slot, pass_number, subcarrier, abort, cause=0):
         return ((TYPE_OUT << 60) | (abort << 59) | (cause << 57) | (slot.index << 56) | (slot.tag << 48)
-                | (pass_number << 46) | (subcarrier << 40) | (self.drops << 32))
+                | (pass_number << 46) | (subcarrier << 40) | (self.drops << 32) | (slot.mask << 24))
 
     def abort(self, slot, cause):
         pass_number = slot.pass_number if slot.state == WAIT else 0

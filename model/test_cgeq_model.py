@@ -603,6 +603,43 @@ def test_both_slots_keep_own_cause():
     assert block.drops == 1
 
 
+def test_header_mask_bits():
+    print("bits 31:24 of every output header carry MASK, and bits 23:0 are zero")
+    for mask in (0x00, 0xFF, 0x96):
+        load, priors = small_batch(1, 0x77, passes=2, mask=mask, timeout=0, seed=23)
+        block = model.run_block(load, model.make_packet([model.prior_header(0x77, 1)]))
+        headers = [packet[0][0] for packet in block.outputs]
+        assert len(headers) == 13 and block.outputs[-1][0][0] >> 59 & 1 == 1
+        assert all((header >> 24) & 0xFF == mask and header & 0xFFFFFF == 0 for header in headers)
+
+
+def test_abort_carries_own_mask():
+    print("an abort packet carries its batch's MASK, and the next batch in the slot carries its own")
+    rng = random.Random(24)
+    short_gram = model.cfg_packet(0, 0x78, 400, 0x5A, 1, 1, 1, 255)
+    short_gram += shorten(model.gram_packet(0, 0, random_hermitian(rng, 300)))
+    waiting, _ = small_batch(0, 0x79, passes=2, mask=0xA5, seed=25)
+    following, _ = small_batch(0, 0x7A, mask=0x5A, seed=26)
+    block = model.run_block(short_gram + waiting + following, model.make_packet([model.prior_header(0x79, 1)]))
+    seen = [(o["tag"], o["abort"], o["mask"]) for o in parsed(block)]
+    assert seen[0] == (0x78, 1, 0x5A)
+    assert seen[1:13] == [(0x79, 0, 0xA5)] * 12
+    assert seen[13] == (0x79, 1, 0xA5)
+    assert seen[14:] == [(0x7A, 0, 0x5A)] * 12
+
+
+def test_slots_keep_own_mask():
+    print("with both slots in flight, each header carries its own slot's MASK")
+    first, first_priors = small_batch(0, 0x7B, passes=2, mask=0x00, seed=27)
+    second, second_priors = small_batch(1, 0x7C, passes=2, mask=0xFF, seed=28)
+    block = model.run_block(first + second, first_priors[1] + second_priors[1])
+    outputs = parsed(block)
+    assert len(outputs) == 48
+    assert all(o["mask"] == (0x00 if o["slot"] == 0 else 0xFF) for o in outputs)
+    assert all(o["z"] == [(0, 0)] * model.USERS and o["gains"] == [0] * model.USERS
+               for o in outputs if o["slot"] == 0)
+
+
 def test_abort_cause_needs_load_or_wait():
     print("a timeout has a cause only in LOAD and WAIT")
     assert model.abort_cause("timeout", model.LOAD) == model.CAUSE_LOAD_TIMEOUT
@@ -663,7 +700,8 @@ def read_hex(path):
 
 @pytest.mark.parametrize("name", ["workload", "halfload", "idle", "backpressure", "malformed", "limits",
                                   "sigma", "reset_pre", "reset_post", "timeout", "drops", "load_abort",
-                                  "stale_priors", "abort_causes"])
+                                  "stale_priors", "abort_causes", "mask_slots", "mask_aborts", "mask_reset_pre",
+                                  "mask_reset_post"])
 def test_case_files_consistent(name):
     print("case %s: counts match, packets are well formed and unique" % name)
     folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", name)
@@ -685,6 +723,7 @@ def test_case_files_consistent(name):
         else:
             assert output["cause"] == 0
         assert output["drops"] <= counts[3]
+        assert output["reserved"] == 0
         key = (output["slot"], output["tag"], output["pass"], output["subcarrier"], output["abort"])
         assert key not in seen
         seen.add(key)

@@ -340,6 +340,7 @@ module cgeq #(
     .result_gram_diagonal (result_gram_diagonal),
     .result_a_diagonal    (result_a_diagonal),
     .slot_tag             (slot_tag),
+    .slot_mask            (slot_mask),
     .drop_count           (drop_count),
     .abort_valid          (abort_valid),
     .abort_ready          (abort_ready),

@@ -90,6 +90,7 @@ module cgeq_reset_window_tb;
   event  sampled;
 
   // Case vectors
+  string       case_dir;
   string       case_name;
   logic [67:0] gram_beats [MAX_BEATS];
   logic [67:0] prior_beats [MAX_BEATS];
@@ -171,7 +172,7 @@ module cgeq_reset_window_tb;
     case_name = name;
     gram_running = 1'b0;
     prior_running = 1'b0;
-    path = $sformatf("tests/cases/%s/", name);
+    path = $sformatf("%s/%s/", case_dir, name);
     for (int i = 0; i < 4; i++) begin
       case_counts[i] = '0;
     end
@@ -702,6 +703,10 @@ module cgeq_reset_window_tb;
     last_activity = 0;
     second_config = 0;
     phase = "power-up";
+
+    // Read the cases from +case_dir=FOLDER, else from the sources
+    case_dir = "tests/cases";
+    void'($value$plusargs("case_dir=%s", case_dir));
 
     // Choose one pass or offset with +pass=N or +offset=N, else run both windows
     pass_first = 0;
