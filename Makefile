@@ -14,14 +14,11 @@ export FLOW_BUILD := $(BUILD)
 include tools/tools.mk
 -include scripts/checks.mk
 include verify.mk
-include eco/eco2/src.mk
-include eco/eco2/flow.mk
-include eco/eco2/checks.mk
 
 .PHONY: views ci ci-flow synth floorplan place spare-cells clock-tree global-route detailed-route eco final handoff signoff \
     check-floorplan early equiv picture clean-flow FORCE
 
-ci: model-tests cases-check eco2-model-checks function-checks ci-flow early equiv
+ci: model-tests cases-check function-checks ci-flow early equiv
 
 synth: $(BUILD)/synth/cgeq.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -156,15 +153,8 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 	    | grep -v "purpose 'BLK'" | tee $(LOGS)/final.gds.log
 
 # Timing models and abstract for integration, one corner a session
-# The hand-off set is release 2.1's, from the ECO layout; VIEW_RELEASE=2.0 builds release 2.0's from its own.
-VIEW_RELEASE ?= 2.1
-ifeq ($(VIEW_RELEASE),2.0)
 VIEW_BUILD := $(BUILD)
 VIEW_STAGE := 9_eco
-else
-VIEW_BUILD := $(ECO2_BUILD)
-VIEW_STAGE := 3_metal_eco
-endif
 VIEWS := $(VIEW_BUILD)/views
 VIEW_LOGS := $(VIEW_BUILD)/logs
 VIEW_ENV := FLOW_BUILD=$(VIEW_BUILD) VIEW_STAGE=$(VIEW_STAGE)
@@ -173,19 +163,19 @@ VIEW_INPUTS := $(VIEW_BUILD)/$(VIEW_STAGE).odb $(VIEW_BUILD)/$(VIEW_STAGE).spef 
 
 $(VIEWS)/cgeq_slow.lib $(VIEWS)/cgeq.lef &: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_LOGS)
-	@echo "flow: slow view and abstract of release $(VIEW_RELEASE)"
+	@echo "flow: slow view and abstract"
 	$(VIEW_ENV) VIEW_CORNER=slow $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEW_LOGS)/views.slow.log
 
 $(VIEWS)/cgeq_typical.lib $(VIEWS)/cgeq_fast.lib: $(VIEWS)/cgeq_%.lib: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_LOGS)
-	@echo "flow: $* view of release $(VIEW_RELEASE)"
+	@echo "flow: $* view"
 	$(VIEW_ENV) VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEW_LOGS)/views.$*.log
 
 # Constraints of each mode as the timer holds them on the final layout
 $(VIEWS)/cgeq_func.sdc $(VIEWS)/cgeq_shift.sdc: $(VIEWS)/cgeq_%.sdc: $(VIEW_BUILD)/$(VIEW_STAGE).odb \
     $(VIEW_BUILD)/$(VIEW_STAGE).spef flow/views_sdc.tcl $(FLOW_SETUP) constraints/%.sdc
 	@mkdir -p $(VIEW_LOGS)
-	@echo "flow: $* constraints of release $(VIEW_RELEASE)"
+	@echo "flow: $* constraints"
 	$(VIEW_ENV) VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(VIEW_LOGS)/views.$*.sdc.log
 
 # Read the abstract back
@@ -205,7 +195,7 @@ views: handoff
 	@mkdir -p $(VIEW_BUILD)/handoff
 	cp $(HANDOFF_FILES) $(VIEW_BUILD)/handoff/
 	cmp $(VIEW_BUILD)/final.gds $(VIEW_BUILD)/handoff/final.gds
-	@echo "flow: hand-off views of release $(VIEW_RELEASE) in $(VIEW_BUILD)/handoff"
+	@echo "flow: hand-off views in $(VIEW_BUILD)/handoff"
 
 # Trial of the hand-off set as an integrator takes it, one corner a session
 # The fast corner compares its clock-to-output with the slow one's, so the slow corner runs first.
@@ -214,29 +204,26 @@ views-trial: views
 	@mkdir -p $(VIEWS)/trial
 	rm -f $(VIEWS)/trial/*.dmap
 	for corner in slow typical fast; do \
-	    echo "flow: integration trial of release $(VIEW_RELEASE) at the $$corner corner"; \
+	    echo "flow: integration trial at the $$corner corner"; \
 	    VIEW_CORNER=$$corner HANDOFF_DIR=$(VIEW_BUILD)/handoff TRIAL_DIR=$(VIEWS)/trial openroad -threads 1 -exit \
 	        flow/views_trial.tcl 2>&1 | grep -v '^\[INFO' | tee $(VIEW_LOGS)/views.trial.$$corner.log || exit 1; \
 	done
 
-# Whole sign-off from a clean build: release 2.0 and its ECO eco2
-# The project's checks run in the background while sign-off judges the layouts, and run also when sign-off fails.
+# Whole sign-off from a clean build
+# The project's checks run in the background while sign-off judges the layout, and run also when sign-off fails.
 # Any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD) $(ECO2_BUILD) build/checks build/checks-eco2
+	rm -rf $(BUILD) build/checks
 	$(MAKE) final
-	$(MAKE) eco2
 	@mkdir -p build/checks
 	{ status=0; \
 	  $(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) reset-window || status=1; \
-	  $(MAKE) own-checks-eco2 || status=1; \
 	  echo $$status > build/checks/all.status; } > build/checks/all.log 2>&1 & \
 	checks=$$!; status=0; \
 	signoff run signoff/cgeq.toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	signoff run signoff/cgeq_eco2.toml $(SIGNOFF_FLAGS) --out build/signoff/eco2 || status=1; \
 	echo "signoff: waiting for the project's checks (build/checks/all.log)"; \
 	wait $$checks; cat build/checks/all.log; \
 	[ "$$(cat build/checks/all.status 2>/dev/null)" = 0 ] || { echo "signoff: a project check failed"; status=1; }; \

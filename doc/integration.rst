@@ -152,14 +152,14 @@ so a timeout abort whose DROPS grew in the same window may have a malformed pack
 Release 1.1 sends 0 in these bits, which reads as a load timeout. Firmware that has to serve both releases must
 take the release from the SoC's configuration, because no register of the block gives it.
 
-Header mask of release 2.1
---------------------------
+Header mask
+-----------
 
-Release 2.1 differs from release 2.0 at the ports in one field: bits 31:24 of every output header, result and
-abort packets alike, carry MASK of the batch's configuration packet (Damavand-CGEQ interface, section
-Active-user mask). Release 2.0 and older releases send zero there. Your demapper can then tell an inactive user's
-zero symbol and gain from an active user's without a side channel. Every other port behaviour, the timing of the
-streams and the throughput of 96 cycles for each subcarrier and pass are those of release 2.0.
+From release 2.1 on, bits 31:24 of every output header, result and abort packets alike, carry MASK of the batch's
+configuration packet (Damavand-CGEQ interface, section Active-user mask). Release 2.0 and older releases send zero
+there. Your demapper can then tell an inactive user's zero symbol and gain from an active user's without a side
+channel. Every other port behaviour, the timing of the streams and the throughput of 96 cycles for each subcarrier
+and pass are those of release 2.0.
 
 Release 2.1 is made from release 2.0's layout by a change in the metal layers alone, so its base layers are
 release 2.0's: the same cells in the same places, fill included, and the same outline, pins, pin order, SRAM places,
@@ -167,12 +167,14 @@ clock tree and scan chains. The change routes M1 to M5 and V1 to V4 again over 1
 keep release 2.0's masks. A top level drawn for release 2.0 takes release 2.1's abstract unchanged. Re-read the
 Liberty views, the netlist and the SPEF of release 2.1, since 64 spare cells of release 2.0 are now logic.
 
+The sources of this revision carry the mask in the RTL. A layout built from them is a new base layer set with the
+same outline, pins and pin order, and it needs its own views.
+
 Hand-off views
 --------------
 
-``make views`` builds the set below from the routed layout of release 2.1, after its header mask change, and
-copies it into ``build/eco2/handoff``. ``make views VIEW_RELEASE=2.0`` builds release 2.0's set from its own
-layout into ``build/flow/handoff``.
+``make views`` builds the set below from the routed layout in ``build/flow`` and copies it into
+``build/flow/handoff``. The sets of releases 2.1 and 2.0 are built at their commits (README, section Releases).
 
 ================================== ================================================================================
 File                               Content and how it is built

@@ -598,267 +598,18 @@ band), the tiles above (39.8 um on a placement whose pins had moved, 40.1 um on 
 at the centre of each tile's cells (40.2 um). The miss stands in signoff/pending. A metal change would reach the
 band with a group's buffer on the writer-active net. The table of the mapping is in runs/revision_2_0.rst.
 
-Header mask ECO
----------------
+Header mask
+-----------
 
-Release 2.1 is release 2.0 with one functional change, made in the metal layers alone by ECO eco2: bits 31:24 of
-every output header carry MASK of the batch's configuration packet (doc/interface.rst, section Output packets).
-The RTL change (eco/eco2/10-rtl.patch) gives the output unit the two slots' masks, and puts ``result_mask`` into
-a result header and ``slot_mask[abort_slot]`` into an abort header. In release 2.0 these header bits are zero, so
-the change adds the mask to the data that the write port of the output buffer already selects, and leaves every
-other beat as it was.
+Bits 31:24 of every output header carry MASK of the batch's configuration packet (doc/interface.rst, section
+Output packets). The output unit takes both slots' masks from the sequencer, writes ``result_mask`` into a result
+header and the aborting slot's mask into an abort header, and leaves every other beat as before. Up to release 2.0
+these bits were zero.
 
-The stage works on release 2.0's routed layout and adds, removes, resizes and moves no cell. Every new gate,
-repeater and inverter is an unused spare cell, found by query and keeping its name, and only the nets whose pins
-change are routed again.
-
-Logic
-~~~~~
-
-The write port of the output buffer takes the gain beat when ``gain_write_now`` is set, else the writer's beat
-when ``result_valid | writer_active`` is set, and otherwise the abort entry. The writer's beat 0 is the result
-header; it is written in the result cycle, or later with ``writer_beat_count`` at 0 when a gain beat took the
-port in that cycle. The change therefore needs the terms below. Every register that it reads is a scan flop with
-only QN, so a register's complement is its own output and its true value comes from an inverter.
-
-=============================== ================================================================================
-Term                            Function
-=============================== ================================================================================
-``writer_valid``                ``result_valid | writer_active``
-``first_beat``                  ``result_valid | (writer_beat_count == 0)``
-``result_header``               ``~gain_write_now & writer_valid & first_beat``
-``abort_header``                ``~gain_write_now & ~writer_valid``
-``abort_mask[k]``               ``abort_pending[0] ? slot 0 mask[k] : slot 1 mask[k]``, the aborting slot's mask
-``header_mask_n[k]``            ``~(abort_header & abort_mask[k] | result_header & result_mask[k])``
-``next_entry[k]``               ``~(~old[k] & header_mask_n[k])``, the old data of bit 24 + k or the header mask
-=============================== ================================================================================
-
-``old[k]`` is the net that drove D of ``u_output.stored_entry[24+k]`` in release 2.0, which is zero in both
-header kinds, so ``next_entry[k]`` equals the patched RTL's write data in every cycle, and not only in cycles
-that write. The abort slot is the one whose ``abort_pending`` is set, slot 0 first, as in the sequencer.
-
-The terms map onto the spare kinds as follows. An OAI21 or OAI22 whose other inputs stay on the tie net is a
-NAND2, and serves as a merge gate where a group's two NAND2 are taken.
-
-================== ============= ========== ========================================================================
-Gate               Kind          Count      Inputs
-================== ============= ========== ========================================================================
-pending            INVx4         1          QN of ``abort_pending[0]``
-pending_n_copy     INVx1         1          pending, so that the flop's own output carries one new load
-abort_select[k]    AOI22x1       8          pending, QN of slot 0 mask[k], pending_n_copy, QN of slot 1 mask[k]
-abort_mask[k]      BUFx4, BUFx2  8          abort_select[k], in the sequencer's groups
-abort_mask_far[k]  BUFx4, BUFx2  8          abort_mask[k], halfway to the output unit
-valid_n            INVx1         1          ``result_valid``, true value from the existing inverter next to the writer
-writer_valid       NAND2x1       1          valid_n, QN of ``writer_active``
-first_beat         AO31x2        1          QN of ``writer_beat_count[0..2]`` as A1 to A3, ``result_valid`` as B
-first_beat_n       NAND2x1       1          writer_valid, first_beat
-writer_valid_far   BUFx4         1          writer_valid, halfway to the output unit
-first_beat_n_far   BUFx2         1          first_beat_n, halfway to the output unit
-result_header      NOR2x1        1          ``gain_write_now`` (the existing NOR3 of the three QN), first_beat_n_far
-abort_header       NOR2x1        1          ``gain_write_now``, writer_valid_far
-result_mask[k]     INVx4, INVx1  6          QN of ``result_mask[k]``, bits 0, 2, 3, 4, 6 and 7
-result_mask[1, 5]  BUFx4, BUFx2  2          an existing inverter of the flop, whose QN net runs on M6
-header_mask_n[k]   AOI22x1       8          abort_header, abort_mask_far[k], result_header, result_mask[k]
-entry_n[k]         INVx1, INVx4  6          old[k]; bits 25 and 26 take the input of the existing inverter on old[k]
-merge[k]           NAND2x1,      8          entry_n[k], header_mask_n[k]
-                   OAI21x1,
-                   OAI22x1
-================== ============= ========== ========================================================================
-
-These are 64 cells. Bit 31's old data passed a hold buffer (``hold22156``) ahead of the flop, and bits 25 and 26
-an inverter (``rebuffer2964``, ``rebuffer2968``). The merge gates take the data ahead of them, since the inverter
-and merge gate delay the old data more than the hold buffer did, and an inverter already gives the complement.
-These three cells keep their inputs and stay where they are, and their outputs drive nets with no load and no
-wires.
-
-Mapping
-~~~~~~~
-
-The edit stage (``eco/eco2/edit.tcl``) takes the cells from the groups by query. Each set of gates that shares a
-place goes to the group, among those that still hold all its kinds, with the least summed distance (Manhattan,
-between the group's centre and each point) to the points that the set joins:
-
-* the sequencer's gates, to the slot masks of their bit or to ``abort_pending[0]``;
-* the decode, to ``writer_active`` and ``writer_beat_count``;
-* the header gates, to the mean of the entry flops;
-* a relay, to the point halfway along its run, so that it goes to the group nearest that point which still
-  holds a buffer;
-* a result mask inverter, to its flop or the existing inverter that it reads;
-* a merge gate with its inverter, to the gate that drove its entry flop and to the flop, so that the cost is
-  the length of the old data's path;
-* a header mask gate, to its entry flop.
-
-The merge sets go first, the bits whose old data gains an inverter ahead, in rising order of their setup slack
-in release 2.0 (116 to 169 ps at SS). The edit stage writes the mapping as a list of the spare cells used, with
-the farthest driver of each cell's inputs and the farthest load of its output. Its figures on release 2.0's
-layout are:
-
-========================= ======================== ======== ========
-New gate                  Spare cell               In (um)  Out (um)
-========================= ======================== ======== ========
-pending                   spare_g33_invx4_0            10.8     23.3
-pending_n_copy            spare_g33_invx1_0             1.9     25.1
-abort_select0             spare_g33_aoi22x1_0           4.1      2.3
-abort_mask0               spare_g33_bufx4_0             2.3     79.6
-abort_mask_far0           spare_g27_bufx4_0            79.6     99.1
-abort_select1             spare_g33_aoi22x1_1           7.3      3.8
-abort_mask1               spare_g33_bufx2_0             3.8     80.2
-abort_mask_far1           spare_g27_bufx2_0            80.2     58.0
-abort_select2             spare_g32_aoi22x1_0          23.5      2.0
-abort_mask2               spare_g32_bufx4_0             2.0     85.7
-abort_mask_far2           spare_g26_bufx4_0            85.7    113.4
-abort_select3             spare_g32_aoi22x1_1          22.9      2.5
-abort_mask3               spare_g32_bufx2_0             2.5     85.0
-abort_mask_far3           spare_g26_bufx2_0            85.0     72.0
-abort_select4             spare_g44_aoi22x1_0          25.1      3.2
-abort_mask4               spare_g44_bufx4_0             3.2    120.9
-abort_mask_far4           spare_g19_bufx4_0           120.9     58.8
-abort_select5             spare_g44_aoi22x1_1          23.8      2.7
-abort_mask5               spare_g44_bufx2_0             2.7     79.6
-abort_mask_far5           spare_g36_bufx4_0            79.6     99.2
-abort_select6             spare_g34_aoi22x1_0          24.3      2.0
-abort_mask6               spare_g34_bufx4_0             2.0     40.6
-abort_mask_far6           spare_g36_bufx2_0            40.6    119.5
-abort_select7             spare_g34_aoi22x1_1          26.5      3.4
-abort_mask7               spare_g34_bufx2_0             3.4     81.3
-abort_mask_far7           spare_g19_bufx2_0            81.3     57.3
-valid_n                   spare_g27_invx1_0            21.1      1.3
-writer_valid              spare_g27_nand2x1_0          11.7     60.3
-first_beat                spare_g27_ao31x2_0           17.7      3.6
-first_beat_n              spare_g27_nand2x1_1           3.6     60.5
-writer_valid_far          spare_g20_bufx4_0            60.3     20.9
-first_beat_n_far          spare_g20_bufx2_0            60.5     19.7
-result_header             spare_g21_nor2x1_0           53.1     24.0
-abort_header              spare_g21_nor2x1_1           53.9     23.8
-result_mask7              spare_g37_invx4_0             5.8     79.3
-header_mask_n7            spare_g21_aoi22x1_0          79.3      3.5
-entry_n7                  spare_g21_invx1_0            18.4      1.5
-merge7                    spare_g21_nand2x1_0           3.5      3.5
-result_mask5              spare_g37_bufx4_0            30.0     79.4
-header_mask_n5            spare_g21_aoi22x1_1          99.2      1.9
-entry_n5                  spare_g21_invx1_1            18.8      1.1
-merge5                    spare_g21_nand2x1_1           1.9      4.4
-result_mask4              spare_g39_invx4_0            13.7     42.1
-header_mask_n4            spare_g21_aoi22x1_2          58.8      1.2
-entry_n4                  spare_g21_invx1_2            19.2      3.0
-merge4                    spare_g21_oai21x1_0           3.0      7.2
-result_mask0              spare_g20_invx4_0            13.4     39.1
-header_mask_n0            spare_g13_aoi22x1_0          99.1     22.2
-entry_n0                  spare_g21_invx4_0            12.0      1.8
-merge0                    spare_g21_oai22x1_0          22.2      4.7
-result_mask6              spare_g50_invx4_0            10.1     84.8
-header_mask_n6            spare_g13_aoi22x1_1         119.5     43.4
-entry_n6                  spare_g29_invx1_0            12.1      1.2
-merge6                    spare_g29_nand2x1_0          43.4     23.5
-result_mask3              spare_g37_invx1_0            11.0     57.1
-header_mask_n3            spare_g29_aoi22x1_0          72.0      2.4
-entry_n3                  spare_g29_invx1_1            13.9      1.5
-merge3                    spare_g29_nand2x1_1           2.4     20.5
-result_mask2              spare_g39_invx1_0            10.3     63.4
-header_mask_n2            spare_g13_aoi22x1_2         113.4      1.8
-merge2                    spare_g13_nand2x1_0          20.1     12.7
-result_mask1              spare_g37_bufx2_0            30.5     58.5
-header_mask_n1            spare_g20_aoi22x1_0          58.5     43.4
-merge1                    spare_g13_nand2x1_1          43.4     15.6
-========================= ======================== ======== ========
-
-The longest runs are those from the sequencer, in the west of the core, to the entry flops of the output unit in
-the east (about 180 um), and those from the writer's decode, about 80 um. The relays cut them, but not always in
-equal legs: where the groups nearest the midpoint have given their buffers to other relays, a leg reaches 121 um
-(``abort_mask4``), and the decode's relays stand 60 um from their drivers and 20 um from their loads. The
-result mask runs of up to 85 um have no relay, and are driven by an INVx4 or a buffer where the group has one.
-The slew and load check after routing judges every one of these runs (section Timing after routing).
-
-Nets that change
-~~~~~~~~~~~~~~~~
-
-144 nets change their pins, and only they are routed again:
-
-============================================= ===== ============================================================
-Nets                                          Count Pins that change
-============================================= ===== ============================================================
-New nets (``eco2_*``)                         64    every pin; the outputs of the 64 cells
-Register outputs                              27    a new load: QN of ``abort_pending[0]``, ``writer_active``,
-                                                    ``writer_beat_count[0..2]``, the 16 slot mask bits and
-                                                    result mask bits 0, 2, 3, 4, 6 and 7
-Outputs of existing gates                     4     a new load: the inverter of ``result_valid`` (``_2064_``),
-                                                    the NOR3 of ``gain_write_now`` (``u_output._05383_``), and the
-                                                    inverters of result mask bits 1 and 5 (``_2118_``,
-                                                    ``net6441``)
-Old data of the entry flops                   11    D moves to the merge gate, and an inverter or merge gate is
-                                                    added: the eight nets that drove D, the inputs of the two
-                                                    bypassed inverters (``net2963``, ``net2967``) and the input of
-                                                    the bypassed hold buffer (``u_output._08646_``)
-Tie nets of the groups used (``spare_*_low``) 38    the inputs that leave them
-============================================= ===== ============================================================
-
-Masks that change
-~~~~~~~~~~~~~~~~~
-
-The 80 existing nets among them run on M1 to M5 in release 2.0 (7 of them reach M5), so removing their wires
-changes M2 to M5 and V1 to V4, and none of them touches M6. The result mask bits 1 and 5 are read from existing
-inverters for this reason, because the QN nets of those two flops run on M6. The routing stage routes the changed
-nets on M2 to M5, reaching the pins through V1, whose pads are drawn on M1. The layers that change are then M1 to
-M5 and V1 to V4; V5, M6, V6, M7, V7, M8, V8 and M9 keep release 2.0's masks, and the [frozen] table of
-signoff/cgeq_eco2.toml holds them.
-
-Routing
-~~~~~~~
-
-The router moves the wires of neighbouring nets when it routes an ECO, and keeps no wire fixed. The routing stage
-(``eco/eco2/route.tcl``) therefore reads the edited layout from its DEF, makes every net that keeps its pins a
-special net whose shapes are copied one by one from its wires, and routes the changed nets among them. A splice
-(``eco/eco2/splice.py``) puts the changed nets' wires into the edited layout, and fails unless every other net's
-entry equals release 2.0's line for line. Sign-off's ``nets_rerouted`` must then be 144.
-
-Timing before routing
-~~~~~~~~~~~~~~~~~~~~~
-
-The edit stage times the new paths on wires estimated from the placement, with release 2.0's parasitics read
-first for the flops' slack. The worst new path has +46.3 ps of setup at SS in functional mode, and +40.5 ps of hold
-at FF in both modes. The tightest new paths are the old data paths of the entry flops, which gain the inverter and
-the merge gate (about 90 ps at SS) and the run to the merge group, and the register paths from ``result_valid``,
-whose leaf is clocked about 120 ps after the output unit's write gate. The runs from the sequencer start at the
-slot mask registers, which change only at a configuration packet, but are timed as any other path.
-
-Timing after routing
-~~~~~~~~~~~~~~~~~~~~
-
-The last stage (``eco/eco2/finish.tcl``) reads the spliced layout, checks antennas, extracts it and times every
-endpoint at SS and FF in both modes, the paths through the new cells apart. By the flow's timer the block keeps
-+19.9 ps of setup at SS and +18.9 ps of hold at FF in both modes, against release 2.0's +20.5 and +19.0 ps by the
-same timer, and the new paths have +28.1 ps of setup and +44.7 ps of hold. The worst new path is the old data of
-bit 26, through the existing inverter ahead of its flop and a merge gate in the group 19 um south of it. The scan links through the 27 register outputs that gain a load are
-among the shift-mode endpoints. No pin breaks the slew or load limit, and the antenna check finds no violation.
-Sign-off's figures of the ECO layout are in the run record.
-
-Verification
-~~~~~~~~~~~~
-
-The model, the cases and the bench take the change as patches (eco/eco2) to copies of release 2.0's, as the RTL
-does. The model gives MASK in every header, the bench compares bits 31:24 and the reserved bits below them in
-every header with the model, and new cases cover aborts in LOAD and in WAIT for both slots, MASK 0 and 8'hFF, the
-two slots in flight with different masks, and a new batch in a slot after an abort and after a reset. Sign-off
-proves the ECO's netlist equal to a synthesis of the patched RTL register by register, runs the bench on the
-netlist, and compares the netlist with the patched RTL. The chains are release 2.0's, since no flop joins or leaves
-them, and the scan shift simulation runs through all eight on the ECO layout.
-
-In an idle cycle ``abort_header`` is set and ``abort_mask`` gives slot 1's mask, as the patched RTL's abort entry
-does with no abort pending. The entry flops are clocked only in cycles that write the buffer, so that value is
-never stored.
-
-Spare cells afterwards
-~~~~~~~~~~~~~~~~~~~~~~
-
-The spare-cell check reads the ECO's list of the cells that it used (``build/eco2/spare_used.txt``), judges each
-listed cell as used (fixed, in its group's place and driving a load, with exactly the inputs that the list names
-left on its group's tie nets and every other input on a logic net), and judges the other spare cells as before. A used cell that the list leaves out fails, since its inputs are off their tie nets and its output
-drives a load. The coverage rule still asks for every standard cell within 30 um of a group's unused cells, and the
-check reports for each spare kind how far its nearest unused cell lies from the farthest standard cell, since the
-groups near the output unit and the sequencer lose their buffers, AOI22 and merge gates. These distances are the
-starting point of the next change's plan; they are reported and not judged. Each group still holds its delay
-cell (HB1xp67), which is where a hold miss of a new path would be mended.
-
+Release 2.1 made this change on release 2.0's routed layout in the metal layers alone, with 64 spare cells and 144
+rerouted nets. Its plan, stages and patches stand at that release's commit (section Releases of the README), and
+its record is runs/eco2.rst. The RTL, the model, the bench and the cases of this revision carry the change in
+their own text, so a layout built from them holds it as ordinary logic and leaves every spare cell unused.
 
 Hold margin
 -----------
