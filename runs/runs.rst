@@ -144,6 +144,9 @@ AS    AR at eight times the time (165   sign-off    --        --         --    -
 AT    clean rebuild of release 2.0 and  sign-off    +26.5     0.0        +17.8 --       0     19,051      60.5%
       eco2 (2.0 SIGNOFF PASS, 2.1
       SIGNOFF OPEN on equivalence)
+AU    the sources with the header mask, ECO         +20.1     0.0        +18.2 9        0     19,007      60%
+      release 2.0's flow (not judged
+      by sign-off)
 ===== ================================= =========== ========= ========== ===== ======== ===== =========== ======
 
 Util is the placer's figure after repair, taps and port buffers included, and after the tree also the tree and hold
@@ -172,4 +175,5 @@ Records:
 * ``eco1.rst``: runs AF and AG, the functional ECO of release 1.2 on release 1.1's layout, and its sign-off.
 * ``revision_2_0.rst``: runs AH to AN, release 2.0 with the abort cause in the RTL, spare cells and the hold margin.
 * ``eco2.rst``: runs AO to AT, the metal-only ECO of release 2.1 on release 2.0's layout, and its sign-off.
+* ``sources_header_mask.rst``: run AU, the header mask carried in the sources, with the bench, coverage and mutants.
 

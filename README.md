@@ -6,25 +6,30 @@ Damavand-CGEQ is a conjugate-gradient MMSE equalizer for turbo uplink detection,
 multiply-accumulate lanes, six SRAM macros and three 64-bit AXI4-Stream interfaces. Registers of users that a
 batch leaves out are not clocked, and each SRAM is clocked only in the cycles in which it is read or written, so
 power follows the number of active users and the block's idle power is small. An abort packet says why its batch
-was dropped, every output header carries the batch's active-user mask from release 2.1, and groups of spare cells
-over the core allow a change in metal alone. The specification is `doc/plan.rst`, the ports and packets are in
+was dropped, every output header carries the batch's active-user mask, and groups of spare cells over the core
+allow a change in metal alone. The specification is `doc/plan.rst`, the ports and packets are in
 `doc/interface.rst`,
 the design review is in `doc/design_review.rst`, and the notes for chip integration are in `doc/integration.rst`.
 
 ![Routed layout](runs/cgeq_layout.png)
 
-Release 2.1 is release 2.0 with one change made in the metal layers alone: bits 31:24 of every output header carry
-MASK of the batch's configuration packet, so that the demapper can tell an inactive user from an active one. ECO
-eco2 maps the change onto 64 of release 2.0's spare cells and routes only the 144 nets whose pins change, on M2 to
-M5, so M6 to M9 and V5 to V8 keep release 2.0's masks (runs/eco2.rst, doc/plan.rst section Header mask ECO). Release 2.0 is a new layout built from the RTL, with the abort cause of release 1.2 in the RTL, 63 groups of
-spare cells and hold at FF of +15 ps or more for flat timing at the cluster (runs/revision_2_0.rst).
+The sources on main carry the header mask in the RTL, the model, the bench and the cases (bits 31:24 of every
+output header hold MASK of the batch's configuration packet), so they are release 2.1's function and the locked
+bench's. No release has yet been built from them. The layout that `make signoff` now builds from main is the base of
+the next revision, and no whole sign-off has judged it (section What is closed and what is open). The released
+layouts are 2.1 and 2.0, rebuilt at their own commits (section Releases).
 
-The figures of both come from run AT (runs/runs.rst): `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit c36af40, which rebuilt release 2.0 from the RTL to GDS, ran the ECO on its routed layout, judged both with
-the whole sign-off and ran the project's own checks on both. Release 2.0 came out with run AN's figures, sign-off's
-and the own checks' alike. The sign-off's main figures are in runs/signoff.csv, the own checks' verdicts in
-runs/own_checks.rst. The commits after c36af40 add records and documents and install `patch` in CI, and change
-nothing that the flow or the checks read.
+Release 2.1 is release 2.0 with one change made in the metal layers alone: ECO eco2 put the header mask onto 64 of
+release 2.0's spare cells and routed only the 144 nets whose pins change, on M2 to M5, so M6 to M9 and V5 to V8
+keep release 2.0's masks (runs/eco2.rst). Release 2.0 is a new layout built from the RTL, with the abort cause of
+release 1.2 in the RTL, 63 groups of spare cells and hold at FF of +15 ps or more for flat timing at the cluster
+(runs/revision_2_0.rst).
+
+The figures of both releases in the table below come from run AT (runs/runs.rst): `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit c36af40, which rebuilt release 2.0 from the RTL to GDS, ran
+the ECO on its routed layout, judged both with the whole sign-off and ran the project's own checks on both. The
+sign-off's main figures are in runs/signoff.csv, the own checks' verdicts in runs/own_checks.rst. The figures of
+main's sources come from run AU (runs/sources_header_mask.rst) on commit 35b51c4.
 
 ## Targets and results
 
@@ -37,7 +42,7 @@ nothing that the flow or the checks read.
 | Hold at FF, both modes | no negative slack; goal at least +15 ps | +17.8 ps (goal met); new paths +44.7 ps by the flow's timer | +17.8 ps (goal met) | sign-off (goals `hold_slack_func_FF_ns`, `hold_slack_shift_FF_ns`) |
 | Throughput, K = 2, eight users | at most 96 cycles a subcarrier and pass | 96 | 96 | sign-off goal, bench run `workload` |
 | Bench, gate-level runs, coverage, mutants | all pass; 90% of lines and branches; 85% and 70% of mutants | pass; 100% and 99.6%; 28 of 30 and 16 of 20 | pass; 100% and 99.6%; 28 of 30 and 16 of 20 | sign-off |
-| Equivalence, RTL to routed netlist | proved | **open**: 165 of 14,851 next states undecided against a synthesis of the patched RTL (signoff/pending, tool row); sign-off's `rtl` check passes; own check `eco2-cone-check`: only the eight header flops' cones changed | pass | sign-off; own check |
+| Equivalence, RTL to routed netlist | proved | **open**: 165 of 14,851 next states undecided against a synthesis of the patched RTL (signoff/pending, tool row); sign-off's `rtl` check passes; own cone check at c36af40: only the eight header flops' cones changed | pass | sign-off; own check |
 | Outline | 222.75 x 148.50 um, fixed at the freeze | 33,078.4 um2 | 33,078.4 um2 | sign-off goal and floorplan check |
 | Static IR drop | 2% per rail | 1.06% | 1.06% | sign-off (estimate, typical-only SRAM views) |
 | Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, M1 pin access; the ECO's wires on M2 to M5 | M2 to M7 routed, M1 pin access | sign-off |
@@ -59,25 +64,40 @@ nothing that the flow or the checks read.
 | Half-load power, whole block with the SRAMs | at most 60% of full load | 55.6% (9.23 of 16.60 mW) | 55.6% (9.22 of 16.60 mW) | own check `power` (estimates) |
 | Resets around a pair start | every beat right after a reset in each cycle from the one before a pair start to the one after its first operand fetch | pass (patched bench and RTL) | pass | `make reset-window`, extra bench in sign-off |
 | Keep-out, pin sides, macro orientation, chains | as the floorplan | pass | pass | floorplan check |
-| Hand-off views | every stream's budget at all three corners | met (`make views views-trial`) | met (`make views views-trial VIEW_RELEASE=2.0`) | views trial |
+| Hand-off views | every stream's budget at all three corners | met (`make views views-trial` at c36af40) | met (`make views views-trial VIEW_RELEASE=2.0` at c36af40) | views trial |
 
 ## What is closed and what is open
 
-Release 2.1 is **open** on one item. Run AT gave SIGNOFF OPEN for signoff/cgeq_eco2.toml: every check passes,
-the frozen check, the metal-only goals and the hold goals included, except equivalence, which leaves 165 of 14,851
-next states undecided against a synthesis of the patched RTL. All of them lie in the scalar unit's update
-multipliers and step registers, which the ECO does not touch and which that synthesis builds otherwise than
-release 2.0's layout holds them. Three attempts were made (runs AO, AP and AR: 14,848, 547 and 165 undecided),
-and a fourth at eight times the time left the same 165 (run AS). The item stands in signoff/pending as a `tool:` row. In its place, sign-off's `rtl` check compares the
-ECO netlist with the patched RTL and passes, and the own check `eco2-cone-check` shows that the ECO changes the
-cones of the eight header flops of bits 24 to 31 and no other, so every other register keeps release 2.0's cone,
-whose equivalence run AN proved. `signoff run signoff/cgeq_eco2.toml --release` on run AT's layout passed 29 checks, the record included, and
-failed on equivalence alone, since the release bars take no open item (runs/release.rst).
+The sources on main carry the header mask, and the locked bench and cases are theirs: `signoff lock` passes. Run
+AU judged them on commit 35b51c4 with `make function-checks` and ran the flow on them:
+
+| Check | Result on main's sources (run AU) |
+|---|---|
+| Lock, design, bench, coverage, mutants | pass; 15 bench runs; 100% of lines, 99.6% of branches; mutants below |
+| Mask cases | `mask_slots` in bench run `limits`, `mask_aborts` in `malformed`, `mask_reset_pre` and `mask_reset_post` in `reset_offsets`; every header checked, bits 31:24 included |
+| Throughput, K = 2, eight users | 96 cycles a subcarrier and pass (bench run `workload`: 46,080 cycles for 480 subcarriers) |
+| Flow to GDS with release 2.0's scripts | setup +20.1 ps at SS and hold +18.2 ps at FF by the flow's timer, 19,007 um2; not judged by sign-off |
+| CI (`.ci/run`, empty HOME, clean clone) | pass, in 15 min 52 s |
+
+The layout built from main is **not signed off**: no whole sign-off has judged it, and it is the base of the next
+revision, which changes the hold margin, the clock tree of the port registers and the synthesis before its release.
+Until then the released layouts are 2.1 and 2.0 at their commits.
+
+Release 2.1 is **open** on one item. Run AT gave SIGNOFF OPEN for its configuration (signoff/cgeq_eco2.toml at
+c36af40): every check passes, the frozen check, the metal-only goals and the hold goals included, except
+equivalence, which leaves 165 of 14,851 next states undecided against a synthesis of the patched RTL. All of them
+lie in the scalar unit's update multipliers and step registers, which the ECO does not touch and which that
+synthesis builds otherwise than release 2.0's layout holds them. Four attempts were made (runs AO, AP, AR and AS:
+14,848, 547, 165 and 165 undecided). In its place, sign-off's `rtl` check compares the ECO netlist with the patched
+RTL and passes, and the own cone check at c36af40 shows that the ECO changes the cones of the eight header flops of
+bits 24 to 31 and no other, so every other register keeps release 2.0's cone, whose equivalence run AN proved. Its
+release run on run AT's layout passed 29 checks and failed on equivalence alone (runs/release.rst). Main carries
+no configuration or pending row of release 2.1, since its ECO and configuration stand at c36af40.
 
 Release 2.0 is **signed off**: run AT gave SIGNOFF PASS for signoff/cgeq.toml with the record, the hold goals and
 the frozen check of release 1.2's floorplan, as run AN did, and its release run passed (runs/release.rst). Every
 project check passed on both layouts (runs/own_checks.rst). signoff/pending also holds the project's own row of the
-eco1 mapping, which misses by 0.1 um (below).
+eco1 mapping, which misses by 0.1 um on release 2.0's layout (below).
 
 What release 2.1 changed, and what it cost:
 
@@ -119,34 +139,32 @@ Also note:
 
 | Release | Commit of its design and flow | Sign-off | How to rebuild |
 |---|---|---|---|
-| 2.1 | c36af40, ECO eco2 on release 2.0's layout | run AT: SIGNOFF OPEN, equivalence undecided (signoff/pending); release run SIGNOFF FAIL on equivalence alone, 29 checks pass (runs/release.rst) | `make signoff` (release 2.0, then the ECO), then `make views views-trial` |
-| 2.0 | 06474f5 | run AN: SIGNOFF PASS, goals and frozen floorplan included; release run SIGNOFF PASS, 30 checks (runs/release.rst); repeated by run AT | `make signoff`, then `make views views-trial VIEW_RELEASE=2.0` |
+| 2.1 | c36af40, ECO eco2 on release 2.0's layout | run AT: SIGNOFF OPEN, equivalence undecided (pending row at that commit); release run SIGNOFF FAIL on equivalence alone, 29 checks pass (runs/release.rst) | `git checkout c36af40`, then `make signoff` (release 2.0, then the ECO) and `make views views-trial` |
+| 2.0 | 06474f5 | run AN: SIGNOFF PASS, goals and frozen floorplan included; release run SIGNOFF PASS, 30 checks (runs/release.rst); repeated by run AT at c36af40 | `git checkout c36af40` (or 06474f5), then `make signoff` and `make views views-trial VIEW_RELEASE=2.0` |
 | 1.2 | 010ed0c, ECO eco1 on release 1.1's layout | run AG: SIGNOFF PASS for both configurations; release run of signoff/cgeq_eco1.toml SIGNOFF PASS, 30 checks (runs/release.rst) | `git checkout 010ed0c`, then `make signoff` and `make views views-trial` |
 | 1.1 | 6549b11 | run AE: SIGNOFF PASS; release run SIGNOFF PASS (runs/release.rst); repeated by run AG | `git checkout 6549b11`, then `make signoff` and `make views views-trial` |
 | 1.0 | cdb38cd | run AB: SIGNOFF PASS; release run SIGNOFF PASS | `git checkout cdb38cd`, then `make signoff` and `make views views-trial` |
 
-Sign-off's lock check compares the bench and the cases with the locked copies, which are now release 2.0's (the
-abort cause's bench and cases of release 1.2, in the sources). A rebuild at an older commit therefore fails that
-check. At commit 010ed0c, `signoff run signoff/cgeq.toml --only lock` printed `FAIL lock 2 of 3 items passed` with
-`11 of 97 locked files are missing or changed: tb/cgeq_tb.sv, tests/cases/abort_causes/count.hex, ...`, and the
-same for signoff/cgeq_eco1.toml. A whole run at such a commit still rebuilds that release's layout and judges
-every other check, but its verdict is SIGNOFF FAIL on the lock; no whole run at an older commit was made after the
-lock changed.
+Sign-off's lock check compares the bench and the cases with the locked copies, which are now those of main's
+sources (the header mask's bench and cases). A rebuild at a release's commit therefore fails that check, release
+2.1's and 2.0's included. At commit c36af40, `signoff run signoff/cgeq.toml --only lock` printed
+`FAIL lock 2 of 3 items passed` with `40 of 117 locked files are missing or changed: tb/cgeq_tb.sv,
+tests/cases/abort_causes/expect.hex, ...`; signoff/cgeq_eco2.toml gave `FAIL lock 1 of 2 items passed` with the same
+files, and commit 06474f5 the same as c36af40. A whole run at such a commit still rebuilds that release's layout
+and judges every other check, but its verdict is SIGNOFF FAIL on the lock; no whole run at a release's commit was
+made after the lock changed.
 
-The hand-off set of release 2.1, built by `make views` from the ECO layout into `build/eco2/handoff`, holds the same
-files as release 2.0's, which `make views VIEW_RELEASE=2.0` builds into `build/flow/handoff`. `make views-trial`
-met every stream's budget at all three corners on release 2.1's set (runs/views_trial.rst, section Release 2.1).
+The hand-off sets of releases 2.1 and 2.0 are built at commit c36af40: `make views` builds release 2.1's from the
+ECO layout into `build/eco2/handoff`, and `make views VIEW_RELEASE=2.0` release 2.0's from its own layout into
+`build/flow/handoff`. Each holds the GDS with the kit's cell layouts, the LEF abstract (pins on their edges, the M9
+supply straps as pins, obstructions on M1 to M8 over the whole outline, the keep-out included), Liberty at the
+slow, typical and fast corners, each written in a session of its own, the routed netlist, the SPEF and the SDC of
+both modes as the timer holds them. `make views-trial` read each set as an integrator would and met every stream's
+budget at every corner (runs/views_trial.rst).
 
-The hand-off set of release 2.0, built from the routed layout: the GDS
-with the kit's cell layouts, the LEF abstract (pins on their edges, the M9 supply straps as pins, obstructions on
-M1 to M8 over the whole outline, the keep-out included), Liberty at the slow, typical and fast corners, each
-written in a session of its own, the routed netlist, the SPEF and the SDC of both modes as the timer holds them.
-`make views-trial` read the set as an integrator would and met every stream's budget at every corner
-(runs/views_trial.rst, section Release 2.0).
-
-A rebuild from a clean checkout took 1 hour 43 minutes on 15 cores for `make signoff` (run AT, both releases and both sets of own
-checks), then about a minute for the views. Runs repeat exactly at the pinned thread counts, so the figures equal
-those above.
+At c36af40 a rebuild from a clean checkout took 1 hour 43 minutes on 15 cores for `make signoff` (run AT, both
+releases and both sets of own checks), then about a minute for the views. Runs repeat exactly at the pinned thread
+counts, so the figures equal those above.
 
 ## Using the repository
 
@@ -156,18 +174,16 @@ The tools that the project needs are the machine's synthesis, place-and-route, s
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests and vector check of release 2.0 and of eco2's patched copy, bench, coverage and mutants through sign-off, the flow through placement and the spare-cell stage with its checks, the early sign-off and equivalence |
+| `make ci` | the test command: model tests and vector check, bench, coverage and mutants through sign-off, the flow through placement and the spare-cell stage with its checks, the early sign-off and equivalence |
+| `make function-checks` | lock, design, bench, coverage and mutants through sign-off, into `build/signoff/ci-function` |
 | `make place` | synthesis and the layout through placement into `build/flow/` |
-| `make signoff` | release 2.0's flow to GDS, the ECO eco2 on it, the whole sign-off of both and the project's own checks on both (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make eco2` | the patched sources, their synthesis and the metal-only ECO on release 2.0's routed layout, into `build/eco2/` |
+| `make signoff` | the flow to GDS from a clean build, the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make own-checks` | the project's own checks on the layout in `build/flow/` |
-| `make own-checks-eco2` | the project's own checks on the ECO layout with the patched RTL, bench and cases, the cone check included |
 | `make reset-window` | the reset-window bench on the RTL |
-| `make views` | release 2.1's hand-off set in `build/eco2/handoff` (`VIEW_RELEASE=2.0` for release 2.0's in `build/flow/handoff`): GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of both modes |
+| `make views` | the hand-off set of the layout in `build/flow/` into `build/flow/handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of both modes |
 | `make views-trial` | the hand-off set read into the router and the timer as an integrator would, with one port arc of each stream timed at each corner |
 | `make picture` | the layout picture under `runs/` |
 | `make cells-picture` | the picture of the spare cells under `runs/` (`CELLS_PATTERN` for other cells) |
-| `make eco2-picture` | the picture of the spare cells that eco2 used, `runs/eco2_cells.png` |
 | `make spare-mapping ECO1_DEF=...` | eco1's cells mapped onto the layout's spare cells, from release 1.2's ECO layout |
 | `make clock-pin-hold` | hold at FF against the load on the clock pin, and the port paths' hold |
 
