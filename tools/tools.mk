@@ -8,6 +8,9 @@ SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
 # laypnr runs one flow stage script, which takes its settings from flow/settings.tcl
 LAYOUT = laypnr -exit
 
+# laypnr's timer settings that match sign-off's timer, for the project's own timing checks
+export TIMER_SETTINGS := tools/timer.tcl
+
 # eqcheck proves a layout netlist equal to the RTL, guided by the stages of synthesis
 # It refuses paths through the build link and inputs in its own folder, so it runs in the real build folder with
 # its inputs one folder below. Scan is held off and the scan outputs are taken off both designs.
