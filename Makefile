@@ -13,6 +13,7 @@ export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
 -include scripts/checks.mk
+include scripts/flat_timing.mk
 include verify.mk
 
 .PHONY: views ci ci-flow synth floorplan place spare-cells clock-tree global-route detailed-route eco final handoff signoff \
@@ -211,6 +212,7 @@ views-trial: views
 
 # Whole sign-off from a clean build
 # The project's checks run in the background while sign-off judges the layout, and run also when sign-off fails.
+# Flat timing reads sign-off's parasitics, so it runs after sign-off.
 # Any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 signoff:
@@ -224,6 +226,7 @@ signoff:
 	  echo $$status > build/checks/all.status; } > build/checks/all.log 2>&1 & \
 	checks=$$!; status=0; \
 	signoff run signoff/cgeq.toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(MAKE) flat-timing || status=1; \
 	echo "signoff: waiting for the project's checks (build/checks/all.log)"; \
 	wait $$checks; cat build/checks/all.log; \
 	[ "$$(cat build/checks/all.status 2>/dev/null)" = 0 ] || { echo "signoff: a project check failed"; status=1; }; \
