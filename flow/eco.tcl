@@ -14,11 +14,97 @@ report_tns >> $report.before.rpt
 report_worst_slack -min >> $report.before.rpt
 report_tns -min >> $report.before.rpt
 
+# Find the port registers and their offsets from the mean clock arrival at the slow corner
+# The skid buffers' valid, ready and count registers are not gated, so they hang on leaves of the root's tree,
+# ahead of the gated registers that set the mean. The tree's placement estimates put them within the gate limit,
+# and only extracted wires show their lead (up to 28 ps), so the correction is made here.
+proc port_register_offsets {} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+        if {[get_property $pin is_clock] ne "1"} continue
+        set cell [get_cells -of_objects $pin]
+        if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+        if {[string match "${::spare_prefix}*" [get_full_name $cell]]} continue
+        dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set inputs [get_ports {gram_tdata[*] gram_tvalid gram_tlast prior_tdata[*] prior_tvalid prior_tlast dmap_tready rst_n}]
+    set outputs [get_ports {gram_tready prior_tready dmap_tdata[*] dmap_tvalid dmap_tlast}]
+    set offsets {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+        if {[get_property $pin is_port] eq "1"} continue
+        set cell [get_cells -of_objects $pin]
+        set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+        set name [get_full_name $clock_pin]
+        if {[dict exists $arrivals $name]} {
+            dict set offsets $name [expr {[dict get $arrivals $name] - $mean}]
+        }
+    }
+    return $offsets
+}
+
+# Open the routed layout for changes
+remove_fillers
+global_route -start_incremental
+
+# Give each group of early port registers on one clock net the buffer that brings it nearest the mean
+# A buffer's delay depends on the group's load, so each candidate is inserted, timed and taken out again, and the
+# group keeps the best one only if it improves on no buffer.
+proc group_worst {pins} {
+    set offsets [port_register_offsets]
+    set worst 0.0
+    foreach pin $pins {
+        set offset [dict get $offsets $pin]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+    }
+    return $worst
+}
+
+set early {}
+dict for {pin offset} [port_register_offsets] {
+    if {$offset < -$port_clock_limit} {
+        dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    }
+}
+set added 0
+dict for {net pins} $early {
+    set before [group_worst $pins]
+    lassign [list "" $before] best_cell best
+    foreach cell $port_clock_buffers {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name clkbuf_port_trial \
+            -net_name clknet_port_trial
+        set after [group_worst $pins]
+        set trial [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $pins 0]]] \
+            -filter "direction == output"]]
+        remove_buffers [get_full_name $trial]
+        if {abs($after) < abs($best)} {
+            lassign [list $cell $after] best_cell best
+        }
+    }
+    if {$best_cell eq ""} {
+        puts [format "Port registers on %s: %d at %+.1f ps from the mean, no buffer brings them nearer" $net \
+            [llength $pins] $before]
+        continue
+    }
+    insert_buffer -buffer_cell $best_cell -load_pins [get_pins $pins] -buffer_name clkbuf_port_$added \
+        -net_name clknet_port_$added
+    puts [format "Port registers on %s: %d at %+.1f ps from the mean, %+.1f ps behind %s" $net [llength $pins] \
+        $before $best $best_cell]
+    incr added
+}
+set worst 0.0
+dict for {pin offset} [port_register_offsets] {
+    if {abs($offset) > abs($worst)} {
+        lassign [list $offset $pin] worst worst_pin
+    }
+}
+puts [format "Port registers: %d buffers added, worst %+.1f ps from the mean at %s" $added $worst $worst_pin]
+
 # Repair the last setup and hold misses in place, then route what changed
 # Hold repair here mends misses only. Padding the ends that already meet the margin put 2,700 hold cells on the
 # routed layout, and those on the solution registers' data pins cost 2.6 ps of setup.
-remove_fillers
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_hold $routed_hold_margin -hold_missed_only

@@ -148,3 +148,8 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # Setup repair on the routed layout aims at 20 ps, which resizes a few cells on the paths that routing slowed.
 set routed_setup_margin 20
 set routed_hold_margin 17
+
+# Port registers more than 12 ps ahead of the mean clock arrival at SS get a buffer of their own, the one of these
+# that brings them nearest the mean.
+set port_clock_limit 12
+set port_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}

@@ -3,7 +3,10 @@
 set check_name port_skew
 set check_title "PORT SKEW"
 source [file join [file dirname [info script]] steps.tcl]
-set limit 30.0
+
+# Judge the port flops against 25 ps, 5 ps inside the specification's bar, which the top's tree and extraction of
+# the clock pin's wire may take up
+set limit 25.0
 
 if {[llength $argv] < 1 || [llength $argv] > 2} {
     verdict 0 "usage: tclsh scripts/port_skew.tcl LAYOUT.def \[LAYOUT.spef\]"

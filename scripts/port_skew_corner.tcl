@@ -2,7 +2,6 @@
 
 source flow/settings.tcl
 set corner $env(SKEW_CORNER)
-set limit 30.0
 
 # Read the layout with the corner's Liberty
 read_lef $tech_lef
