@@ -14,6 +14,7 @@ export FLOW_BUILD := $(BUILD)
 include tools/tools.mk
 -include scripts/checks.mk
 include scripts/flat_timing.mk
+include scripts/cone_check.mk
 include verify.mk
 
 .PHONY: views ci ci-flow synth floorplan place spare-cells clock-tree global-route detailed-route eco final handoff signoff \
@@ -32,7 +33,7 @@ eco: $(BUILD)/9_eco.odb
 final: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef
 
 # Inputs of each stage
-SYNTH_INPUTS := $(RTL) tools/synth.tcl constraints/func.sdc
+SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/unit_borders.txt constraints/func.sdc
 FLOORPLAN_INPUTS := $(BUILD)/synth/cgeq.v flow/floorplan.tcl $(FLOW_SETUP) constraints/func.sdc flow/pin_places.txt
 SCAN_SWAP_INPUTS := $(BUILD)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_SETUP)
 GLOBAL_PLACE_INPUTS := $(BUILD)/2_scan_swap.odb flow/global_place.tcl $(FLOW_SETUP) constraints/func.sdc
