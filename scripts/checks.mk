@@ -19,7 +19,8 @@ CHECKS_SPARE_USED ?=
 # Chain lengths that the layout must have, chain 0 first, those of the specification unless given
 CHECKS_CHAIN_LENGTHS ?= 1857 1857 1855 1855 1855 1855 1855 1855
 
-OWN_CHECKS := check-spare-cells scan-shift reset-xprop reset-netlist xprop-bench vt-mix gated-flops port-skew power
+OWN_CHECKS := check-spare-cells scan-shift reset-xprop reset-netlist xprop-bench vt-mix gated-flops port-skew hold-cells \
+    power
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -71,6 +72,13 @@ check-spare-cells:
 
 vt-mix:
 	$(call run_check,vt_mix,5m,tclsh scripts/vt_mix.tcl $(CHECKS_DEF))
+
+# Hold cells' area, 40% below release 2.0's 873.1 um2
+HOLD_CELL_AREA_LIMIT ?= 524
+HOLD_CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+hold-cells:
+	$(call run_check,hold_cells,5m,tclsh scripts/hold_cells.tcl $(CHECKS_DEF) $(HOLD_CELL_AREA_LIMIT) $(HOLD_CELL_LEFS))
 
 gated-flops:
 	$(call run_check,gated_flops,10m,env LAYOUT_DEF=$(CHECKS_DEF) openroad -exit scripts/gated_flops.tcl)
