@@ -297,11 +297,12 @@ dict for {target pins} $moved_to {
 puts "Registers on the root's tree: [llength [concat {*}[dict values $moved_to]]] moved onto [dict size $moved_to] buffers"
 detailed_placement -max_displacement $max_displacement
 
-# Reorder each scan chain by clock leaf
-# Chains were stitched by place before the tree, so neighbours in a chain often hang on different gates and leaves,
-# and their skew costs a hold buffer on most shift paths. Each chain keeps its flops, and takes them leaf by leaf in
-# the order in which the stitch first met each leaf. A tail reached through buffers is the first buffer's input, so
-# that the port keeps its buffers.
+# Reorder each scan chain by clock leaf and clock arrival
+# Chains were stitched by place before the tree, so neighbours in a chain often hang on different gates and leaves.
+# Each chain keeps its flops and its first and last flop, and takes each of its leaves in one run. A link inside a
+# leaf has under 1 ps of skew at FF, but a link between leaves has the derate of the clock paths that they do not
+# share, 13 ps at the median on release 2.0, so the runs are ordered to make the latter meet hold. A tail reached
+# through buffers is the first buffer's input, so that the port keeps its buffers.
 proc chain_readers {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -327,6 +328,173 @@ proc chain_readers {net} {
     return $found
 }
 
+# Early and late rising arrival of a pin at the fast corner, and the earlier edge of either kind
+proc fast_times {pin_name} {
+    with_output_to_variable text {report_arrival -scene fast $pin_name}
+    set times {}
+    foreach line [split $text \n] {
+        if {![string match {(clk ^)*} $line]} continue
+        foreach {- edge early late} [regexp -all -inline {(r|f) ([0-9.]+):([0-9.]+)} $line] {
+            dict set times $edge [list $early $late]
+        }
+    }
+    set earliest ""
+    dict for {edge pair} $times {
+        if {$earliest eq "" || [lindex $pair 0] < $earliest} { set earliest [lindex $pair 0] }
+    }
+    if {[dict exists $times r]} {
+        return [list {*}[dict get $times r] $earliest]
+    }
+    return [list $earliest $earliest $earliest]
+}
+
+# Driver pins of the clock from a clock net up to the port, nearest first
+proc clock_drivers {net} {
+    global clock_driver_cache
+    set name [$net getName]
+    if {[info exists clock_driver_cache($name)]} { return $clock_driver_cache($name) }
+    set drivers {}
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        set pin [$inst getName]/[[$driver getMTerm] getName]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        set drivers [list $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            lappend drivers {*}[clock_drivers [$input getNet]]
+        }
+    }
+    set clock_driver_cache($name) $drivers
+    return $drivers
+}
+
+# Late less early arrival at the deepest clock pin that two flops share, which the timer credits back on hold
+proc common_credit {launch capture} {
+    global flop_clock driver_times
+    set shared {}
+    foreach pin [dict get $flop_clock $capture drivers] { dict set shared $pin 1 }
+    foreach pin [dict get $flop_clock $launch drivers] {
+        if {[dict exists $shared $pin]} {
+            if {![info exists driver_times($pin)]} { set driver_times($pin) [fast_times $pin] }
+            lassign $driver_times($pin) early late
+            return [expr {$late - $early}]
+        }
+    }
+    return 0.0
+}
+
+proc distance {a b} {
+    lassign [center_of [$a findITerm CLK]] ax ay
+    lassign [center_of [$b findITerm CLK]] bx by
+    expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}
+}
+
+# Hold slack at FF that a link would have without hold cells: the launch's clock-to-QN and wire, corrected for the
+# length of the new link, less the SI hold time, the uncertainty and the skew
+proc link_slack {launch capture} {
+    global flop_clock scan_wire_delay scan_si_hold scan_hold_uncertainty
+    set drive [expr {[dict get $flop_clock $launch drive] + $scan_wire_delay * ([distance $launch $capture] - \
+        [dict get $flop_clock $launch length])}]
+    set skew [expr {[dict get $flop_clock $capture late] - [dict get $flop_clock $launch early] - \
+        [common_credit $launch $capture]}]
+    expr {$drive - $scan_si_hold - $scan_hold_uncertainty - $skew}
+}
+
+proc link_cost {launch capture} {
+    global hold_margin scan_order_weight
+    set miss [expr {$hold_margin - [link_slack $launch $capture]}]
+    expr {($miss > 0 ? 10.0 * $miss : 0.0) + $scan_order_weight * [distance $launch $capture]}
+}
+
+# Order the flops of one leaf: enter at the flop clocked earliest, leave from the one whose clock and clock-to-QN
+# come latest, and walk the others by place
+proc arrange_leaf {flops first last} {
+    global flop_clock
+    if {[llength $flops] > 1} {
+        set entry [lindex $flops 0]
+        foreach flop $flops {
+            if {[dict get $flop_clock $flop late] < [dict get $flop_clock $entry late]} { set entry $flop }
+        }
+        set leave ""
+        foreach flop $flops {
+            if {$flop eq $entry} continue
+            set key [expr {[dict get $flop_clock $flop drive] + [dict get $flop_clock $flop early]}]
+            if {$leave eq "" || $key > $leave_key} { lassign [list $flop $key] leave leave_key }
+        }
+        set left [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $flops $entry] $leave]
+        set walk [list $entry]
+        while {[llength $left]} {
+            set here [lindex $walk end]
+            set next [lindex $left 0]
+            foreach flop $left {
+                if {[distance $here $flop] < [distance $here $next]} { set next $flop }
+            }
+            lappend walk $next
+            set left [lsearch -all -inline -not -exact $left $next]
+        }
+        set flops [list {*}$walk $leave]
+    }
+    if {[set at [lsearch -exact $flops $first]] >= 0} {
+        set flops [list $first {*}[lreplace $flops $at $at]]
+    }
+    if {[set at [lsearch -exact $flops $last]] >= 0} {
+        set flops [list {*}[lreplace $flops $at $at] $last]
+    }
+    return $flops
+}
+
+# Order the leaves of one chain: move each leaf to the place where its two links cost least, until no move gains
+proc order_leaves {groups head tail} {
+    set n [llength $groups]
+    for {set a 0} {$a < $n} {incr a} {
+        for {set b 0} {$b < $n} {incr b} {
+            if {$a != $b} {
+                set cost($a,$b) [link_cost [lindex $groups $a end] [lindex $groups $b 0]]
+            }
+        }
+    }
+    set order [list $head]
+    for {set index 0} {$index < $n} {incr index} {
+        if {$index != $head && $index != $tail} { lappend order $index }
+    }
+    if {$tail != $head} { lappend order $tail }
+    set fixed [expr {$tail != $head}]
+    for {set round 0} {$round < 30} {incr round} {
+        set improved 0
+        for {set x 1} {$x < $n - $fixed} {incr x} {
+            set g [lindex $order $x]
+            set p [lindex $order [expr {$x - 1}]]
+            set out $cost($p,$g)
+            if {$x + 1 < $n} {
+                set q [lindex $order [expr {$x + 1}]]
+                set out [expr {$out + $cost($g,$q) - $cost($p,$q)}]
+            }
+            set rest [lreplace $order $x $x]
+            set best_delta 0.0
+            set best_y ""
+            for {set y 1} {$y <= [llength $rest] - $fixed} {incr y} {
+                set u [lindex $rest [expr {$y - 1}]]
+                set add $cost($u,$g)
+                if {$y < [llength $rest]} {
+                    set v [lindex $rest $y]
+                    set add [expr {$add + $cost($g,$v) - $cost($u,$v)}]
+                }
+                if {$add - $out < $best_delta - 1e-9} {
+                    set best_delta [expr {$add - $out}]
+                    set best_y $y
+                }
+            }
+            if {$best_y ne ""} {
+                set order [linsert $rest $best_y $g]
+                set improved 1
+            }
+        }
+        if {!$improved} break
+    }
+    return $order
+}
+
 set moved 0
 for {set k 0} {$k < $scan_chains} {incr k} {
     set head [[$block findBTerm "scan_in\[$k\]"] getNet]
@@ -348,23 +516,44 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         set net [[$flop findITerm QN] getNet]
     }
 
-    set first_seen {}
-    foreach flop $flops {
-        set leaf [[[$flop findITerm CLK] getNet] getName]
-        if {![dict exists $first_seen $leaf]} {
-            dict set first_seen $leaf [dict size $first_seen]
+    # Measure each flop's clock and the drive of its present link at FF
+    set flop_clock {}
+    foreach flop $flops next [lrange $flops 1 end] {
+        lassign [fast_times [$flop getName]/CLK] early late
+        if {$next ne ""} {
+            lassign [fast_times [$next getName]/SI] - - reach
+            set length [distance $flop $next]
+        } else {
+            lassign [fast_times [$flop getName]/QN] - - reach
+            set length 0.0
         }
+        dict set flop_clock $flop [dict create early $early late $late drive [expr {$reach - $early}] \
+            length $length drivers [clock_drivers [[$flop findITerm CLK] getNet]]]
+    }
+
+    # Take each leaf in one run, in the order in which the stitch first met it
+    set runs {}
+    foreach flop $flops {
+        dict lappend runs [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+    set groups {}
+    set head_group 0
+    set tail_group 0
+    foreach {leaf members} $runs {
+        if {$first in $members} { set head_group [llength $groups] }
+        if {$last in $members} { set tail_group [llength $groups] }
+        lappend groups [arrange_leaf $members $first $last]
     }
     set order {}
-    foreach flop $flops {
-        lappend order [list [dict get $first_seen [[[$flop findITerm CLK] getNet] getName]] $flop]
+    foreach index [order_leaves $groups $head_group $tail_group] {
+        lappend order {*}[lindex $groups $index]
     }
-    set order [lsort -integer -index 0 $order]
 
     set previous $head
     set index 0
-    foreach entry $order {
-        set flop [lindex $entry 1]
+    foreach flop $order {
         if {$flop ne [lindex $flops $index]} {
             incr moved
         }
@@ -376,7 +565,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     }
     $tail disconnect
     $tail connect $previous
-    puts "Scan chain $k: [llength $flops] flops on [dict size $first_seen] clock leaves"
+    puts "Scan chain $k: [llength $flops] flops on [dict size $runs] clock leaves"
 }
 puts "Scan reorder: $moved flops took a new place"
 

@@ -128,6 +128,15 @@ set root_gate_patterns {*u_unit_gate.u_icg u_scalar.g_user_gate*.u_user_gate.u_i
 set sram_clock_lead 25
 set gate_offset_limit 12
 
+# Scan chain order
+# The order weighs each link's hold slack at FF without hold cells against its length. A link gains about 0.49 ps for
+# each um of wire on the placement's estimate (release 2.0), and one um of scan wire is worth 0.5 ps of hold slack.
+# The SI hold time and the hold uncertainty are those of SDFHx1 and of the constraints.
+set scan_wire_delay 0.49
+set scan_order_weight 0.5
+set scan_si_hold 5.5
+set scan_hold_uncertainty 10
+
 # Timing repair
 # Hold repair alone may use the delay cells, whose internal power is under half a BUFx2's for more delay, because
 # most hold cells sit on scan links that toggle with the functional data.
