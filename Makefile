@@ -15,6 +15,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/cone_check.mk
+include scripts/coupling_estimate.mk
 include verify.mk
 
 .PHONY: views ci ci-flow synth floorplan place spare-cells clock-tree global-route detailed-route eco final handoff signoff \
@@ -43,7 +44,8 @@ SPARE_CELLS_INPUTS := $(BUILD)/5_place.odb flow/spare_cells.tcl $(FLOW_SETUP) co
 CLOCK_TREE_INPUTS := $(BUILD)/5_1_spare_cells.odb flow/clock_tree.tcl $(FLOW_SETUP) constraints/func.sdc
 GLOBAL_ROUTE_INPUTS := $(BUILD)/6_clock_tree.odb flow/global_route.tcl $(FLOW_SETUP) constraints/func.sdc
 DETAILED_ROUTE_INPUTS := $(BUILD)/7_global_route.odb flow/detailed_route.tcl $(FLOW_SETUP) constraints/func.sdc
-ECO_INPUTS := $(BUILD)/8_detailed_route.odb flow/eco.tcl $(FLOW_SETUP) constraints/func.sdc
+ECO_INPUTS := $(BUILD)/8_detailed_route.odb flow/eco.tcl flow/extract.tcl $(FLOW_SETUP) constraints/func.sdc \
+    scripts/coupling_estimate.py scripts/coupling_estimate.tcl
 
 # Renew a stamp only when the checksums of its inputs change
 # File dates can't be trusted, because the checkout is laid anew for each session.
@@ -131,6 +133,13 @@ $(BUILD)/8_detailed_route.odb: $(STAMPS)/detailed_route.sum
 	$(LAYOUT) flow/detailed_route.tcl 2>&1 | tee $(LOGS)/8_detailed_route.log
 
 $(BUILD)/9_eco.odb: $(STAMPS)/eco.sum
+	@echo "flow: extraction of the routed layout as sign-off extracts it"
+	EXTRACT_STAGE=8_detailed_route openroad -exit flow/extract.tcl 2>&1 | grep -v '^\[INFO' \
+	    | tee $(LOGS)/8_detailed_route.extract.log
+	@echo "flow: crosstalk estimate of the routed layout"
+	FLOW_BUILD=$(BUILD) COUPLING_STAGE=8_detailed_route COUPLING_THREADS=4 $(PYTHON) scripts/coupling_estimate.py \
+	    --spef $(BUILD)/8_detailed_route.signoff.spef --work $(BUILD)/crosstalk --slack 100 --goals signoff/cgeq.toml \
+	    --tool '$(LAYOUT)' 2>&1 | tee $(LOGS)/9_eco.crosstalk.log
 	@echo "flow: ECO on the routed layout"
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
 	CHECK_STAGE=9_eco CHECK_MODE=func CHECK_CELLS=1 $(LAYOUT) flow/checks.tcl 2>&1 | tee $(LOGS)/9_eco.checks.func.log
@@ -213,7 +222,7 @@ views-trial: views
 
 # Whole sign-off from a clean build
 # The project's checks run in the background while sign-off judges the layout, and run also when sign-off fails.
-# Flat timing reads sign-off's parasitics, so it runs after sign-off.
+# Flat timing and the crosstalk estimate read sign-off's parasitics, so they run after sign-off.
 # Any failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 signoff:
@@ -228,6 +237,7 @@ signoff:
 	checks=$$!; status=0; \
 	signoff run signoff/cgeq.toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) coupling-estimate || status=1; \
 	echo "signoff: waiting for the project's checks (build/checks/all.log)"; \
 	wait $$checks; cat build/checks/all.log; \
 	[ "$$(cat build/checks/all.status 2>/dev/null)" = 0 ] || { echo "signoff: a project check failed"; status=1; }; \

@@ -7,8 +7,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set report $build_dir/reports/eco
 
-# Time the routed wires
-read_extraction 8_detailed_route
+# Time the routed wires as sign-off extracts them
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/8_detailed_route.signoff.spef
+}
 report_worst_slack -max > $report.before.rpt
 report_tns >> $report.before.rpt
 report_worst_slack -min >> $report.before.rpt
@@ -102,6 +104,9 @@ dict for {pin offset} [port_register_offsets] {
 }
 puts [format "Port registers: %d buffers added, worst %+.1f ps from the mean at %s" $added $worst $worst_pin]
 
+# Read the constraints again, so that the port budgets follow the aligned registers
+read_mode func
+
 # Repair the last setup and hold misses in place, then route what changed
 # Hold repair here mends misses only. Padding the ends that already meet the margin put 2,700 hold cells on the
 # routed layout, and those on the solution registers' data pins cost 2.6 ps of setup.
@@ -112,6 +117,65 @@ read_mode shift
 repair_design
 repair_hold $routed_hold_margin -hold_missed_only
 read_mode func
+
+# Repair hold under crosstalk, register by register
+# Sign-off's timer grounds every coupling capacitor. The crosstalk estimate of the routed layout gives each hold path
+# the slack that it loses when the aggressors whose timing windows overlap it switch against it. The capturing clock
+# pin of each register, clock gate and SRAM takes the largest such loss of its paths as extra hold uncertainty while
+# hold is repaired to the margin again. Scan links lose far less than functional paths, so they are repaired in a
+# pass of their own with their own losses, and each pass holds the other's pins out of hold repair for its length.
+# Port paths belong to the integration budget and are left out.
+set estimate [open $build_dir/crosstalk/paths_estimate.tsv]
+set columns [split [gets $estimate] \t]
+set losses {scan {} data {}}
+while {[gets $estimate line] >= 0} {
+    set row [dict create {*}[concat {*}[lmap name $columns value [split $line \t] {list $name $value}]]]
+    set kind [dict get {scan scan register data gate data sram_in data input {} output {} scan_port {}} \
+        [dict get $row class]]
+    set loss [dict get $row windowed_timer_ps]
+    if {$kind eq "" || ![string is double -strict $loss]} continue
+    set clock_pin [get_pins -of_objects [get_cells -of_objects [get_pins [dict get $row endpoint]]] \
+        -filter "is_clock == 1"]
+    if {[llength $clock_pin] != 1} {
+        error "crosstalk: endpoint [dict get $row endpoint] has no single clock pin"
+    }
+    set name [get_full_name $clock_pin]
+    if {![dict exists $losses $kind $name] || $loss > [dict get $losses $kind $name]} {
+        dict set losses $kind $name $loss
+    }
+}
+close $estimate
+foreach kind {scan data} {
+    if {![dict size [dict get $losses $kind]]} {
+        error "crosstalk: no $kind paths read from $build_dir/crosstalk/paths_estimate.tsv"
+    }
+}
+set scan_inputs [get_pins -of_objects [get_cells -of_objects [get_pins [dict keys [dict get $losses scan]]]] \
+    -filter "name == SI"]
+set other_inputs [get_pins -of_objects [get_cells -of_objects [get_pins [dict keys [dict get $losses scan]]]] \
+    -filter "direction == input && is_clock == 0 && name != SI && name != SE"]
+# Keep the crosstalk cells off paths with less setup slack than the release's goal
+# Hold repair refuses only to make setup slack negative, so the setup uncertainty is raised by the floor while it
+# runs. Without it, the first trial put 1,914 cells on the operand registers' shared data pins and lost 15 ps of
+# setup.
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $crosstalk_setup_floor}] [all_clocks]
+foreach {kind held} [list data $scan_inputs scan $other_inputs] {
+    set kind_losses [dict get $losses $kind]
+    dict for {name loss} $kind_losses {
+        set_clock_uncertainty -hold [expr {$scan_hold_uncertainty + $loss}] [get_pins $name]
+    }
+    set_false_path -hold -to $held
+    puts [format "Crosstalk: %s pass, %d clock pins with losses up to %.1f ps" $kind [dict size $kind_losses] \
+        [tcl::mathfunc::max {*}[dict values $kind_losses]]]
+    repair_hold $routed_hold_margin -hold_missed_only
+    unset_path_exceptions -hold -to $held
+    unset_clock_uncertainty -hold [get_pins [dict keys $kind_losses]]
+}
+
+# Mend the slew and setup that the crosstalk cells took
+read_mode func
+repair_design
+repair_timing -setup -setup_margin $routed_setup_margin
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \

@@ -139,9 +139,11 @@ set scan_hold_uncertainty 10
 
 # Timing repair
 # Hold repair alone may use the delay cells, whose internal power is under half a BUFx2's for more delay, because
-# most hold cells sit on scan links that toggle with the functional data.
+# most hold cells sit on scan links that toggle with the functional data. It aims 2 ps over the hold margin of 6 ps
+# before routing, since links inside one leaf have 12 to 19 ps of slack without a cell and a higher aim buys one for
+# most of them.
 set setup_margin 10
-set hold_margin 20
+set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Global route
@@ -154,9 +156,15 @@ set layer_adjustments {M2 0.15 M3 0.20 M4 0.05 M5 0.15 M6 0.00 M7 0.10}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO on the routed layout
-# Setup repair on the routed layout aims at 20 ps, which resizes a few cells on the paths that routing slowed.
+# Setup repair on the routed layout aims at 20 ps, which resizes a few cells on the paths that routing slowed. Hold
+# repair there aims 1 ps over the margin, first as sign-off times it and then with each register's crosstalk loss.
 set routed_setup_margin 20
-set routed_hold_margin 17
+set routed_hold_margin 7
+
+# The crosstalk cells may leave at least 27 ps of setup slack at SS, over the release's goal of +26.5 ps, with the
+# constraints' setup uncertainty of 28 ps
+set setup_uncertainty 28
+set crosstalk_setup_floor 27
 
 # Port registers more than 12 ps ahead of the mean clock arrival at SS get a buffer of their own, the one of these
 # that brings them nearest the mean.

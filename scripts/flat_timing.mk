@@ -7,8 +7,9 @@ FLAT_INSTANCES ?= 4
 FLAT_DIR ?= build/checks/flat_timing
 
 # Bounds on how much worse an internal endpoint may get in the cluster than alone, in ps
-# The hold bound is the hold margin's allowance for the top's timing (specification, section Hold margin).
-FLAT_HOLD_MOVE_PS ?= 5
+# The hold bound is the flat-timing term of the hold margin (specification, section Hold margin). The setup bound
+# keeps sign-off's setup at SS above the 20 ps that routed setup repair aims at.
+FLAT_HOLD_MOVE_PS ?= 1
 FLAT_SETUP_MOVE_PS ?= 5
 
 # Tcl run after the top's constraints, for the top's own timer settings

@@ -40,14 +40,16 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 top = "cgeq_reset_window_tb"
 files = ["tb/cgeq_reset_window_tb.sv"]
 
-# Hold at FF in both modes, with room for flat timing at the cluster (specification, section Hold margin)
+# Hold at FF in both modes, with the margin that every class of hold path shares: 1 ps for flat timing at the
+# cluster and 5 ps for the top's own timer and extraction (specification, section Hold margin). Each path's crosstalk
+# term is judged by the project's own check on top of this.
 [[goal]]
 figure = "hold_slack_func_FF_ns"
-min = 0.015
+min = 0.006
 
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
-min = 0.015
+min = 0.006
 
 # The spare cells need no [[allow]] entry: structure finds no constant output, unread input or undriven net in them,
 # and an entry that matches no finding fails the check.
