@@ -13,7 +13,10 @@ drafted, and applied before it was committed. Rows E1 to E7 come from the review
 written. Rows H1 to H10 come from the review of release 2.0's spare cells and hold margin, read from the statement
 of work and the changed specification while the spare-cell stage was first tried, and applied before the layout
 of release 2.0 was built. Rows K1 to K5 come from the review of the header mask ECO of release 2.1, read from the
-specification and the plan's section on the change alone while the ECO's first layouts were tried.
+specification and the plan's section on the change alone while the ECO's first layouts were tried. Rows L1 to L15
+come from the review of release 3.0's synthesis by unit, port-register clocking, scan chain order, hold repair and
+hold margin, read from the statement of work and those sections of the specification alone while the first layouts
+of 3.0 were tried.
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +371,103 @@ specification and the plan's section on the change alone while the ECO's first l
      - None to the rule: the plan's coverage rule is kept, and the distance to the nearest unused cell of each
        kind is reported and recorded as the starting point for the next change.
      - own check ``spare-cells`` kind report; the ECO's run record
+   * - L1
+     - The crosstalk estimate takes only the worst hold path of each endpoint. A second path to the same endpoint
+       with more slack but a far larger loss (one running beside a wide bus) is neither repaired nor judged.
+     - high
+     - The estimate takes every startpoint of each endpoint whose slack could fall under the goal after the
+       largest loss found, and fails when that bound is not kept. The repair and the check read every such path.
+     - own check ``coupling-estimate``, seen to name a path that was not its endpoint's worst
+   * - L2
+     - One extra hold uncertainty for each register in both modes: a register's largest loss comes from its
+       functional paths, and given to its scan link too it would push links inside a leaf over the hold cliff.
+     - high
+     - The crosstalk repair runs in two passes, one for the functional, gate and SRAM pins with their losses and
+       one for the scan inputs with theirs, each holding the other's pins out of repair.
+     - flow ECO stage log (losses and cells of each pass); own check ``hold-cells`` by master
+   * - L3
+     - Aligning the port registers after every repair could break the hold and setup of the paths into and out of
+       them, the constraints were not read again, late registers were not handled, the tree stage still moved
+       the same registers on estimates, and only SS was aimed at while the check also judges FF.
+     - high
+     - The alignment runs in the ECO stage before its setup and hold repair, which follow it, and the
+       constraints are read again after it. The tree stage no longer moves port registers. Late registers are
+       left, and the check judges both corners at 25 ps.
+     - own check ``port-skew`` at SS and FF; sign-off ``slack`` in both modes
+   * - L4
+     - Units built apart keep an unchanged unit exact, but a change inside the scalar unit draws all 40,538 of its
+       cells anew, the update multipliers among them, where release 2.1's proof was left undecided.
+     - high
+     - None in this revision: the specification states that the unit of locality is one of the six units and
+       that a change inside the scalar unit draws that unit anew. Splitting it further is left open.
+     - open; synthesis by unit, section Budgets of the specification
+   * - L5
+     - The release's layout is not the synthesis exactly (hold cells, resizing, scan), and the proof holds scan
+       off, so shift mode after an ECO is unproven.
+     - medium
+     - The specification states how the proof is set up and that an ECO layout's chains are checked by the scan
+       shift simulation.
+     - sign-off ``equiv`` and ``rtl``; own check ``scan-shift``
+   * - L6
+     - The SRAM clock lead is set on the tree's estimates and never checked on the routed layout.
+     - medium
+     - Sign-off times the SRAM pins' hold at FF and their write setup at SS on the routed layout with extracted
+       wires, and the crosstalk check judges the SRAM inputs as a class of their own.
+     - sign-off ``slack``; own check ``coupling-estimate``
+   * - L7
+     - The crosstalk repair runs once, although its cells move the victims' windows and their routes add
+       aggressors.
+     - medium
+     - The final check repeats the estimate on the final layout with sign-off's parasitics and fails where a path
+       keeps less than the goal after its loss.
+     - own check ``coupling-estimate``
+   * - L8
+     - SRAM inputs and clock-gate enables seemed to lie outside the crosstalk repair.
+     - medium
+     - The repair takes the clock pin of whatever cell captures the path, registers, clock gates and SRAMs alike,
+       and the estimate reports gate enables and SRAM inputs as classes.
+     - flow ECO stage log; own check ``coupling-estimate`` report
+   * - L9
+     - The chain order credits 0.49 ps of hold for each um of wire, which crosstalk takes back on the weak
+       drivers of long links.
+     - medium
+     - The crosstalk repair and check cover scan links like other paths, so a link that loses its wire credit
+       gets a cell.
+     - own check ``coupling-estimate`` (scan links)
+   * - L10
+     - The routed repair's aim of 1 ps over the margin is smaller than the difference between the flow's
+       extraction and sign-off's.
+     - medium
+     - Measured: in the trials the flow's aims of 2 and 1 ps over the margin left sign-off's hold 0.5 to 2.0 ps
+       over it, and sign-off's hold goals judge the final layout.
+     - sign-off goals ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns``
+   * - L11
+     - Setup at SS of +26.5 ps was not shown for a netlist built by unit, and the 92% aim rests on one estimate.
+     - medium
+     - Measured on routed layouts built by unit before adoption (runs BA and BB) and judged at release.
+     - sign-off ``slack``; runs/revision_3_0.rst
+   * - L12
+     - The 5 ps allowance for the top's timer has no measured basis.
+     - medium
+     - It stays an allowance, stated as one, and the integration notes state the conditions that it assumes of
+       the top's timing.
+     - integration notes, section Hold at the cluster
+   * - L13
+     - The flat-timing term was measured on endpoints chosen by slack, at one clock slew.
+     - medium
+     - With the removal of reconvergence pessimism every internal path sees only the block's tree, whatever
+       its slack, and the slew at the pin was varied by its load from 24 to 135 ps with no move.
+     - own check ``flat-timing``; ``make clock-pin-hold``
+   * - L14
+     - The 23 ps of skew on functional transfers does not follow from 5% of 144 ps.
+     - low
+     - The specification gives the measured late less early arrival after the credit (23.4 ps) without deriving
+       it from one path length.
+     - documentation
+   * - L15
+     - The synthesis section counted border nets two ways, did not say what "take the budgets" means, and
+       claimed determinism at any thread count.
+     - low
+     - The counts are named as the check prints them, taking the budgets is defined, and determinism is claimed
+       at the thread counts tried (4 and 8).
+     - ``make synth-locality``; two syntheses compared byte for byte

@@ -425,6 +425,115 @@ equalize 3,276 subcarriers at 28,000 symbols a second and three passes, which is
 second for each block, or at most 123.6 cycles each at 1.0625 GHz. One lane takes ``64 (K + 1) = 192`` cycles at
 K = 2 and two lanes take 96, so only two lanes meet the carrier.
 
+Synthesis by unit
+-----------------
+
+Synthesis builds each of the six units apart, behind the ports that its RTL declares, and then builds the top (the
+SRAM wrappers, the reset tree and the glue) around them. No logic crosses a unit's ports, so no constant, register
+or gate is shared between two units. Each unit is built against fixed budgets at its ports, which give for every port
+bit the time at which it arrives or is needed and the load behind it. The budgets are kept beside the synthesis
+script and every synthesis of the block reads them. The netlist is written flat, with every cell under its unit's
+instance name (``u_scalar.``), as before.
+
+A unit's build reads its own text, the libraries, the settings, the clock and its budgets, and nothing of the other
+units or of the top. A unit whose text does not change therefore comes out gate for gate as before, with the same
+cells, names and connections, whatever changes in another unit or in the top. A unit whose ports change gets new
+budgets from the synthesis estimate of the whole block, and the units around it keep theirs. Two runs on the same
+RTL give the same netlist byte for byte, at four threads and at the flow's eight.
+
+This is what a metal-only ECO needs. After a change of one unit, a fresh synthesis of the patched RTL holds every
+other unit's gates as the release's synthesis held them, so the equivalence of the ECO layout with that synthesis
+has only the changed unit's logic left to decide. The layout adds to every unit what the flow inserts (hold cells,
+resized cells, repair buffers, the scan flops and their chains), and sign-off's equivalence proves the ECO layout
+against the synthesis with scan held off, as for a release. The chains of an ECO layout are checked by the scan
+shift simulation. The unit is the one of the six units that changed: a change inside the scalar unit still draws
+its 40,538 cells anew, the update multipliers and step registers among them, and this scheme does not split it
+further.
+
+Why the units were built apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 and the first synthesis of the header mask built the units in place, in one build of the whole block.
+That build repeats exactly, but a change anywhere in the text draws every unit anew. Against release 2.0, the header
+mask changed the fan-in cones of 10,813 of the 11,476 registers and macros outside the output unit and the top,
+4,924 of them in the scalar unit, and a change of one constant inside the output unit changed 10,807. The update
+multipliers and step registers of the scalar unit were among them, and 165 of their next states stayed undecided in
+the equivalence check of release 2.1. The unit budgets of an earlier run are only taken by units that are built
+apart, so passing release 2.0's budgets to that scheme changed nothing.
+
+A unit built apart is timed on a die of its own size, so its wires come out shorter than in the block. At the full
+period the estimate of the whole block missed the clock by 44 to 51 ps, in the timeout counters of the pass
+sequencer. Every build therefore aims at 92% of the period (866 ps), and the estimate of the whole block then meets
+the clock with 23 ps to spare.
+
+Budgets
+~~~~~~~
+
+The budgets were made from the current RTL, which is release 2.0 with the header mask. They stay as they are for
+every ECO of a release. Make them anew only for a new base release, or after the synthesis program changes, as the
+tool notes describe. The table of units that every synthesis writes names the units that were built to the given
+budgets and those that got new ones. A unit took its budgets when the times and loads at its ports that the run
+writes equal those that it was given, which happens whenever its ports are the same. Synthesis stops when no unit
+took its budgets, since a file from another program version or another set of ports would then leave nothing as it
+was.
+
+Locality check
+~~~~~~~~~~~~~~
+
+``make synth-locality`` synthesizes the RTL of release 2.0 (commit 06474f5) in its own build folder and compares its
+register cones with the build's synthesis of the current RTL, with the output unit and the top given as changed
+(project checks, section Cone check). The results were as follows.
+
+========================================================= ==========================================================
+Comparison                                                Result
+========================================================= ==========================================================
+Release 2.0 against the current RTL, units in place       FAIL, 10,813 register cones and 1,220 border cones differ,
+                                                          in all five unchanged units
+Release 2.0 against the current RTL, units apart          PASS, 11,476 registers and macros and 624 border nets keep
+                                                          their cones, and no cell differs inside the five units
+A step constant of the scalar unit changed, units apart   PASS for the 10,054 registers and macros outside the
+                                                          scalar unit, the output unit and the top included
+One gate added in the top, units apart                    no cell differs inside any unit, and the 46 registers of
+                                                          the ingress loader behind that gate are named
+Two runs on the current RTL, units apart                  the netlist, stages and reports are the same byte for
+                                                          byte, but for the CPU time and memory of the run
+========================================================= ==========================================================
+
+The equivalence checker proved the netlist of the current RTL equal to its RTL in 57 s on four threads, and that of
+release 2.0's RTL in 63 s, and sign-off's size check passes (73,481 logic cells).
+
+Cost
+~~~~
+
+The table compares the two schemes on the RTL of release 2.0. Both keep all 14,844 flops and 257 clock gates under
+their RTL names. The slack is the worst setup slack of the unit's endpoints at synthesis, with ideal clocks and wires
+by fan-out, before any repair. A path counts in the unit where it ends.
+
+=========================== ======== ======== ======== ======== ====== ====== ======== ========
+Unit                        Cells    Cells    Area     Area     SLVT   SLVT   Slack    Slack
+                            in place apart    in place apart    in     apart  in place apart
+                                              (um2)    (um2)    place         (ps)     (ps)
+=========================== ======== ======== ======== ======== ====== ====== ======== ========
+Scalar and update unit      40,761   40,538   4,692.0  4,679.7  24.5%  27.8%  -232.6   -272.3
+Matrix-vector array         12,370   12,586   1,764.6  1,770.6  14.2%  17.4%  -258.9   -215.7
+Output unit                 9,179    9,189    1,456.1  1,464.2  7.8%   11.3%  -158.2   -156.8
+Prior unit                  8,510    8,636    1,242.3  1,251.7  5.4%   10.9%  -137.4   -61.9
+Ingress loader              1,224    1,217    205.9    205.5    2.0%   3.9%   -76.4    -115.9
+Pass sequencer              690      687      95.2     94.7     7.0%   19.9%  -203.3   -204.4
+SRAM wrappers               396      396      115.2    115.2    0.0%   0.0%   248.3    111.9
+Top and reset tree          413      412      26.0     26.0     3.9%   2.4%   185.3    244.0
+Total                       73,543   73,661   9,597.3  9,607.6  17.7%  21.2%  -258.9   -272.3
+=========================== ======== ======== ======== ======== ====== ====== ======== ========
+
+Building the units apart costs 0.2% of cells and 0.1% of standard-cell area, and 3.5 points of SLVT share, which
+stays far below the 35% limit. The worst slack is 13 ps lower, in the scalar unit's update multipliers, while the
+total negative slack falls from -188,793 to -101,068 ps and the failing endpoints from 2,788 to 1,539. The estimate
+of the laid-out block meets the clock with 23 ps to spare, against 3 ps in place. A synthesis takes about a minute
+on four threads in either scheme.
+
+The layout of a netlist built by unit has not been run yet, so its timing after repair, its hold and its SLVT share
+after repair are not measured.
+
 Floorplan
 ---------
 
@@ -489,14 +598,62 @@ placement put it, drove the pin's 25 fF through up to 47 um of wire past the sle
 registers stray more than 12 ps from the mean has its clock pin moved. A register on the root's tree that strays
 as far (the skid buffers' port registers, the SRAM read flags and the reset tree, at the edges of the core) moves to
 the tree net that corrects it, behind a BUFx4 of its own for each unit and net, so that its load doesn't slow that
-net. Leaf clusters hold at most 30 sinks within 60 um, so that short leaf nets take small buffers. The registers at
-the ports are kept within 30 ps of the mean clock arrival, and the constraints are read again after the tree so
-that the port budgets follow it. Timing is then repaired for setup and
-hold at the slow and fast corners in both modes.
+net. Leaf clusters hold at most 30 sinks within 60 um, so that short leaf nets take small buffers. The constraints
+are read again after the tree so that the port budgets follow it. Timing is then repaired for setup and hold at the
+slow and fast corners in both modes.
 
-After the tree the scan chains are stitched again in the order of their clock leaves, so that shift paths run
-between neighbouring flops. The chains stitched before the tree needed 16,445 hold buffers, and reordered they need
-2,884.
+The port registers must lie within 25 ps of the mean clock arrival at SS, 5 ps inside the specification's bar of
+30 ps, which leaves room for the top's tree and the extraction of the clock pin's wire. The skid buffers' valid,
+ready and count registers are not gated, so they hang on leaves of the root's tree, while the gated registers that
+set the mean sit one clock gate deeper. The tree's placement estimates do not show that lead reliably. On release
+2.0 they put these registers 13 ps late, the tree stage moved them, and on the routed layout they were 28.0 ps
+early. The port registers are therefore left alone by the tree stage and aligned on the routed layout, with
+extracted wires. The ECO stage times every port register at SS, and gives each group of them on one clock net that
+lies more than 12 ps ahead of the mean a buffer of its own, taking whichever of BUFx2, BUFx3, BUFx4 and BUFx6f
+brings the group nearest the mean. Each size is inserted, timed and taken out again, and a group keeps no buffer if
+none improves it. The constraints are then read again, so that the port budgets follow, and the stage's setup and
+hold repair, which come after the alignment, mend whatever paths into and out of those registers it moved. Port
+registers that lie late are left, because their tree has no later net. The own check ``port-skew`` judges 25 ps at
+SS and FF on the final layout.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+After the tree the scan chains are stitched again, each keeping its flops, its first and last flop and so its
+length. A scan link between two flops of one leaf shares the whole clock path but the leaf net, so its skew after
+the common-path credit is under 1 ps at FF. What remains is the launching flop's clock-to-QN (about 29 ps with the
+early derate when the QN drives little more than the next SI), less the SI hold time (5.6 ps) and the 10 ps hold
+uncertainty, which leaves 12 to 19 ps of slack (14.3 ps at the median on release 2.0). A link between two leaves
+loses part of the credit, because the clock paths part higher in the tree, and the early and late derates of the
+paths that they do not share left 14 ps of skew at the median on release 2.0.
+
+Each chain therefore takes each of its leaves in one run, entered at the flop clocked earliest and left from the
+flop whose clock plus clock-to-QN comes latest, with the rest walked by place. The runs of a chain are then ordered
+by a local search that moves one run at a time to its cheapest place. A link costs 10 for each ps by which its hold
+slack at FF without hold cells falls short of the repair's aim, and 0.5 for each um of its length. The slack of a
+candidate link comes from the tree's early and late arrivals at FF, the credit at the deepest clock driver that
+the two flops share, the launching flop's measured drive and 0.49 ps for each um of wire (a fit on release 2.0's
+placement estimates). On release 2.0's placement, at equal repair aims, this order cut the hold cells on links
+between leaves by 43 to 47% against the order of first meeting, for 2.1 to 3.4% more routed wire.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired after the tree and at global route, both modes at both corners, and the ECO stage on the routed
+layout mends only the ends that miss. Repair may use the kit's delay cells (HB1xp67 to HB4xp67), whose internal
+power is under half a BUFx2's for as much delay, and it takes the least-area mix of them already. The links inside
+one leaf form a cliff: on release 2.0 they needed 83 cells for a margin of 10 ps, 446 for 12 ps and 6,334 for
+15 ps. The repair therefore aims only 2 ps over the shared margin of section Hold margin (6 ps) before routing and
+1 ps over it on the routed layout, where release 2.0 aimed 5 and 2 ps over its 15 ps. On release 2.0's placement,
+with the chain order above, a margin of 10 ps took 3,785 hold cells (236.9 um2) with the narrow aims, against
+10,315 (618.0 um2) with the wide ones. The routed layout's repair then runs a second time with each register's
+crosstalk loss as extra hold uncertainty (section Hold margin), so the cells for crosstalk go only where a path
+needs them.
+
+Most of the other hold cells sit on functional transfers through one gate between registers behind different
+clock gates, whose clock paths part just below the root. Their mean arrivals agree within a few ps, but on release
+2.0 the capturing register's late arrival less the launching register's early one, after the credit of the shared
+path, was 23.4 ps at the median, which the repair fills.
 
 Spare cells
 -----------
@@ -614,43 +771,99 @@ their own text, so a layout built from them holds it as ordinary logic and leave
 Hold margin
 -----------
 
-Sign-off times the block alone, with the clock port driven by a BUFx4 and no wire. In the uplink cluster the 32
-instances are timed flat, with the top's clock tree and parasitics. A hold path inside the block reads the same
-there as alone where the top times the block's cells with the same 5% derate, the same 10 ps hold uncertainty and
-the block's own parasitics, and removes clock reconvergence pessimism. The top's part of the tree, up to the
-block's clock pin, is then common to launch and capture and adds nothing. What remains is:
+Sign-off times the block alone at FF with the specification's 5% derates, clock reconvergence pessimism removal and
+10 ps of hold uncertainty. The block keeps more hold slack than that, for what changes when the 32 instances are
+timed flat in the uplink cluster and for what sign-off's timer does not analyse. Every term of that margin is
+below, with how it was measured or on what basis it was estimated.
 
-========================================= ========== ==========================================================
-Term                                      Allowance  Basis
-========================================= ========== ==========================================================
-Slew and load at the clock pin            0 ps       ``scripts/clock_pin_hold.tcl`` on the 2.0 layout: pin
-                                                     loads up to 80 fF (slew 25 to 137 ps) moved no hold slack
-                                                     of the 2,000 worst endpoints at FF (runs/revision_2_0.rst)
-Top derates and CRPR as above             0 ps       stated to the integrator as conditions
-Timing differences that the block can't   5 ps       an allowance for the top's tool, extraction of the pin
-measure                                              wires and rounding, not a measured figure
-========================================= ========== ==========================================================
+================================ =========== ===============================================================
+Term                             Carried     Basis
+================================ =========== ===============================================================
+Flat timing at the cluster       1 ps        measured: four instances behind a top tree whose insertion
+                                             differs by 62.6 ps at FF moved the hold slack of the 2,000 worst
+                                             internal endpoints by at most 0.04 ps on release 2.0
+                                             (``make flat-timing``, which judges each layout against 1 ps)
+Slew and load at the clock pin   0 ps        measured: in the flat run the pin is driven by the top's tree
+                                             and wire, and loads up to 80 fF on it moved no internal hold
+                                             slack of release 2.0 (``make clock-pin-hold``)
+Crosstalk                        each path's estimated: the slack that the path loses when every aggressor whose
+                                 own loss    timing window at FF overlaps it switches against it
+                                             (``make coupling-estimate``), judged path by path
+The top's timer and extraction   5 ps        an allowance, not measured (see below)
+================================ =========== ===============================================================
 
-The terms come to 5 ps, so the block's goal of at least +15 ps of hold at FF in both modes, on sign-off's own
-figure, leaves 10 ps beyond them. It is a goal in signoff/cgeq.toml, and uncertainty, derates and exceptions are as
-in release 1.2. The flow alone meets it:
+The shared part of the margin is 6 ps, the same for every class of hold path, and the sign-off goals on
+``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns`` hold it. The crosstalk term differs from path to path by
+far more than from class to class, so each hold path carries its own estimate on top of the 6 ps, and the project's
+own check ``coupling-estimate`` fails where a path's slack less its estimate falls under 6 ps. Sign-off's single
+hold figure can't judge that.
 
-* Hold repair aims at 20 ps after the clock tree and at global route. With 18 ps, detailed routing left hold at
-  +14.8 ps, and the ECO's 3,000 hold cells on the routed layout then broke setup by 15.8 ps.
-* The ECO on the routed layout mends only ends under 17 ps, and pads none that meet it, since padding put hold
-  cells on data pins of setup-critical registers. Its setup repair aims at 20 ps.
-* Hold repair alone may use the kit's delay cells (HB1xp67 to HB4xp67), whose internal power is under half a
-  BUFx2's for as much delay. Most hold cells go on scan links between flops of one leaf, which toggle with the
-  functional data, and with BUFx2 the standard cells' full-load power went over its limit.
-* The chains stay ordered by clock leaf, which keeps the links short and their skew small, so one cell a link is
-  enough.
+Flat timing
+~~~~~~~~~~~
 
-Sign-off reads hold about 1 ps lower than the flow. The figures of each trial are in runs/revision_2_0.rst.
+In the cluster each instance's clock pin is driven by the top's tree, whose insertion differs between instances.
+With reconvergence pessimism removed down to the block's clock pin, the top's part of the tree is common to launch
+and capture, and a path inside the block sees only the block's own tree. The flat run confirms it: the worst move
+of hold slack inside any instance was 0.04 ps, and 1 ps is carried. With the removal turned off at the top, the
+same run moved every endpoint by up to 81.7 ps, so the condition is stated to the integrator.
+
+Crosstalk
+~~~~~~~~~
+
+Sign-off's timer grounds each coupling capacitor, which is right only when the aggressor is quiet. For hold, a path
+is fastest when its data nets and its launching clock switch with their aggressors, and its capturing clock is
+slowest when its aggressors switch against it. The estimate takes each net's switching window at FF from the timer,
+keeps each coupling capacitor whose aggressor's window overlaps the victim's transition, and times the paths again
+with those capacitors removed on the data and launching side and doubled on the capturing side. Whether two
+overlapping aggressors can switch together in one cycle is not analysed, so the estimate is pessimistic within the
+windows.
+
+On release 2.0's layout the windows kept 93% of the data nets' coupling, and the estimated losses were:
+
+====================== ======== ========= ======= ============================================================
+Class                  Paths    Median    Largest Where the large ones are
+====================== ======== ========= ======= ============================================================
+Scan links             14,836   1.8 ps    37.9 ps weak drivers (the delay cells, SDFHx1's QN) on links with
+                                                  long coupled wire
+Register to register   13,700   10.2 ps   60.0 ps one-gate transfers whose nets share much of their
+                                                  capacitance with neighbours
+SRAM inputs            693      11.0 ps   53.0 ps write data and address, long wires to the macro pins
+====================== ======== ========= ======= ============================================================
+
+A uniform term for each class would have to take the class's largest loss and would put delay on every path for
+the sake of a few. The repair therefore carries the estimate path by path. On the routed layout the flow's ECO stage
+extracts the routed wires as sign-off does, with the open extractor and sign-off's via resistances, and estimates
+the crosstalk of every hold path under 100 ps on those parasitics. The layout tool's own extraction gave the paths
+that sign-off's parasitics later put under the margin a median 9 ps less loss, so the stage's timing and repair all
+read the sign-off extraction. The clock pin of the cell that captures each path (a
+register, a clock gate or an SRAM) takes the largest loss of its paths as extra hold uncertainty, and hold is
+repaired to the margin again. Scan links lose far less than the functional paths of the same registers, so they
+are repaired in a pass of their own with their own losses, each pass holding the other's pins out of repair, and
+the uncertainty is taken back afterwards. Port paths are left to the integration budget. The own check repeats the
+estimate on the final layout with sign-off's parasitics and fails where a path keeps less than 6 ps after its loss.
+
+About a third of the loss on the worst paths of release 2.0 came from clock nets, most of them leaf nets, which the
+tree builder leaves without its spacing rule. Every clock net is therefore routed at twice the layer's spacing.
+Halving the coupling of those nets raised the worst functional path's slack under crosstalk by about 6 ps on
+release 2.0 (an estimate on its routes). Spacing data nets gains nothing for hold, because a same-direction
+aggressor cancels the coupling capacitance whatever its size, so the data side is carried by hold delay.
+
+The top's timer and extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block can't measure the timer and extraction that the top will use, nor the rounding between them and
+sign-off's, so 5 ps stay as an allowance. One difference was seen: the layout tool's own timer, whose default
+treats the inputs of a gate that switch together as one event, read the hold of a few endpoints of release 2.0 up
+to 4.0 ps lower at FF in the flat run than sign-off's timer does, within the allowance. The integration notes state
+the conditions that the margin assumes of the top.
+
+Port paths
+~~~~~~~~~~
 
 Port paths are a matter of the integration budget rather than of this margin. The constraints time an input's
-hold against registers clocked at the block's mean clock arrival, with no delay outside, and the integration notes
-give the port paths' hold slack at FF, which the top's skew between the launching register and this block must
-stay within (Damavand-CGEQ integration notes, section Clock and port timing).
+hold against registers clocked at the block's mean clock arrival, with no delay outside, and the flat run times a
+top register into the Gram ingress and out of the demapper output of each instance. The integration notes give
+their hold slack at FF (Damavand-CGEQ integration notes, section Hold at the cluster).
 
 Verification
 ------------
