@@ -156,9 +156,10 @@ set layer_adjustments {M2 0.15 M3 0.20 M4 0.05 M5 0.15 M6 0.00 M7 0.10}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO on the routed layout
-# Setup repair on the routed layout aims at 20 ps, which resizes a few cells on the paths that routing slowed. Hold
-# repair there aims 1 ps over the margin, first as sign-off times it and then with each register's crosstalk loss.
-set routed_setup_margin 20
+# The stage times sign-off's extraction, so setup repair there aims at 28 ps, over the release's goal of +26.5 ps at
+# sign-off. At 20 ps a trial came out at +25.2 ps. Hold repair there aims 1 ps over the margin, first as sign-off
+# times it and then with each register's crosstalk loss.
+set routed_setup_margin 28
 set routed_hold_margin 7
 
 # The crosstalk cells may leave at least 27 ps of setup slack at SS, over the release's goal of +26.5 ps, with the
