@@ -444,7 +444,8 @@ of 3.0 were tried.
    * - L11
      - Setup at SS of +26.5 ps was not shown for a netlist built by unit, and the 92% aim rests on one estimate.
      - medium
-     - Measured on routed layouts built by unit before adoption (runs BA and BB) and judged at release.
+     - Measured on routed layouts built by unit (runs AV to BA). The release layout reads +25.9 ps, 0.6 ps under
+       the target, which stands in signoff/pending.
      - sign-off ``slack``; runs/revision_3_0.rst
    * - L12
      - The 5 ps allowance for the top's timer has no measured basis.

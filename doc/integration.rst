@@ -35,7 +35,7 @@ the LEF abstract obstructs M1 to M8 over the whole outline. On M9 the abstract s
 must reach every strap, on M9 along the strap's own track or from the pad layer through V9. Place no wire or via of
 your own on M8 over the block, and nothing on M9 there but the joins of your grid to the straps.
 
-The block's own static drop was 1.06% of the supply on release 2.0's layout (run AN), against the specification's 2% per rail. It is an
+The block's own static drop was 1.05% of the supply on release 3.0's layout (run BA), against the specification's 2% per rail. It is an
 estimate that rests on the SRAMs' power from their typical-only views under the bench's workload. The drop in your grid adds to
 it, so the two levels must share the 2%.
 
@@ -69,16 +69,16 @@ Ports                                   Edge   Functional     Scan shift
 The budgets hold in both directions of each stream, ``tready`` included. ``rst_n`` has half the period, and the scan
 ports have 30% of the period in either mode. In functional mode ``scan_en`` is held low.
 
-On release 2.0's layout (run AN) sign-off measured the mean clock arrival at the block's registers, with the
-constraints' driver on ``clk``, at 317 ps at the slow corner, 231 ps at the typical one and 184 ps at the fast one.
-Every functional port register lay within 22.0 ps of that mean at the slow corner (sign-off's bar is 5% of the
-period, 47 ps), and the project's own check, against the specification's 30 ps bar for these registers, found them
-within 28.0 ps at the slow corner and 15.8 ps at the fast one (the prior skid buffer's valid register, early). The
-Liberty views give the arrival from an ideal edge at ``clk`` without the port driver (276, 205 and 165 ps). To use the budgets as they stand, clock your registers on each
-interface at the block's mean arrival, which lies that insertion after the edge at the ``clk`` pin. The Liberty views
-carry the insertion in their arcs, so a top-level timing run with them sees it at each corner.
+On release 3.0's layout (run BA) sign-off measured the mean clock arrival at the block's registers, with the
+constraints' driver on ``clk``, at 329 ps at the slow corner, 241 ps at the typical one and 192 ps at the fast one.
+Every functional port register lay within 21.1 ps of that mean at the slow corner (sign-off's bar is 5% of the
+period, 47 ps), and the project's own check, against 25 ps (the specification's bar for these registers is 30 ps),
+found them within 10.8 ps at the slow corner and 8.8 ps at the fast one. The Liberty views give the arrival from an
+ideal edge at ``clk`` without the port driver. To use the budgets as they stand, clock your registers on each
+interface at the block's mean arrival, which lies that insertion after the edge at the ``clk`` pin. The Liberty
+views carry the insertion in their arcs, so a top-level timing run with them sees it at each corner.
 
-Sign-off's shift-mode port-skew figure (22.0 ps on run AN, against 5% of the 10 ns shift period) counts every
+Sign-off's shift-mode port-skew figure (21.1 ps on run BA, against 5% of the 10 ns shift period) counts every
 register of the block, because ``scan_en`` reaches them all. It is not the figure that the specification's 30 ps
 bar applies to, which is that of the functional port registers above.
 
@@ -87,28 +87,37 @@ The SRAMs have only a typical view, so the constraints derate their delays by 10
 Hold at the cluster
 -------------------
 
-On release 2.0's layout (run AN) sign-off measured hold at FF of +17.8 ps in both modes, against the block's goal
-of +15 ps. The margin is meant for flat timing of the cluster, and it holds there under these conditions:
+The block keeps hold slack at FF of at least 6 ps in both modes on sign-off's own figure, and every hold path inside
+it keeps 6 ps more than its own estimated crosstalk loss (Damavand-CGEQ specification, section Hold margin). On
+release 3.0's layout (run BA) sign-off measured +7.7 ps in both modes. The margin holds in flat timing of the cluster under these
+conditions:
 
-* the block's cells are timed with the specification's 5% derate and 10 ps of hold uncertainty, on the delivered
+* the block's cells are timed with the specification's 5% derates and 10 ps of hold uncertainty, on the delivered
   SPEF, with clock reconvergence pessimism removed down to the block's clock pin;
-* the clock may reach ``clk`` with the top's own slew and wire. A load of up to 80 fF on the pin (a slew of 24 to
-  135 ps at FF) moved no internal hold slack of the block's 2,000 worst endpoints by more than 0.01 ps.
+* the inputs of a gate are timed one at a time. A timer that treats inputs switching together as one event read a
+  few endpoints of release 2.0 up to 4.0 ps lower at FF, which the 5 ps allowance for the top's own timer covers;
+* the clock may reach ``clk`` through the top's own tree and wire. The project's flat run (``make flat-timing``)
+  hangs four instances on a tree of BUFx16f and BUFx12f with M5 wire whose insertion differs by 62.6 ps at FF, and
+  the hold slack of each instance's 2,000 worst internal endpoints moved by at most 0.04 ps on release 3.0. With the pessimism
+  removal turned off at the top, the same run moved them by up to 81.7 ps on release 2.0.
 
-Of the margin, 5 ps are kept for differences between your timing and the block's that the block can't measure.
-Port paths are timed with no delay outside the block, against the block's mean clock arrival. Their worst hold
-slack at FF, by the flow's timer on the same layout, is +24.7 ps from the inputs and +34.1 ps to the outputs. The
-clock skew between a register that launches into the block and the block's mean arrival, less that register's
-fast clock-to-output delay and wire, must stay within those figures, and likewise for a register that the block's
-outputs reach. A slower clock edge at ``clk`` delays the block's registers against that mean: with 80 fF on the pin
-(135 ps of slew) the inputs' figure falls to +18.7 ps.
+Crosstalk between the block's own nets is in its margin. Coupling between the top's wires and the block's pins is
+not, nor is the top's own extraction, which the 5 ps allowance stands for.
+
+Port paths are timed with no delay outside the block, against the block's mean clock arrival. In the flat run a
+top register clocked at the instance's mean arrival launches into ``gram_tdata``, ``gram_tvalid`` and
+``gram_tlast``, 40 um of wire away, and one captures ``dmap_tdata``, ``dmap_tvalid`` and ``dmap_tlast``. Their worst
+hold slack at FF on release 3.0's layout was +59.9 ps into the block and +35.5 ps out of it, with the top
+registers clocked 6.4 ps ahead of the instance's mean arrival. The clock skew between a
+register that launches into the block and the block's mean arrival, less that register's fast clock-to-output
+delay and wire, must stay within the first figure, and likewise for a register that the block's outputs reach.
 
 Scan test
 ---------
 
-The flops form eight chains, from ``scan_in[n]`` to ``scan_out[n]``. On release 2.0's layout chains 0 and 1 hold
-1,857 flops and chains 2 to 7 hold 1,855, 14,844 in all. On release 1.1's layout each chain holds 1,855 flops,
-14,840 in all, and release 1.2 adds the four flops of the abort cause to chain 0, which then holds 1,859. The chains are stitched by placement and reordered by clock leaf after the tree, so their order is given by
+The flops form eight chains, from ``scan_in[n]`` to ``scan_out[n]``. On the layouts of releases 2.0 and 3.0 chains 0
+and 1 hold 1,857 flops and chains 2 to 7 hold 1,855, 14,844 in all. On release 1.1's layout each chain holds 1,855 flops,
+14,840 in all, and release 1.2 adds the four flops of the abort cause to chain 0, which then holds 1,859. The chains are stitched by placement and reordered by clock leaf and clock arrival after the tree, so their order is given by
 the netlist, not by the RTL. Each scan flop passes its inverted output to the next one, so a chain of odd length
 inverts. A bit that enters ``scan_in[n]`` leaves ``scan_out[n]`` complemented, as many cycles later as the chain has
 flops.
@@ -167,8 +176,9 @@ clock tree and scan chains. The change routes M1 to M5 and V1 to V4 again over 1
 keep release 2.0's masks. A top level drawn for release 2.0 takes release 2.1's abstract unchanged. Re-read the
 Liberty views, the netlist and the SPEF of release 2.1, since 64 spare cells of release 2.0 are now logic.
 
-The sources of this revision carry the mask in the RTL. A layout built from them is a new base layer set with the
-same outline, pins and pin order, and it needs its own views.
+Release 3.0 carries the mask in its RTL. It is a new base layer set with the same outline, pins and pin order as
+release 2.0, so a top level drawn for release 2.0 takes its abstract, but its Liberty views, netlist and SPEF must be
+read anew.
 
 Hand-off views
 --------------

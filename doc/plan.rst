@@ -839,7 +839,8 @@ read the sign-off extraction. The clock pin of the cell that captures each path 
 register, a clock gate or an SRAM) takes the largest loss of its paths as extra hold uncertainty, and hold is
 repaired to the margin again. Scan links lose far less than the functional paths of the same registers, so they
 are repaired in a pass of their own with their own losses, each pass holding the other's pins out of repair, and
-the uncertainty is taken back afterwards. Port paths are left to the integration budget. The own check repeats the
+the uncertainty is taken back afterwards. Both passes run with the setup uncertainty raised by 27 ps, so that their
+cells stay off paths with less setup slack than the release's goal, and setup is repaired again after them. Port paths are left to the integration budget. The own check repeats the
 estimate on the final layout with sign-off's parasitics and fails where a path keeps less than 6 ps after its loss.
 
 About a third of the loss on the worst paths of release 2.0 came from clock nets, most of them leaf nets, which the

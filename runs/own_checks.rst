@@ -2,7 +2,7 @@ Own checks
 ==========
 
 The project's own checks (``make own-checks``) run inside ``make signoff`` beside the whole sign-off, on the layout
-that it has just rebuilt. Release 2.0's figures are in its section below. The figures that follow first are those of run AE, the clean-checkout ``make signoff`` of commit
+that it has just rebuilt. Release 3.0's and release 2.0's figures are in their sections below. The figures that follow first are those of run AE, the clean-checkout ``make signoff`` of commit
 6549b11, which is the layout of release 1.1:
 
 ::
@@ -83,6 +83,32 @@ count failed on AB's idle trace (40,000 toggles of each ungated macro clock with
 test on that trace with one chip-enable net removed. The Vt-mix, gated-flop and port-skew
 checks were run on faulted layouts of the first pass (all cells SLVT, clock gates bypassed), whose verdicts were
 not kept in a record. The ungated 0.2% of the flops are the reset tree, the skid buffers' port registers and the SRAM read flags.
+
+Release 3.0
+-----------
+
+The figures of run BA, the clean-checkout ``make signoff`` of commit 67e9cb1, which is the layout of release 3.0.
+Flat timing and the crosstalk check read sign-off's parasitics and run after it:
+
+::
+
+    FLOORPLAN CHECK PASS
+    SPARE CELLS PASS: 63 groups of 27 cells, 1.70% of the standard-cell area, farthest cell 23.6 um from a group
+    SCAN SHIFT PASS: 8 chains shift 256 bits each, lengths 1855 to 1857, as expected
+    RESET XPROP PASS: control outputs known from reset cycle 4 of 8 and in all 200 cycles after
+    RESET NETLIST PASS: control outputs known from reset cycle 4 of 8 and in all 250 cycles after, on the netlist of build/flow/final.def
+    XPROP BENCH PASS: bench run sigma passed in four states, 1176 output beats in 3 cases with no unknown bit
+    VT MIX PASS: SLVT 16.4% of 87386 cells (limit 35%)
+    GATED FLOPS PASS: 99.8% of 14844 flops behind clock gates (limit 90%)
+    PORT SKEW PASS: slow +10.8 ps (mean insertion 354 ps, 241 port flops), fast +8.8 ps (mean insertion 204 ps, 241 port flops) from the mean, limit 25.0 ps, extracted parasitics
+    HOLD CELLS PASS: 6207 hold cells, 392.4 um2, limit 524.0 um2
+    POWER PASS: standard cells idle 6.2% of full (limit 15%), standard cells half load 58.9% of full (limit 60%), standard cells full load 12.58 mW (limit 12.60 mW), whole block idle 9.2% of full (limit 15%), whole block half load 56.9% of full (limit 60%). 0.78 / 7.41 / 12.58 mW of standard cells and 1.56 / 9.66 / 16.97 mW for the whole block, estimates on extracted parasitics and typical-only SRAM v
+    FLAT TIMING PASS: worst hold move -0.04 ps (bound 1), worst setup move -0.09 ps (bound 5), worst port slack +35.53 ps, insertion spread at least 62.6 ps, 4 instances, runs FF_func, FF_shift, SS_func
+    COUPLING ESTIMATE PASS: every path of the block keeps the goal after its estimate; 115323 paths to 58915 endpoints estimated; windowed terms (ps) scan links 1.0, register to register 5.5, SRAM inputs 17.0, scan ports 1.5, input ports 10.5, output ports 11.0, clock gate enables 5.0; aligned terms (ps) scan links 15.0, register to
+
+The crosstalk check's least slack after each path's own loss was 6.95 ps on register paths, 7.08 ps on scan links,
+12.76 ps on SRAM inputs and 56.15 ps on clock-gate enables. The port registers are now judged against 25 ps, and
+power misses release 3.0's target of under 12.20 mW at full load (signoff/pending).
 
 Release 2.0
 -----------

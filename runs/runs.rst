@@ -147,6 +147,25 @@ AT    clean rebuild of release 2.0 and  sign-off    +26.5     0.0        +17.8 -
 AU    the sources with the header mask, ECO         +20.1     0.0        +18.2 9        0     19,007      60%
       release 2.0's flow (not judged
       by sign-off)
+AV    synthesis by unit, port registers sign-off    +26.8     0.0        +17.9 9        0     19,132      61%
+      aligned on the routed layout       (timing)
+AW    AV with the chain order against   sign-off    +27.7     0.0        +10.4 3        0     18,451      59%
+      the clock arrival, hold aims 12   (timing)
+      and 11 ps
+AX    hold margin 6 ps, crosstalk       sign-off    +33.8     0.0        +7.4  3        0     18,485      59%
+      repair on the layout tool's       (timing)
+      extraction (crosstalk check
+      fails)
+AY    AX with every clock net at twice  sign-off    +29.7     0.0        +7.7  3        0     18,477      59%
+      the spacing                       (timing)
+AZ    AY with the ECO stage on          sign-off    +4.5      0.0        +7.7  3        0     18,606      59%
+      sign-off's extraction             (timing)
+AZ2   AZ with the crosstalk cells kept  sign-off    +25.2     0.0        +7.7  3        0     18,606      59%
+      off paths under 27 ps of setup    (timing)
+BA    AZ2 with routed setup repair at  sign-off    +25.9     0.0        +7.7  3        0     18,606      59%
+      28 ps, clean rebuild of commit
+      67e9cb1, release 3.0 (SIGNOFF
+      PASS)
 ===== ================================= =========== ========= ========== ===== ======== ===== =========== ======
 
 Util is the placer's figure after repair, taps and port buffers included, and after the tree also the tree and hold
@@ -176,4 +195,6 @@ Records:
 * ``revision_2_0.rst``: runs AH to AN, release 2.0 with the abort cause in the RTL, spare cells and the hold margin.
 * ``eco2.rst``: runs AO to AT, the metal-only ECO of release 2.1 on release 2.0's layout, and its sign-off.
 * ``sources_header_mask.rst``: run AU, the header mask carried in the sources, with the bench, coverage and mutants.
+* ``revision_3_0.rst``: runs AV to BA, release 3.0 with synthesis by unit, the derived hold margin and its crosstalk
+  repair, and the port registers aligned on the routed layout.
 
