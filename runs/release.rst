@@ -1,6 +1,30 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+The release run ``signoff run signoff/cgeq.toml --release -j 8`` ran on run BA's layout (the clean-checkout ``make
+signoff`` of commit 67e9cb1, in its own checkout and build folder), with runs/signoff.csv holding run BA's record.
+It took 36 minutes, beside the hand-off views and a CI run, and every check passed, the frozen check, the goals and
+the record included:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 179 s
+    PASS  frozen       5 of 5 items passed, 320 s
+    PASS  equiv        6 of 6 items passed, 396 s
+    PASS  rtl          7 of 7 items passed, 1526 s
+    PASS  drc          3 of 3 items passed, 2087 s
+    PASS  mutants      2 of 2 items passed, 2181 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cgeq: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The checkout's signoff/pending held release 2.0's eco1 mapping row, a project row that the release bars do not
+judge. The two rows of release 3.0's missed targets were written after the run, and they are project rows too.
+
 Release 2.1
 -----------
 

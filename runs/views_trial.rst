@@ -137,3 +137,37 @@ The lines are the slow, typical and fast corners in turn. Every figure lies with
 the change touches no port path. Release 2.0's set is still built by ``make views views-trial VIEW_RELEASE=2.0``
 into ``build/flow/handoff``; it was built that way from release 2.0's layout of the working tree (the same DEF as
 run AT's), and its trial gave the figures of the section above.
+
+Release 3.0
+-----------
+
+``make views views-trial`` ran on the layout of release 3.0 (run BA, the clean-checkout ``make signoff`` of commit
+67e9cb1), into ``build/flow/handoff``:
+
+::
+
+    Views: slow model written, mean clock arrival 287.0 ps, SRAM on port paths: none
+    Views: abstract written with obstructions on M1 M2 M3 M4 M5 M6 M7 M8
+    Views: typical model written, mean clock arrival 213.7 ps, SRAM on port paths: none
+    Views: fast model written, mean clock arrival 172.8 ps, SRAM on port paths: none
+    Views: func constraints written to build/flow/views/cgeq_func.sdc
+    Views: shift constraints written to build/flow/views/cgeq_shift.sdc
+    Abstract check: all passed
+
+The trial met every stream's budget at all three corners:
+
+::
+
+    Trial: slow view, clock 941 ps, registers outside at the mean clock arrival of 287.0 ps, SRAM on port paths: none
+    Trial: gram_tdata[26]  setup               -64.9      376 input        299.8      102.7 
+    Trial: prior_tdata[28] setup               -32.9      518 input        125.4      128.0 
+    Trial: dmap_tdata[51]  clock-to-output     638.1      423 output       124.5      236.4 
+    Trial: typical view, clock 941 ps, registers outside at the mean clock arrival of 213.7 ps, SRAM on port paths: none
+    Trial: gram_tdata[26]  setup               -64.5      376 input        376.6       62.9 
+    Trial: prior_tdata[28] setup               -44.3      518 input        214.1       82.8 
+    Trial: dmap_tdata[51]  clock-to-output     458.9      423 output       234.1      163.1 
+    Trial: fast view, clock 941 ps, registers outside at the mean clock arrival of 172.8 ps, SRAM on port paths: none
+    Trial: gram_tdata[26]  setup               -60.8      376 input        415.9       40.4 
+    Trial: prior_tdata[28] setup               -47.3      518 input        260.3       54.1 
+    Trial: dmap_tdata[51]  clock-to-output     357.7      423 output       296.5      117.4 
+    Trial: dmap_tdata[51] clock-to-output 357.7 ps fast against 638.1 ps slow: pass

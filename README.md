@@ -23,7 +23,8 @@ against the clock arrival and the port registers are aligned on extracted wires.
 
 The figures of release 3.0 come from run BA: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
 67e9cb1, which built the layout from the RTL to GDS, judged it with the whole sign-off and ran the project's own
-checks, flat timing and the crosstalk check included. The figures of releases 2.1 and 2.0 come from run AT on commit
+checks, flat timing and the crosstalk check included. The commits after 67e9cb1 add records and documents, and
+signoff/pending's rows of the two missed targets, and change nothing that the flow or the checks measure. The figures of releases 2.1 and 2.0 come from run AT on commit
 c36af40 (runs/runs.rst). The sign-off's main figures are in runs/signoff.csv, the own checks' verdicts in
 runs/own_checks.rst.
 
@@ -61,14 +62,19 @@ runs/own_checks.rst.
 | Half-load power, whole block with the SRAMs | at most 60% of full load | 56.9% (9.66 of 16.97 mW) | 55.6% (9.23 of 16.60 mW) | 55.6% (9.22 of 16.60 mW) | own check `power` (estimates) |
 | Resets around a pair start | every beat right after a reset in each cycle from the one before a pair start to the one after its first operand fetch | pass | pass | pass | `make reset-window`, extra bench in sign-off |
 | Keep-out, pin sides, macro orientation, chains | as the floorplan | pass | pass | pass | floorplan check |
-| Hand-off views | every stream's budget at all three corners | FILLVIEWS | met (at c36af40) | met (at c36af40) | views trial |
+| Hand-off views | every stream's budget at all three corners | met (`make views views-trial`) | met (at c36af40) | met (at c36af40) | views trial |
 
 ## What is closed and what is open
 
-Release 3.0 is **signed off**: run BA gave SIGNOFF PASS for signoff/cgeq.toml with 29 checks, equivalence against a
+Release 3.0 is **signed off** against the specification's limits: run BA gave SIGNOFF PASS for signoff/cgeq.toml
+with 29 checks, equivalence against a
 fresh synthesis of its RTL (proved in 419 s), the hold goals of 6 ps and the frozen check of release 1.2's
 floorplan included, and every project check passed, flat timing and the crosstalk check included
-(runs/own_checks.rst). FILLRELEASE
+(runs/own_checks.rst). Its release run, `signoff run signoff/cgeq.toml --release`, gave
+SIGNOFF PASS with 30 checks (runs/release.rst).
+
+The header mask's sources came to main first on their own (commits c6b532b and 35b51c4, with eco2 taken out of the
+build), and run AU judged them with the bench, coverage and mutants (runs/sources_header_mask.rst).
 
 Two of release 3.0's own targets are **missed**, and each stands in signoff/pending under a key without a colon:
 
@@ -117,7 +123,7 @@ Also note:
 
 | Release | Commit of its design and flow | Sign-off | How to rebuild |
 |---|---|---|---|
-| 3.0 | 67e9cb1 | run BA: SIGNOFF PASS, goals and frozen floorplan included; FILLRELTABLE | `make signoff`, then `make views views-trial` |
+| 3.0 | 67e9cb1 | run BA: SIGNOFF PASS, goals and frozen floorplan included; release run SIGNOFF PASS, 30 checks (runs/release.rst) | `make signoff`, then `make views views-trial` |
 | 2.1 | c36af40, ECO eco2 on release 2.0's layout | run AT: SIGNOFF OPEN, equivalence undecided (pending row at that commit); release run SIGNOFF FAIL on equivalence alone, 29 checks pass (runs/release.rst) | `git checkout c36af40`, then `make signoff` (release 2.0, then the ECO) and `make views views-trial` |
 | 2.0 | 06474f5 | run AN: SIGNOFF PASS, goals and frozen floorplan included; release run SIGNOFF PASS, 30 checks (runs/release.rst); repeated by run AT at c36af40 | `git checkout c36af40` (or 06474f5), then `make signoff` and `make views views-trial VIEW_RELEASE=2.0` |
 | 1.2 | 010ed0c, ECO eco1 on release 1.1's layout | run AG: SIGNOFF PASS for both configurations; release run of signoff/cgeq_eco1.toml SIGNOFF PASS, 30 checks (runs/release.rst) | `git checkout 010ed0c`, then `make signoff` and `make views views-trial` |
@@ -140,7 +146,8 @@ rebuilt at 010ed0c only to map eco1 onto release 3.0's spare cells.
 `make views` builds release 3.0's hand-off set from the routed layout into `build/flow/handoff`: the GDS with the
 kit's cell layouts, the LEF abstract (pins on their edges, the M9 supply straps as pins, obstructions on M1 to M8
 over the whole outline, the keep-out included), Liberty at the slow, typical and fast corners, each written in a
-session of its own, the routed netlist, the SPEF and the SDC of both modes as the timer holds them. FILLVIEWSLINE
+session of its own, the routed netlist, the SPEF and the SDC of both modes as the timer holds them. `make views-trial` read the set as an integrator would and met every stream's budget at every corner
+(runs/views_trial.rst, section Release 3.0).
 The sets of releases 2.1 and 2.0 are built at commit c36af40 (`make views`, and `make views VIEW_RELEASE=2.0`).
 
 A rebuild from a clean checkout took 54 minutes on 15 cores for `make signoff` (run BA), then about a minute for the
