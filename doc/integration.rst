@@ -74,7 +74,7 @@ constraints' driver on ``clk``, at 329 ps at the slow corner, 241 ps at the typi
 Every functional port register lay within 21.1 ps of that mean at the slow corner (sign-off's bar is 5% of the
 period, 47 ps), and the project's own check, against 25 ps (the specification's bar for these registers is 30 ps),
 found them within 10.8 ps at the slow corner and 8.8 ps at the fast one. The Liberty views give the arrival from an
-ideal edge at ``clk`` without the port driver. To use the budgets as they stand, clock your registers on each
+ideal edge at ``clk`` without the port driver (287, 214 and 173 ps). To use the budgets as they stand, clock your registers on each
 interface at the block's mean arrival, which lies that insertion after the edge at the ``clk`` pin. The Liberty
 views carry the insertion in their arcs, so a top-level timing run with them sees it at each corner.
 
