@@ -24,8 +24,8 @@ against the clock arrival and the port registers are aligned on extracted wires.
 The figures of release 3.0 come from run BA: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
 67e9cb1, which built the layout from the RTL to GDS, judged it with the whole sign-off and ran the project's own
 checks, flat timing and the crosstalk check included. The commits after 67e9cb1 add records and documents, and
-signoff/pending's rows of the two missed targets, and change nothing that the flow or the checks measure. The figures of releases 2.1 and 2.0 come from run AT on commit
-c36af40 (runs/runs.rst). The sign-off's main figures are in runs/signoff.csv, the own checks' verdicts in
+signoff/pending's rows of the two missed targets, and change nothing that the flow or the checks measure. The
+figures of releases 2.1 and 2.0 come from run AT on commit c36af40 (runs/runs.rst). The sign-off's main figures are in runs/signoff.csv, the own checks' verdicts in
 runs/own_checks.rst.
 
 ## Targets and results
@@ -67,10 +67,9 @@ runs/own_checks.rst.
 ## What is closed and what is open
 
 Release 3.0 is **signed off** against the specification's limits: run BA gave SIGNOFF PASS for signoff/cgeq.toml
-with 29 checks, equivalence against a
-fresh synthesis of its RTL (proved in 419 s), the hold goals of 6 ps and the frozen check of release 1.2's
-floorplan included, and every project check passed, flat timing and the crosstalk check included
-(runs/own_checks.rst). Its release run, `signoff run signoff/cgeq.toml --release`, gave
+with 29 checks, equivalence against a fresh synthesis of its RTL (proved in 419 s), the hold goals of 6 ps and the
+frozen check of release 1.2's floorplan included, and every project check passed, flat timing and the crosstalk
+check included (runs/own_checks.rst). Its release run, `signoff run signoff/cgeq.toml --release`, gave
 SIGNOFF PASS with 30 checks (runs/release.rst).
 
 The header mask's sources came to main first on their own (commits c6b532b and 35b51c4, with eco2 taken out of the
