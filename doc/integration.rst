@@ -146,7 +146,8 @@ CAUSE Abort                What it points to
 0     load timeout         the Gram engine or the matched-filter source fell behind, or stopped, for this batch
 1     malformed load       a Gram or matched-filter packet of the wrong length, or with RB at or above the batch's
                            RBS, so a fault of that producer or of the link
-2     priors timeout       the decoder did not return the priors of the pass within the timeout
+2     priors timeout       the decoder did not return the priors of the pass within the timeout, counted from the
+                           end of the pass's output, so a long stall on ``dmap`` counts too
 3     malformed priors     the decoder sent a prior packet of the wrong length for the batch
 ===== ==================== ========================================================================================
 
@@ -218,22 +219,22 @@ times one port arc of each stream against its budget (runs/views_trial.rst).
 Power figures
 -------------
 
-The power figures are taken at the typical corner (TT, 0.70 V, 25 C) on the routed layout with its extracted
-parasitics. The activity comes from the bench's idle window and the steady-state windows of its halfload and
-workload runs, with four and eight users active, traced on the routed netlist. Each SRAM's power comes from its
-Liberty with the traced activity of its pins. The SRAMs have only typical views, which give their pin loads and
-their own power, so every figure below is an estimate.
+The power figures are those of release 3.0's layout (run BA), taken at the typical corner (TT, 0.70 V, 25 C) with
+its extracted parasitics. The activity comes from the bench's idle window and the steady-state windows of its
+halfload and workload runs, with four and eight users active, traced on the routed netlist. Each SRAM's power comes
+from its Liberty with the traced activity of its pins. The SRAMs have only typical views, which give their pin
+loads and their own power, so every figure below is an estimate.
 
 ======================= ============================== ============================== =========================
 Activity                Standard cells                 Whole block, SRAMs included    Limit, both columns
 ======================= ============================== ============================== =========================
-Idle                    0.57 mW, 4.7% of full load     1.35 mW, 8.1% of full load     at most 15% of full load
-Half load, four users   6.96 mW, 57.1% of full load    9.22 mW, 55.6% of full load    at most 60% of full load
-Full load, eight users  12.20 mW                       16.60 mW                       none, the reference
+Idle                    0.78 mW, 6.2% of full load     1.56 mW, 9.2% of full load     at most 15% of full load
+Half load, four users   7.41 mW, 58.9% of full load    9.66 mW, 56.9% of full load    at most 60% of full load
+Full load, eight users  12.58 mW                       16.97 mW                       none, the reference
 ======================= ============================== ============================== =========================
 
-The figures are those of release 2.0's layout (run AN). The idle window is 20,000 cycles with no traffic; the load
-windows are six passes (27,648 cycles) from the second pass's first result on ``dmap`` to the eighth's. Each SRAM is
-clocked only in the cycles in which it is read or written, so an idle SRAM draws its leakage alone (0.13 mW). The
-SRAM figures leave out the macros' read-data outputs, whose activity the timer doesn't take. A breakdown by unit and
-by macro is in runs/own_checks.rst.
+The idle window is 20,000 cycles with no traffic. The load windows are six passes (27,648 cycles) from the second
+pass's first result on ``dmap`` to the eighth's. Each SRAM is clocked only in the cycles in which it is read or
+written, so an idle SRAM draws its leakage alone (0.13 mW). The SRAM figures leave out the macros' read-data
+outputs, whose activity the timer doesn't take. runs/own_checks.rst breaks the figures of releases 1.1 and 2.0 down
+by unit and by macro.

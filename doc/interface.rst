@@ -67,7 +67,8 @@ Configuration packet
 Beat  Bits    Field     Meaning and legal values
 ===== ======= ========= ==========================================================================
 0     56      SLOT      slot that the batch opens, 0 or 1
-1     7:0     TAG       batch tag, any value, returned in every output header and matched by priors
+1     7:0     TAG       batch tag, any value, but the two batches in flight must have different tags,
+                        because priors carry no slot
 1     23:8    N0        noise variance, unsigned with 12 fraction bits, any value
 1     31:24   MASK      active users, bit k for user k, any value (0 gives all-zero results)
 1     34:32   K         iterations per pass, 1 to 4
@@ -75,6 +76,8 @@ Beat  Bits    Field     Meaning and legal values
 1     41:40   PASSES    passes, 1 to 3
 1     55:48   TIMEOUT   a load or a wait for priors aborts after (TIMEOUT + 1) * 1024 cycles
 ===== ======= ========= ==========================================================================
+
+Bits of beat 1 that the table does not name are ignored.
 
 A configuration whose header names a slot that is not free is held until the slot frees. The hold is decided on
 the header alone, so a malformed configuration for a busy slot waits as well. A configuration of the wrong length,
@@ -183,9 +186,9 @@ CAUSE Abort                The slot aborted because
 ===== ==================== ======================================================================================
 
 CAUSE is that of the event that moved the slot out of LOAD or WAIT. Where a malformed packet and the timeout end
-the slot in the same cycle, the packet wins, so CAUSE is 1 or 3 (see Timeout races). An event that comes after
-the slot has aborted changes nothing, so a packet that ends after a timeout is dropped and counted in DROPS, and
-CAUSE stays 0 or 2. Such a drop is counted from the second cycle after its last beat reaches the parser, so the
+the slot in the same cycle, the packet wins, so CAUSE is 1 or 3 (see Timeout races). An event that comes after the
+slot has aborted changes nothing, so a malformed packet that ends after a timeout is dropped and counted in DROPS,
+and CAUSE stays 0 or 2. Such a drop is counted from the second cycle after its last beat reaches the parser, so the
 abort packet's DROPS includes it only if the abort packet enters the output buffer after that, for example behind a
 result. Each slot keeps its own cause, so when both slots abort, each abort packet carries its own.
 
@@ -283,21 +286,22 @@ checks them against this table rather than against the model's vectors.
 A slot's timer counts every cycle in LOAD and WAIT, also while a packet for the slot is streaming, and expires in
 its ``(TIMEOUT + 1) * 1024``-th cycle there, called cycle X below. An abort in cycle X wins over a load or priors
 that complete in the same cycle, and its CAUSE is the timeout's (0 in LOAD, 2 in WAIT). A malformed packet that
-ends the slot in cycle X wins over the timeout, and its CAUSE is 1 in LOAD and 3 in WAIT. At the ports, with each beat reaching the parser in the cycle after it is taken
-(empty skid buffer, no macro stall):
+ends the slot in cycle X wins over the timeout, and its CAUSE is 1 in LOAD and 3 in WAIT. At the ports, with each
+beat reaching the parser in the cycle after it is taken (empty skid buffer, no macro stall):
 
 * LOAD begins in the third cycle after the configuration's last beat is taken, so X comes
   ``(TIMEOUT + 1) * 1024 + 2`` cycles after that beat.
-* WAIT begins in the cycle before the pass's last output beat is taken, when ``dmap_tready`` is high for it, so X
-  comes ``(TIMEOUT + 1) * 1024 - 2`` cycles after that beat.
+* WAIT begins when the pass's last output beat enters the output buffer, which is the cycle before that beat is
+  taken when ``dmap_tready`` is high for it. A stall on ``dmap`` therefore counts against the priors' timeout. With
+  ``dmap_tready`` high for that beat, X comes ``(TIMEOUT + 1) * 1024 - 2`` cycles after it is taken.
 
 =================== ================ ================================================================================
 Beat                Taken in cycle   Outcome
 =================== ================ ================================================================================
 last beat of load   X - 3 or earlier the load completes and pass 0 runs
-last beat of load   X - 2 or later   the slot aborts, CAUSE 0
+last beat of load   X - 2 or later   the slot aborts, CAUSE 0, and the packet is not counted in DROPS
 last prior beat     X - 3 or earlier the priors complete and the pass runs
-last prior beat     X - 2 or later   the slot aborts, CAUSE 2
+last prior beat     X - 2 or later   the slot aborts, CAUSE 2, and the packet is not counted in DROPS
 last beat of a      X - 2 or earlier the slot aborts, CAUSE 1 (in X - 2, the packet and the timeout end the slot in
 malformed load                       the same cycle)
 packet
@@ -325,22 +329,25 @@ Reset
 ``rst_n`` passes three registers (the port register and two stages of the distribution tree), so the pulse reaches
 the logic three cycles late but whole. Every clock gate of the registers is opened by the distributed reset. The
 SRAM macros' gates follow the macros' chip enables, which are low from the first edge at which every register is
-reset, so the macros are not clocked from the next edge until their first access after the pulse. Below, cycle n of the
-pulse is the n-th rising edge at which ``rst_n`` is sampled low, and cycle n after the pulse is the n-th at which it
-is sampled high again.
+reset, so the macros are not clocked from the next edge until their first access after the pulse. Below, cycle n of
+the pulse is the n-th rising edge at which ``rst_n`` is sampled low, and cycle n after the pulse is the n-th at which
+it is sampled high again. Cycle 0 of the pulse is the last edge before cycle 1, and cycle -1 the one before that.
+
+``rst_n`` is not the streams' ARESETn in the sense of AXI4-Stream. The streams are in reset from cycle 4 of the
+pulse to cycle 3 after it.
 
 ================================== ===============================================================================
 Port                               Behaviour
 ================================== ===============================================================================
-``gram_tready``, ``prior_tready``  as usual in cycles 1 to 3 of the pulse, low from cycle 4 of the pulse to cycle 3
-                                   after it, and high again from cycle 4 after it
+``gram_tready``, ``prior_tready``  as usual in cycles 1 to 3 of the pulse, low while the streams are in reset, and
+                                   high again from cycle 4 after the pulse
 ``dmap_tvalid``                    as usual in cycles 1 to 3 of the pulse, then low from cycle 4 of the pulse, even
                                    if its beat was not taken, until the first result after the reset
 ``dmap_tlast``                     low from cycle 5 of the pulse
-``dmap_tdata``                     keeps its value (unknown after power-up) until the first beat after the reset
+``dmap_tdata``                     no meaning while ``dmap_tvalid`` is low
 ``scan_out``                       zero in the RTL, where the chains do not exist. In the netlist it follows the
                                    last flop of each chain.
-stream inputs                      ignored from cycle 4 of the pulse to cycle 3 after it
+stream inputs                      ignored while the streams are in reset
 ================================== ===============================================================================
 
 No port therefore accepts or offers a transfer while the logic behind it is in reset. A beat offered in cycle 1
@@ -351,16 +358,16 @@ completed.
 
 A reset frees both slots, clears every timer, empties the skid buffers and the output buffer, returns the output
 credit to 32 and clears DROPS. It keeps the SRAM contents, the slots' configuration registers and the datapath
-registers. None of these reaches an output before it is written again, because a batch runs only after its whole
-load, pass 0 starts from z0 = 0, and a later pass reads only priors and solutions written for its batch after the
-reset. The block has
-one clock and one reset, so there is no reset of one domain alone.
+registers. None of these reaches an output beat before it is written again, because a batch runs only after its
+whole load, pass 0 starts from z0 = 0, and a later pass reads only priors and solutions written for its batch after
+the reset. The block has one clock and one reset, so there is no reset of one domain alone.
 
-An abort that meets a reset follows the same rules. A slot that aborts in cycle 1 of the pulse or later sends no
-abort packet, even where the packet has entered the output buffer, because the buffer is emptied before the packet
-can be offered. An abort packet offered on ``dmap_tdata`` in cycles 1 to 3 of the pulse carries its CAUSE and MASK and
-is lost if it is not taken by cycle 3, like any beat. The cause of each slot is not reset. It is written in every cycle
-in which the slot loads or waits, so an abort packet after a reset carries the cause of its own abort.
+An abort that meets a reset follows the same rules. With the output buffer empty, an abort packet is offered in the
+fourth cycle after its slot aborts. A slot that aborts in cycle 0 of the pulse or later sends no abort packet, even
+where the packet has entered the output buffer, because the buffer is emptied before the packet can be offered. An
+abort packet offered in cycles 1 to 3 of the pulse, such as that of an abort in cycle -1, carries its CAUSE and MASK
+and is lost if it is not taken by cycle 3, like any beat. The cause of each slot is not reset. It is written in every
+cycle in which the slot loads or waits, so an abort packet after a reset carries the cause of its own abort.
 
 ``rst_n`` must be held low for at least 8 cycles. Four of them cover the three reset registers and a first
 edge at which every register is reset, so that the whole block is in reset before ``rst_n`` rises. The other four
