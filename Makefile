@@ -146,10 +146,12 @@ $(BUILD)/9_eco.odb: $(STAMPS)/eco.sum
 	CHECK_STAGE=9_eco CHECK_MODE=shift CHECK_CELLS=1 $(LAYOUT) flow/checks.tcl 2>&1 | tee $(LOGS)/9_eco.checks.shift.log
 
 # Hand-off layout, netlist and GDS
-$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/9_eco.odb
+# The hand-off SPEF is the extraction that sign-off times, not the one that the ECO stage reads back.
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/9_eco.odb flow/extract.tcl
 	@echo "flow: final views"
 	cp $(BUILD)/9_eco.def $(BUILD)/final.def
-	cp $(BUILD)/9_eco.spef $(BUILD)/final.spef
+	EXTRACT_STAGE=9_eco openroad -exit flow/extract.tcl 2>&1 | grep -v '^\[INFO' | tee $(LOGS)/9_eco.extract.log
+	cp $(BUILD)/9_eco.signoff.spef $(BUILD)/final.spef
 	NETLIST_STAGE=9_eco NETLIST_DIR=$(BUILD)/final $(LAYOUT) flow/netlist.tcl 2>&1 | tee $(LOGS)/final.netlist.log
 	cp $(BUILD)/final/9_eco.v $(BUILD)/final.v
 
@@ -168,9 +170,10 @@ VIEW_BUILD := $(BUILD)
 VIEW_STAGE := 9_eco
 VIEWS := $(VIEW_BUILD)/views
 VIEW_LOGS := $(VIEW_BUILD)/logs
-VIEW_ENV := FLOW_BUILD=$(VIEW_BUILD) VIEW_STAGE=$(VIEW_STAGE)
-VIEW_INPUTS := $(VIEW_BUILD)/$(VIEW_STAGE).odb $(VIEW_BUILD)/$(VIEW_STAGE).spef flow/views.tcl $(FLOW_SETUP) \
+VIEW_ENV := FLOW_BUILD=$(VIEW_BUILD) VIEW_STAGE=$(VIEW_STAGE) VIEW_SPEF=$(VIEW_BUILD)/final.spef
+VIEW_INPUTS := $(VIEW_BUILD)/$(VIEW_STAGE).odb $(VIEW_BUILD)/final.spef flow/views.tcl $(FLOW_SETUP) \
     constraints/func.sdc
+VIEW_CHECK := $(VIEWS)/check
 
 $(VIEWS)/cgeq_slow.lib $(VIEWS)/cgeq.lef &: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_LOGS)
@@ -184,22 +187,43 @@ $(VIEWS)/cgeq_typical.lib $(VIEWS)/cgeq_fast.lib: $(VIEWS)/cgeq_%.lib: $(VIEW_IN
 
 # Constraints of each mode as the timer holds them on the final layout
 $(VIEWS)/cgeq_func.sdc $(VIEWS)/cgeq_shift.sdc: $(VIEWS)/cgeq_%.sdc: $(VIEW_BUILD)/$(VIEW_STAGE).odb \
-    $(VIEW_BUILD)/$(VIEW_STAGE).spef flow/views_sdc.tcl $(FLOW_SETUP) constraints/%.sdc
+    $(VIEW_BUILD)/final.spef flow/views_sdc.tcl $(FLOW_SETUP) constraints/%.sdc
 	@mkdir -p $(VIEW_LOGS)
 	@echo "flow: $* constraints"
 	$(VIEW_ENV) VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(VIEW_LOGS)/views.$*.sdc.log
 
-# Read the abstract back
-$(VIEWS)/cgeq.lef.pass: $(VIEWS)/cgeq.lef flow/views_check.tcl flow/settings.tcl
-	@echo "flow: abstract check"
+# Read the abstract back, with the kit's technology and with a run-time copy that defines the overlap layer
+# The kit's technology file has its overlap layer commented out, so only the copy shows the footprint.
+$(VIEW_CHECK)/tech_overlap.lef: $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+	@mkdir -p $(@D)
+	sed -e 's/^#LAYER OVERLAP/LAYER OVERLAP/' -e 's/^#  TYPE OVERLAP ;/  TYPE OVERLAP ;/' -e 's/^#END OVERLAP/END OVERLAP/' \
+	    $< > $@
+	grep -q '^LAYER OVERLAP' $@
+
+$(VIEWS)/cgeq.lef.pass: $(VIEWS)/cgeq.lef $(VIEW_CHECK)/tech_overlap.lef flow/views_check.tcl flow/settings.tcl
+	@echo "flow: abstract check with the kit's technology"
 	CHECK_LEF=$< openroad -threads 1 -exit flow/views_check.tcl 2>&1 | grep -v '^\[INFO' | tee $(VIEW_LOGS)/views.check.log
+	@echo "flow: abstract check with an overlap layer"
+	CHECK_LEF=$< CHECK_TECH_LEF=$(VIEW_CHECK)/tech_overlap.lef openroad -threads 1 -exit flow/views_check.tcl 2>&1 \
+	    | grep -v '^\[INFO' | tee $(VIEW_LOGS)/views.check.overlap.log
+	@touch $@
+
+# Extract the delivered layout again as sign-off does, and compare the delivered SPEF with it net by net
+$(VIEWS)/final.spef.pass: $(VIEW_BUILD)/final.spef $(VIEW_BUILD)/final.def flow/extract.tcl flow/views_spef_check.py
+	@echo "flow: parasitics check"
+	@rm -rf $(VIEW_CHECK)/spef && mkdir -p $(VIEW_CHECK)/spef
+	cp $(VIEW_BUILD)/final.def $(VIEW_CHECK)/spef/final.def
+	FLOW_BUILD=$(VIEW_CHECK)/spef EXTRACT_STAGE=final openroad -exit flow/extract.tcl 2>&1 | grep -v '^\[INFO' \
+	    | tee $(VIEW_LOGS)/views.spef.extract.log
+	$(PYTHON) flow/views_spef_check.py --delivered $(VIEW_BUILD)/final.spef \
+	    --reference $(VIEW_CHECK)/spef/final.signoff.spef 2>&1 | tee $(VIEW_LOGS)/views.spef.check.log
 	@touch $@
 
 # Hand-off set: GDS, LEF, Liberty, netlist, SPEF and SDC
 HANDOFF_FILES := $(VIEW_BUILD)/final.gds $(VIEWS)/cgeq.lef $(VIEWS)/cgeq_slow.lib $(VIEWS)/cgeq_typical.lib \
     $(VIEWS)/cgeq_fast.lib $(VIEW_BUILD)/final.v $(VIEW_BUILD)/final.spef $(VIEWS)/cgeq_func.sdc \
     $(VIEWS)/cgeq_shift.sdc
-handoff: $(HANDOFF_FILES) $(VIEWS)/cgeq.lef.pass
+handoff: $(HANDOFF_FILES) $(VIEWS)/cgeq.lef.pass $(VIEWS)/final.spef.pass
 
 # Hand-off views under their customary name
 views: handoff

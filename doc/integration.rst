@@ -30,8 +30,9 @@ strap. Stacked vias take them straight down to the M1 and M2 rails. The block's 
 8.64 um apart for each net) stand only over the six SRAMs, where they join M9 to an M5 grid that reaches each SRAM's
 own supply pins. Signals route on M2 to M7, and M1 serves only for pin access.
 
-M8 over the block belongs to the block, whose straps over the SRAMs and via stacks from M9 to the rails use it, and
-the LEF abstract obstructs M1 to M8 over the whole outline. On M9 the abstract shows only the supply pins. Your grid
+M8 over the block belongs to the block, whose straps over the SRAMs and via stacks from M9 to the rails use it. The
+LEF abstract obstructs M5 to M8 over the whole outline and M1 to M4 over all of it but the keep-out. On M9 the
+abstract shows only the supply pins. Your grid
 must reach every strap, on M9 along the strap's own track or from the pad layer through V9. Place no wire or via of
 your own on M8 over the block, and nothing on M9 there but the joins of your grid to the straps.
 
@@ -45,8 +46,14 @@ Keep-out
 The northeast corner holds an 18 x 24 um keep-out (x = 204.75 to 222.75 um, y = 124.50 to 148.50 um) for the SoC's
 process and thermal monitor. The block places no cell there, its rows and rails stop short of it, and it draws no
 wire or via on M1 to M4 there. Its M5 to M7 signals and its M9 straps may cross the corner, and no SRAM stands within
-10 um of it. In the LEF abstract the obstructions on M1 to M8 cover the whole outline, the keep-out
-included.
+10 um of it.
+
+In the LEF abstract the keep-out lies outside the block's footprint, which overlap shapes (``LAYER OVERLAP``) give
+as the outline less the corner, and it has no obstruction on M1 to M4. The obstructions on M5 to M8 cover it,
+because the block routes there. The kit's technology LEF has its overlap layer commented out, so read a technology
+LEF that defines it (``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP``) when you place the monitor in the corner. With the
+kit's file as it is, the reader drops the overlap shapes with a warning, keeps every obstruction and takes the whole
+outline as the footprint.
 
 Clock and port timing
 ---------------------
@@ -74,7 +81,7 @@ constraints' driver on ``clk``, at 329 ps at the slow corner, 241 ps at the typi
 Every functional port register lay within 21.1 ps of that mean at the slow corner (sign-off's bar is 5% of the
 period, 47 ps), and the project's own check, against 25 ps (the specification's bar for these registers is 30 ps),
 found them within 10.8 ps at the slow corner and 8.8 ps at the fast one. The Liberty views give the arrival from an
-ideal edge at ``clk`` without the port driver (287, 214 and 173 ps). To use the budgets as they stand, clock your registers on each
+ideal edge at ``clk`` without the port driver (290, 216 and 175 ps). To use the budgets as they stand, clock your registers on each
 interface at the block's mean arrival, which lies that insertion after the edge at the ``clk`` pin. The Liberty
 views carry the insertion in their arcs, so a top-level timing run with them sees it at each corner.
 
@@ -193,20 +200,26 @@ File                               Content and how it is built
 ``final.gds``                      The routed layout with the kit's drawn cells merged in. The SRAMs stay as their
                                    abstracts, because the kit has no layout for them.
 ``cgeq.lef``                       Abstract of the routed layout, with the signal pins on M4 and M5, the supply
-                                   pins on M9, and obstructions over the whole outline on M1 to M8, which make the
-                                   keep-out an obstruction on M1 to M4.
+                                   pins on M9, obstructions over the whole outline on M5 to M8 and over all of it
+                                   but the keep-out on M1 to M4, and overlap shapes that leave the keep-out outside
+                                   the footprint. ``make views`` reads it back with the kit's technology LEF and
+                                   with one that defines the overlap layer.
 ``cgeq_CORNER.lib``                Timing models at the slow corner (SS, 0.63 V, 100 C), the typical one (TT,
                                    0.70 V, 25 C) and the fast one (FF, 0.77 V, 0 C), named for CORNER ``slow``,
-                                   ``typical`` and ``fast``. They are written from the routed layout with its
-                                   extracted parasitics and propagated clocks. Each corner is written in a
+                                   ``typical`` and ``fast``. They are written from the routed layout with the
+                                   delivered SPEF and propagated clocks. Each corner is written in a
                                    session of its own, because a session with several corners gives the fast view
                                    slow delays. Each reads a copy of the functional SDC without its
                                    ``set_driving_cell`` lines, because the port driver would otherwise count into
                                    every arc.
 ``final.v``                        Netlist of the routed layout, scan chains included.
-``final.spef``                     Parasitics extracted from the routed layout.
+``final.spef``                     Parasitics of the routed layout, extracted as sign-off extracts them, with the
+                                   kit's one set of rules and sign-off's via resistances. One file serves every
+                                   corner, as in sign-off. ``make views`` extracts the layout again and compares
+                                   every net's capacitance and resistance with it.
 ``cgeq_func.sdc``,                 Constraints of the functional and scan shift modes, written by the timer from
-``cgeq_shift.sdc``                 the routed layout, each in a session of its own at the slow corner.
+``cgeq_shift.sdc``                 the routed layout and the delivered SPEF, each in a session of its own at the
+                                   slow corner.
 ================================== ================================================================================
 
 The project's own SDC finds the register at the mean clock arrival through a procedure of the sign-off

@@ -20,7 +20,7 @@ foreach lib [set ${corner}_libs] {
 }
 set stage [expr {[info exists env(VIEW_STAGE)] ? $env(VIEW_STAGE) : "9_eco"}]
 read_db $build_dir/$stage.odb
-read_spef $build_dir/$stage.spef
+read_spef $env(VIEW_SPEF)
 
 # Read the constraints without the port drivers
 # A driver named in the SDC would count into every arc of the model, and the top level brings its own.
@@ -82,21 +82,46 @@ puts "Views: $corner model written, mean clock arrival $mean_arrival ps, SRAM on
 # Write the abstract once, with obstructions on M1 to M8 only
 # The bloat closes every layer in use, so it would also cover the supply pins on M9, which the top's grid must
 # reach, and draw the implant layers. M1 to M7 carry the block's signals and M8 the via stacks of its grid.
+# The keep-out corner is cut out of the obstructions on M1 to M4 and out of the footprint, which overlap shapes
+# describe. They come last, because a reader whose technology has no overlap layer then drops only them.
 if {$corner eq "slow"} {
     set obstruction_layers {M1 M2 M3 M4 M5 M6 M7 M8}
+    set keepout_x [expr {$die_width - $keepout_width}]
+    set keepout_y [expr {$die_height - $keepout_height}]
     write_abstract_lef -bloat_occupied_layers $view_dir/cgeq.bloat.lef
     set bloat [open $view_dir/cgeq.bloat.lef]
     set abstract [open $view_dir/cgeq.lef w]
     set in_obstruction 0
     set keep 1
+    set layer ""
+    set cut 0
     while {[gets $bloat line] >= 0} {
         if {[string trim $line] eq "OBS"} {
             set in_obstruction 1
         } elseif {$in_obstruction && [string trim $line] eq "END"} {
+            puts $abstract "    LAYER OVERLAP ;"
+            puts $abstract [format "      RECT 0 0 %.3f %.3f ;" $die_width $keepout_y]
+            puts $abstract [format "      RECT 0 %.3f %.3f %.3f ;" $keepout_y $keepout_x $die_height]
             set in_obstruction 0
             set keep 1
         } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
             set keep [expr {$layer in $obstruction_layers}]
+        } elseif {$in_obstruction && $keep && $layer in $keepout_layers} {
+            # Cut the keep-out out of each shape on its layers
+            if {![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x1 y1 x2 y2]} {
+                error "Views: unexpected obstruction on $layer in the abstract: $line"
+            }
+            if {$x2 > $keepout_x && $y2 > $keepout_y} {
+                incr cut
+                if {$x1 < $keepout_x} {
+                    puts $abstract [format "%sRECT %s %s %.3f %s ;" $indent $x1 $y1 $keepout_x $y2]
+                }
+                if {$y1 < $keepout_y} {
+                    puts $abstract [format "%sRECT %.3f %s %s %.3f ;" $indent [expr {max($x1, $keepout_x)}] $y1 $x2 \
+                        $keepout_y]
+                }
+                continue
+            }
         }
         if {$keep} {
             puts $abstract $line
@@ -105,5 +130,6 @@ if {$corner eq "slow"} {
     close $bloat
     close $abstract
     file delete $view_dir/cgeq.bloat.lef
-    puts "Views: abstract written with obstructions on $obstruction_layers"
+    puts "Views: abstract written with obstructions on $obstruction_layers, $cut shapes cut at the keep-out on\
+        $keepout_layers, and a footprint without the keep-out"
 }

@@ -11,12 +11,47 @@ proc verdict {name ok {detail ""}} {
     }
 }
 
-proc covers {box llx lly urx ury} {
-    expr {[$box xMin] <= $llx && [$box yMin] <= $lly && [$box xMax] >= $urx && [$box yMax] >= $ury}
+# Area of the union of rectangles within a window, in database units
+proc area_within {rects window} {
+    lassign $window wx1 wy1 wx2 wy2
+    set clipped {}
+    set xs [list $wx1 $wx2]
+    set ys [list $wy1 $wy2]
+    foreach rect $rects {
+        lassign $rect x1 y1 x2 y2
+        set x1 [expr {max($x1, $wx1)}]
+        set y1 [expr {max($y1, $wy1)}]
+        set x2 [expr {min($x2, $wx2)}]
+        set y2 [expr {min($y2, $wy2)}]
+        if {$x1 < $x2 && $y1 < $y2} {
+            lappend clipped [list $x1 $y1 $x2 $y2]
+            lappend xs $x1 $x2
+            lappend ys $y1 $y2
+        }
+    }
+    set xs [lsort -real -unique $xs]
+    set ys [lsort -real -unique $ys]
+    set area 0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set xa [lindex $xs $i]
+        set xb [lindex $xs [expr {$i + 1}]]
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set ya [lindex $ys $j]
+            set yb [lindex $ys [expr {$j + 1}]]
+            foreach rect $clipped {
+                lassign $rect x1 y1 x2 y2
+                if {$x1 <= $xa && $xb <= $x2 && $y1 <= $ya && $yb <= $y2} {
+                    set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
 }
 
 # Read the abstract back
-read_lef $tech_lef
+read_lef [expr {[info exists env(CHECK_TECH_LEF)] ? $env(CHECK_TECH_LEF) : $tech_lef}]
 read_lef $lef_file
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
@@ -26,7 +61,7 @@ if {$master eq "NULL"} {
 set unit [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set width [$master getWidth]
 set height [$master getHeight]
-puts "Checking $lef_file"
+puts "Checking $lef_file with [file tail [expr {[info exists env(CHECK_TECH_LEF)] ? $env(CHECK_TECH_LEF) : $tech_lef}]]"
 verdict abstract/size [expr {abs($width / $unit - $die_width) < 1e-3 && abs($height / $unit - $die_height) < 1e-3}] \
     [format "%.3f x %.3f um" [expr {$width / $unit}] [expr {$height / $unit}]]
 
@@ -111,17 +146,16 @@ foreach net {VDD VSS} type {POWER GROUND} {
 }
 
 # Check the obstructions over the die, the keep-out and the supply pins
-set die_layers {}
-set keepout_layers_found {}
+# On M1 to M4 the obstructions must cover the die but for the keep-out and leave the keep-out open, and above M4
+# they must cover the whole die. The footprint comes from the overlap shapes, which only a technology with an
+# overlap layer keeps.
+set die [list 0 0 $width $height]
+set keepout [list $keepout_llx $keepout_lly $width $height]
+set shapes [dict create]
 set supply_covered 0
 foreach box [$master getObstructions] {
     set layer [[$box getTechLayer] getName]
-    if {[covers $box 0 0 $width $height]} {
-        lappend die_layers $layer
-    }
-    if {[covers $box $keepout_llx $keepout_lly $width $height]} {
-        lappend keepout_layers_found $layer
-    }
+    dict lappend shapes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     foreach pin $supply_boxes {
         if {[[$pin getTechLayer] getName] eq $layer && [$box xMin] < [$pin xMax] && [$pin xMin] < [$box xMax] \
             && [$box yMin] < [$pin yMax] && [$pin yMin] < [$box yMax]} {
@@ -129,18 +163,58 @@ foreach box [$master getObstructions] {
         }
     }
 }
+set die_area [area_within [list $die] $die]
+set keepout_area [area_within [list $keepout] $keepout]
 set routing_layers {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     lappend routing_layers $layer
     if {$layer eq [lindex $signal_layers end]} break
 }
-set missing [lmap layer $routing_layers {if {$layer ni $die_layers} {set layer} else continue}]
-verdict obstruction/routing [expr {![llength $missing]}] \
-    "over the die on [lsort -unique $die_layers][expr {[llength $missing] ? ", missing $missing" : ""}]"
-set missing [lmap layer $keepout_layers {if {$layer ni $keepout_layers_found} {set layer} else continue}]
-verdict obstruction/keepout [expr {![llength $missing]}] "$keepout_width x $keepout_height um covered on\
-    [lsort -unique $keepout_layers_found][expr {[llength $missing] ? ", missing $missing" : ""}]"
+set short {}
+set obstructed {}
+foreach layer $routing_layers {
+    set rects [expr {[dict exists $shapes $layer] ? [dict get $shapes $layer] : {}}]
+    set covered [area_within $rects $die]
+    set in_keepout [area_within $rects $keepout]
+    if {$layer in $keepout_layers} {
+        if {$covered - $in_keepout < $die_area - $keepout_area} {
+            lappend short $layer
+        }
+        if {$in_keepout > 0} {
+            lappend obstructed $layer
+        }
+    } elseif {$covered < $die_area} {
+        lappend short $layer
+    }
+}
+set obstruction_layers [lmap layer [lsort [dict keys $shapes]] {
+    if {[[[ord::get_db_tech] findLayer $layer] getType] eq "OVERLAP"} continue
+    set layer
+}]
+verdict obstruction/routing [expr {![llength $short]}] "over the die on $obstruction_layers, the keep-out\
+    excepted on $keepout_layers[expr {[llength $short] ? ", not covered on $short" : ""}]"
+verdict obstruction/keepout [expr {![llength $obstructed]}] "$keepout_width x $keepout_height um\
+    [expr {[llength $obstructed] ? "obstructed on $obstructed" : "open on $keepout_layers"}]"
 verdict obstruction/supply [expr {$supply_covered == 0}] "$supply_covered supply pin shapes under an obstruction"
+
+# Check the footprint against the keep-out
+set overlap_layer ""
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "OVERLAP"} {
+        set overlap_layer [$layer getName]
+    }
+}
+if {$overlap_layer eq ""} {
+    puts "note  footprint                not judged in this session: the technology has no overlap layer"
+} else {
+    set rects [expr {[dict exists $shapes $overlap_layer] ? [dict get $shapes $overlap_layer] : {}}]
+    set inside [area_within $rects $die]
+    set in_keepout [area_within $rects $keepout]
+    set ok [expr {[llength $rects] && $inside == $die_area - $keepout_area && $in_keepout == 0 \
+        && [area_within $rects [list -1e9 -1e9 1e9 1e9]] == $inside}]
+    verdict footprint/keepout $ok [format "%d overlap shapes, %.1f um2 of the die, %.1f um2 of the keep-out" \
+        [llength $rects] [expr {$inside / $unit / $unit}] [expr {$in_keepout / $unit / $unit}]]
+}
 
 if {$failures} {
     puts "Abstract check: $failures failed"

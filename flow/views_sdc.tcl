@@ -9,7 +9,7 @@ file mkdir $view_dir
 read_libraries slow
 set stage [expr {[info exists env(VIEW_STAGE)] ? $env(VIEW_STAGE) : "9_eco"}]
 read_db $build_dir/$stage.odb
-read_spef $build_dir/$stage.spef
+read_spef $env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc [set ${mode}_sdc]
 set_propagated_clock [all_clocks]
