@@ -8,7 +8,8 @@ FLAT_DIR ?= build/checks/flat_timing
 
 # Bounds on how much worse an internal endpoint may get in the cluster than alone, in ps
 # The hold bound is the flat-timing term of the hold margin (specification, section Hold margin). The setup bound
-# keeps sign-off's setup at SS above the 20 ps that routed setup repair aims at.
+# keeps sign-off's setup at SS above the margin that routed setup repair aims at (routed_setup_margin in the flow's
+# settings).
 FLAT_HOLD_MOVE_PS ?= 1
 FLAT_SETUP_MOVE_PS ?= 5
 
