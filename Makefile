@@ -21,7 +21,7 @@ include verify.mk
 .PHONY: views ci ci-flow synth floorplan place spare-cells clock-tree global-route detailed-route eco final handoff signoff \
     check-floorplan early equiv picture clean-flow FORCE
 
-ci: model-tests cases-check function-checks ci-flow early equiv
+ci: model-tests cases-check function-checks scan-gap ci-flow early equiv
 
 synth: $(BUILD)/synth/cgeq.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -257,6 +257,7 @@ signoff:
 	  $(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final.def || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) reset-window || status=1; \
+	  $(MAKE) scan-gap || status=1; \
 	  echo $$status > build/checks/all.status; } > build/checks/all.log 2>&1 & \
 	checks=$$!; status=0; \
 	signoff run signoff/cgeq.toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \

@@ -38,3 +38,26 @@ reset-window:
 	$(RESET_WINDOW_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+1 $(RESET_WINDOW_ARGS) 2>&1 \
 	    | tee $(RESET_WINDOW_DIR)/run.log
 	@grep -q '^BENCH PASS' $(RESET_WINDOW_DIR)/run.log || { echo "reset-window: no BENCH PASS"; exit 1; }
+
+# Run the scan-gap bench on an RTL, with its assertions on
+# Each round shifts, idles with scan_en low, resets and runs a batch that must match the vectors.
+SCAN_GAP_RTL ?= rtl
+SCAN_GAP_BENCH ?= tb/cgeq_scan_gap_tb.sv
+SCAN_GAP_ARGS ?=
+SCAN_GAP_DIR ?= build/checks/scan_gap
+.PHONY: scan-gap
+scan-gap:
+	@echo "verify: scan-gap bench on $(SCAN_GAP_RTL)"
+	@rm -rf $(SCAN_GAP_DIR) && mkdir -p $(SCAN_GAP_DIR)
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	    -O1 --top-module cgeq_scan_gap_tb -Mdir $(SCAN_GAP_DIR)/obj -o bench scripts/clock_gate_cell.sv \
+	    $(sort $(wildcard rtl/macros/*.sv)) $$(ls $(SCAN_GAP_RTL)/*_pkg.sv) \
+	    $$(ls $(SCAN_GAP_RTL)/*.sv | grep -v '_pkg\.sv$$') $(SCAN_GAP_BENCH) \
+	    > $(SCAN_GAP_DIR)/build.log 2>&1 || { tail -20 $(SCAN_GAP_DIR)/build.log; exit 1; }
+	{ $(SCAN_GAP_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+1 $(SCAN_GAP_ARGS) 2>&1; \
+	    echo $$? > $(SCAN_GAP_DIR)/status; } | tee $(SCAN_GAP_DIR)/run.log
+	@test "$$(cat $(SCAN_GAP_DIR)/status)" = 0 \
+	    || { echo "scan-gap: bench exit status $$(cat $(SCAN_GAP_DIR)/status)"; exit 1; }
+	@! grep -q '%Error' $(SCAN_GAP_DIR)/run.log || { echo "scan-gap: the run reported an error"; exit 1; }
+	@grep -q '^BENCH PASS' $(SCAN_GAP_DIR)/run.log || { echo "scan-gap: no BENCH PASS"; exit 1; }
+

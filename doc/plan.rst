@@ -886,8 +886,11 @@ Assertions in the RTL check the gating in every simulation of it. The lane array
 with the mask and the position of the word that each stage holds, and no user gate of the scalar unit may open
 outside its batch's mask. Each lane checks that its
 operand, partial-product and product registers hold while their gates are closed, and the array does the same for
-the accumulators. The SRAM wrappers check their gates in both directions. The assertions are left out of the
-netlists and count for no mutant.
+the accumulators. The SRAM wrappers check their gates in both directions. These checks hold in functional mode.
+While ``scan_en`` is high every gate is open, so they are off, and the checks that read control state stay off until
+the next reset, because a shift leaves chain data there. The bench ``make scan-gap`` shifts for 50 to 300 cycles
+between a batch and a reset with the assertions on, and checks the batch after each reset against its vectors. The
+assertions are left out of the netlists and count for no mutant.
 
 Mutation testing with sign-off's default draw catches 28 of the 30 mutants drawn over all modules and 16 of the 20
 drawn in control logic. Six more draws (``--seed 2`` to ``6``) were run for a review. The survivors of seeds 2 to 5

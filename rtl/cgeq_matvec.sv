@@ -362,6 +362,7 @@ module cgeq_matvec
       .gated_clk   (product_clk)
     );
 
+    // Tell the lane checks that scan_en opens every stage gate
     cgeq_lane u_lane (
       .operand_clk     (operand_clk),
       .partial_clk     (partial_clk),
@@ -369,9 +370,9 @@ module cgeq_matvec
       .sum_clk         (sum_clk),
       .check_clk       (unit_clk),
       .check_reset     (rst),
-      .operand_open    (data_entry_active[l]),
-      .partial_open    (operand_entry_active[l]),
-      .product_open    (partial_entry_active[l]),
+      .operand_open    (data_entry_active[l] | scan_en),
+      .partial_open    (operand_entry_active[l] | scan_en),
+      .product_open    (partial_entry_active[l] | scan_en),
       .gram_entry      (gram_read_data[32 * l +: 32]),
       .diagonal        (diagonal),
       .diagonal_load   (diagonal_load[data_half][data_row]),
@@ -555,6 +556,18 @@ module cgeq_matvec
     lane_sigma <= (sigma_term_first ? 36'd0 : lane_sigma) + 36'(sigma_term);
   end
 
+  // Arm the checks at a reset
+  // A random start state can hold any value before the reset arrives, so the checks wait for two edges in reset.
+  // A shift opens every gate and leaves chain data in the control registers, so the checks stay off until the next
+  // reset.
+  logic check_reset_before = 1'b0;
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge unit_clk) begin
+    check_reset_before <= rst;
+    check_armed <= !scan_en && (check_armed || (rst && check_reset_before));
+  end
+
   // Pair rhythm check
   logic [6:0] since_product;
   logic       gapless_start;
@@ -574,20 +587,9 @@ module cgeq_matvec
   end
 
   always_ff @(posedge unit_clk) begin
-    if (!rst && product_start && (!product_first || product_half || gapless_start))
+    if (check_armed && !rst && !scan_en && product_start && (!product_first || product_half || gapless_start))
       assert (since_product == 7'd32)
         else $error("product of half %0d started %0d cycles after the previous one", product_half, since_product);
-  end
-
-  // Arm the gating checks at the first reset
-  // A random start state can hold any value before the reset arrives, so the checks wait for two edges in reset.
-  logic check_reset_before = 1'b0;
-  logic check_armed = 1'b0;
-
-  always_ff @(posedge unit_clk) begin
-    check_reset_before <= rst;
-    if (rst && check_reset_before)
-      check_armed <= 1'b1;
   end
 
   // Find a word's activity from its position: the row's user, and for an entry also the column's user
@@ -610,11 +612,11 @@ module cgeq_matvec
   assign sum_registers = {lane_sum_real[0], lane_sum_imaginary[0], lane_sum_real[1], lane_sum_imaginary[1]};
 
   always_ff @(posedge unit_clk) begin
-    sum_closed_before <= check_armed & !rst & !product_row_active;
+    sum_closed_before <= check_armed & !rst & !scan_en & !product_row_active;
     sum_before <= sum_registers;
     q_row_inactive <= !row_active(mask, sum_valid, sum_position);
     q_half <= sum_position[5];
-    if (check_armed && !rst) begin
+    if (check_armed && !rst && !scan_en) begin
       assert (product_row_active == row_active(mask, product_valid, product_position))
         else $error("accumulator gate enable %b for row %0d of half %0d, masks %02h and %02h", product_row_active,
                     product_position[4:2], product_position[5], mask[0], mask[1]);
@@ -639,7 +641,7 @@ module cgeq_matvec
                              entry_active(mask, data_stage.valid, data_stage.position, 1'(l))};
 
     always_ff @(posedge unit_clk) begin
-      if (check_armed && !rst)
+      if (check_armed && !rst && !scan_en)
         assert (stage_enable == stage_expected)
           else $error("lane %0d: product, partial and operand gate enables %b, expected %b, masks %02h and %02h", l,
                       stage_enable, stage_expected, mask[0], mask[1]);

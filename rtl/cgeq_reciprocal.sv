@@ -136,6 +136,7 @@ module cgeq_reciprocal
 
   // Check that each stage loads only behind a valid value
   // A random start state can hold any value before the reset arrives, so the checks wait for two edges in reset.
+  // A shift opens every gate and leaves chain data in the stage valids, so the checks stay off until the next reset.
   if (GATED) begin : g_gated_check
     logic             reset_before = 1'b0;
     logic             armed = 1'b0;
@@ -158,15 +159,14 @@ module cgeq_reciprocal
 
     always_ff @(posedge clk) begin
       reset_before <= rst;
-      if (rst && reset_before)
-        armed <= 1'b1;
+      armed <= !scan_en && (armed || (rst && reset_before));
       if (rst)
         valid_before <= 5'd0;
       else
         valid_before <= {valid_before[3:0], valid};
-      closed_before <= {6{armed & !rst}} & ~stage_enable;
+      closed_before <= {6{armed & !rst & !scan_en}} & ~stage_enable;
       registers_before <= stage_registers;
-      if (armed && !rst)
+      if (armed && !rst && !scan_en)
         assert (stage_enable == {valid_before, valid})
           else $error("reciprocal stage enables %b, valid values in stages %b", stage_enable, {valid_before, valid});
       for (int k = 0; k < 6; k++)

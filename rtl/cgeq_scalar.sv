@@ -1088,15 +1088,16 @@ module cgeq_scalar
   assign result_load = result_take;
   assign result_load_half = recurrence_half;
 
-  // Arm the gating checks at the first reset
+  // Arm the gating checks at a reset
   // A random start state can hold any value before the reset arrives, so the checks wait for two edges in reset.
+  // A shift opens every gate and leaves chain data in the control registers, so the checks stay off until the next
+  // reset.
   logic check_reset_before = 1'b0;
   logic check_armed = 1'b0;
 
   always_ff @(posedge unit_clk) begin
     check_reset_before <= rst;
-    if (rst && check_reset_before)
-      check_armed <= 1'b1;
+    check_armed <= !scan_en && (check_armed || (rst && check_reset_before));
   end
 
   // Check each user gate against the masks of both subcarriers and the warm-start loads
@@ -1136,9 +1137,9 @@ module cgeq_scalar
     end
 
     always_ff @(posedge unit_clk) begin
-      closed_before <= check_armed & !rst & !user_enable[u];
+      closed_before <= check_armed & !rst & !scan_en & !user_enable[u];
       registers_before <= user_registers;
-      if (check_armed && !rst) begin
+      if (check_armed && !rst && !scan_en) begin
         assert (user_enable[u] == (selected | warm_start_load))
           else $error("user %0d: gate enable %b with masks %02h and %02h and warm-start load %b", u, user_enable[u],
                       mask[0], mask[1], warm_start_load);
@@ -1234,7 +1235,7 @@ module cgeq_scalar
   end
 
   always_ff @(posedge unit_clk) begin
-    if (check_armed && !rst) begin
+    if (check_armed && !rst && !scan_en) begin
       if (pair_start && !batch_first_pair)
         assert (pair_mask == slot_mask[batch_slot])
           else $error("pair of slot %0d has mask %02h inside a batch of mask %02h", batch_slot, pair_mask,
@@ -1268,7 +1269,7 @@ module cgeq_scalar
       reciprocal_history <= '0;
     else
       reciprocal_history <= {reciprocal_history[RECIPROCAL_LATENCY-2:0], reciprocal_valid};
-    if (check_armed && !rst && (alpha_partial || rho_reciprocal_take))
+    if (check_armed && !rst && !scan_en && (alpha_partial || rho_reciprocal_take))
       assert (reciprocal_history[RECIPROCAL_LATENCY-1])
         else $error("reciprocal taken %0d cycles after no valid value", RECIPROCAL_LATENCY);
   end

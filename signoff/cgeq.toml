@@ -40,6 +40,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 top = "cgeq_reset_window_tb"
 files = ["tb/cgeq_reset_window_tb.sv"]
 
+# Scan shifts between traffic and a reset, with the gating checks on
+[[extra_bench]]
+top = "cgeq_scan_gap_tb"
+files = ["tb/cgeq_scan_gap_tb.sv"]
+
 # Hold at FF in both modes, with the margin that every class of hold path shares: 1 ps for flat timing at the
 # cluster and 5 ps for the top's own timer and extraction (specification, section Hold margin). Each path's crosstalk
 # term is judged by the project's own check on top of this.
