@@ -21,7 +21,7 @@ include verify.mk
 .PHONY: views ci ci-flow synth floorplan place spare-cells clock-tree global-route detailed-route eco final handoff signoff \
     check-floorplan early equiv picture clean-flow FORCE
 
-ci: model-tests cases-check function-checks scan-gap ci-flow early equiv
+ci: model-tests cases-check function-checks scan-gap lanes-check ci-flow early equiv
 
 synth: $(BUILD)/synth/cgeq.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -258,6 +258,7 @@ signoff:
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) reset-window || status=1; \
 	  $(MAKE) scan-gap || status=1; \
+	  $(MAKE) lanes-check || status=1; \
 	  echo $$status > build/checks/all.status; } > build/checks/all.log 2>&1 & \
 	checks=$$!; status=0; \
 	signoff run signoff/cgeq.toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \

@@ -61,3 +61,39 @@ scan-gap:
 	@! grep -q '%Error' $(SCAN_GAP_DIR)/run.log || { echo "scan-gap: the run reported an error"; exit 1; }
 	@grep -q '^BENCH PASS' $(SCAN_GAP_DIR)/run.log || { echo "scan-gap: no BENCH PASS"; exit 1; }
 
+# Check that cgeq elaborates with two lanes and that elaboration refuses one or three
+# Both tools must agree. Verilator reports $error at elaboration as a warning, so it is promoted here.
+LANES_CHECK_RTL ?= rtl
+LANES_CHECK_DIR ?= build/checks/lanes
+LANES_CHECK_MESSAGE := LANES must be 2
+.PHONY: lanes-check
+lanes-check:
+	@echo "verify: lane counts on $(LANES_CHECK_RTL)"
+	@rm -rf $(LANES_CHECK_DIR) && mkdir -p $(LANES_CHECK_DIR)
+	@sources="scripts/clock_gate_cell.sv $(sort $(wildcard rtl/macros/*.sv)) $$(ls $(LANES_CHECK_RTL)/*_pkg.sv) \
+	    $$(ls $(LANES_CHECK_RTL)/*.sv | grep -v '_pkg\.sv$$')"; \
+	failed=0; \
+	for lanes in 2 1 3; do \
+	    for tool in verilator slang; do \
+	        log=$(LANES_CHECK_DIR)/$$tool-$$lanes.log; \
+	        if [ $$tool = verilator ]; then \
+	            timeout 600 verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Werror-USERERROR \
+	                -Werror-USERFATAL --top-module cgeq -GLANES=$$lanes $$sources > $$log 2>&1; \
+	        else \
+	            timeout 600 yosys -q -l $$log -p "read_slang --top cgeq -G LANES=$$lanes $$(echo $$sources)" \
+	                > /dev/null 2>&1; \
+	        fi; \
+	        status=$$?; \
+	        if [ $$lanes = 2 ]; then \
+	            [ $$status = 0 ] && result=pass || result=FAIL; \
+	            echo "lanes-check: $$tool LANES=$$lanes exit status $$status, must elaborate: $$result"; \
+	        else \
+	            [ $$status != 0 ] && grep -q '$(LANES_CHECK_MESSAGE)' $$log && result=pass || result=FAIL; \
+	            echo "lanes-check: $$tool LANES=$$lanes exit status $$status, must fail with '$(LANES_CHECK_MESSAGE)':" \
+	                "$$result"; \
+	            grep -m 1 'LANES must be' $$log | sed 's/^/    /'; \
+	        fi; \
+	        [ $$result = pass ] || failed=1; \
+	    done; \
+	done; \
+	if [ $$failed = 0 ]; then echo "lanes-check: PASS"; else echo "lanes-check: FAIL"; exit 1; fi

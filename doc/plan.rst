@@ -420,10 +420,11 @@ Total                       71,869    14,736    9,464
 The scalar unit is the largest because it updates all eight users at once, with a bank of 16 update multipliers, so
 that the recurrence fits its 28 cycles. The output buffer of 32 words of 64 bits is most of the output unit.
 
-LANES is a parameter of ``cgeq`` with a range of 1 to 2, and the carrier fixes it at 2. The cluster's 32 blocks
-equalize 3,276 subcarriers at 28,000 symbols a second and three passes, which is 8.6 million subcarrier-passes a
-second for each block, or at most 123.6 cycles each at 1.0625 GHz. One lane takes ``64 (K + 1) = 192`` cycles at
-K = 2 and two lanes take 96, so only two lanes meet the carrier.
+The block is built with two lanes. LANES is a parameter of ``cgeq`` with a default of 2, and elaboration fails with
+an error for any other value, because the matrix-vector array and its schedule are written for two lanes. The
+cluster's 32 blocks equalize 3,276 subcarriers at 28,000 symbols a second and three passes, which is 8.6 million
+subcarrier-passes a second for each block, or at most 123.6 cycles each at 1.0625 GHz. Two lanes take 96 cycles a
+subcarrier at K = 2, which meets the carrier.
 
 Synthesis by unit
 -----------------

@@ -143,9 +143,10 @@ module cgeq #(
   logic [7:0]   warm_write_address;
   logic [127:0] warm_write_data;
 
-  // Only one and two lanes are supported
-  if ((LANES < 1) || (LANES > 2)) begin : g_lanes_out_of_range
-    $error("cgeq: LANES must be 1 or 2");
+  // Refuse any lane count but two
+  // The matrix-vector array always builds two lanes and its schedule assumes them.
+  if (LANES != 2) begin : g_lanes_unsupported
+    $error("cgeq: LANES must be 2");
   end
 
   // Chains are stitched in the layout
