@@ -26,15 +26,15 @@ Bench, coverage and mutants
 The four mask cases run inside the bench runs below, and every header's bits 31:24 and 23:0 are compared with the
 model.
 
-============== ================ ==========================================================================
-Case           Bench run        Lines from its log
-============== ================ ==========================================================================
-mask_slots     limits           ``case mask_slots complete, 96 packets checked in 9590 cycles``
-mask_aborts    malformed        ``abort packet checked, slot 0 tag d9 pass 0, CAUSE 1 (malformed load),
-                                MASK 5a``
-mask_reset_pre reset_offsets    ``mask_reset_pre: reset starts as beat 3 of an output packet moves``
-mask_reset_post reset_offsets   ``case mask_reset_post complete, 13 packets checked in 1612 cycles``
-============== ================ ==========================================================================
+=============== ================ ==========================================================================
+Case            Bench run        Lines from its log
+=============== ================ ==========================================================================
+mask_slots      limits           ``case mask_slots complete, 96 packets checked in 9590 cycles``
+mask_aborts     malformed        ``abort packet checked, slot 0 tag d9 pass 0, CAUSE 1 (malformed load),
+                                 MASK 5a``
+mask_reset_pre  reset_offsets    ``mask_reset_pre: reset starts as beat 3 of an output packet moves``
+mask_reset_post reset_offsets    ``case mask_reset_post complete, 13 packets checked in 1612 cycles``
+=============== ================ ==========================================================================
 
 The bench run ``workload`` took 46,080 cycles for 480 subcarriers in passes 1 to 11, 96 cycles a subcarrier and
 pass, the specification's figure. Coverage is 100% of lines and 99.6% of branches. Mutation testing with
