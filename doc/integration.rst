@@ -36,7 +36,7 @@ abstract shows only the supply pins. Your grid
 must reach every strap, on M9 along the strap's own track or from the pad layer through V9. Place no wire or via of
 your own on M8 over the block, and nothing on M9 there but the joins of your grid to the straps.
 
-The block's own static drop was 1.05% of the supply on release 3.0's layout (run BA), against the specification's 2% per rail. It is an
+The block's own static drop was 1.05% of the supply on release 3.1's layout (run BB), against the specification's 2% per rail. It is an
 estimate that rests on the SRAMs' power from their typical-only views under the bench's workload. The drop in your grid adds to
 it, so the two levels must share the 2%.
 
@@ -76,16 +76,16 @@ Ports                                   Edge   Functional     Scan shift
 The budgets hold in both directions of each stream, ``tready`` included. ``rst_n`` has half the period, and the scan
 ports have 30% of the period in either mode. In functional mode ``scan_en`` is held low.
 
-On release 3.0's layout (run BA) sign-off measured the mean clock arrival at the block's registers, with the
+On release 3.1's layout (run BB) sign-off measured the mean clock arrival at the block's registers, with the
 constraints' driver on ``clk``, at 329 ps at the slow corner, 241 ps at the typical one and 192 ps at the fast one.
 Every functional port register lay within 21.1 ps of that mean at the slow corner (sign-off's bar is 5% of the
 period, 47 ps), and the project's own check, against 25 ps (the specification's bar for these registers is 30 ps),
-found them within 10.8 ps at the slow corner and 8.8 ps at the fast one. The Liberty views give the arrival from an
+found them within 11.2 ps at the slow corner and 8.7 ps at the fast one. The Liberty views give the arrival from an
 ideal edge at ``clk`` without the port driver (290, 216 and 175 ps). To use the budgets as they stand, clock your registers on each
 interface at the block's mean arrival, which lies that insertion after the edge at the ``clk`` pin. The Liberty
 views carry the insertion in their arcs, so a top-level timing run with them sees it at each corner.
 
-Sign-off's shift-mode port-skew figure (21.1 ps on run BA, against 5% of the 10 ns shift period) counts every
+Sign-off's shift-mode port-skew figure (21.1 ps on run BB, against 5% of the 10 ns shift period) counts every
 register of the block, because ``scan_en`` reaches them all. It is not the figure that the specification's 30 ps
 bar applies to, which is that of the functional port registers above.
 
@@ -96,7 +96,7 @@ Hold at the cluster
 
 The block keeps hold slack at FF of at least 6 ps in both modes on sign-off's own figure, and every hold path inside
 it keeps 6 ps more than its own estimated crosstalk loss (Damavand-CGEQ specification, section Hold margin). On
-release 3.0's layout (run BA) sign-off measured +7.7 ps in both modes. The margin holds in flat timing of the cluster under these
+release 3.1's layout (run BB) sign-off measured +7.7 ps in both modes. The margin holds in flat timing of the cluster under these
 conditions:
 
 * the block's cells are timed with the specification's 5% derates and 10 ps of hold uncertainty, on the delivered
@@ -105,7 +105,7 @@ conditions:
   few endpoints of release 2.0 up to 4.0 ps lower at FF, which the 5 ps allowance for the top's own timer covers;
 * the clock may reach ``clk`` through the top's own tree and wire. The project's flat run (``make flat-timing``)
   hangs four instances on a tree of BUFx16f and BUFx12f with M5 wire whose insertion differs by 62.6 ps at FF, and
-  the hold slack of each instance's 2,000 worst internal endpoints moved by at most 0.04 ps on release 3.0. With the pessimism
+  the hold slack of each instance's 2,000 worst internal endpoints moved by at most 0.04 ps on release 3.1. With the pessimism
   removal turned off at the top, the same run moved them by up to 81.7 ps on release 2.0.
 
 Crosstalk between the block's own nets is in its margin. Coupling between the top's wires and the block's pins is
@@ -114,7 +114,7 @@ not, nor is the top's own extraction, which the 5 ps allowance stands for.
 Port paths are timed with no delay outside the block, against the block's mean clock arrival. In the flat run a
 top register clocked at the instance's mean arrival launches into ``gram_tdata``, ``gram_tvalid`` and
 ``gram_tlast``, 40 um of wire away, and one captures ``dmap_tdata``, ``dmap_tvalid`` and ``dmap_tlast``. Their worst
-hold slack at FF on release 3.0's layout was +59.9 ps into the block and +35.5 ps out of it, with the top
+hold slack at FF on release 3.1's layout was +59.9 ps into the block and +35.5 ps out of it, with the top
 registers clocked 6.4 ps ahead of the instance's mean arrival. The clock skew between a
 register that launches into the block and the block's mean arrival, less that register's fast clock-to-output
 delay and wire, must stay within the first figure, and likewise for a register that the block's outputs reach.
@@ -188,6 +188,10 @@ Release 3.0 carries the mask in its RTL. It is a new base layer set with the sam
 release 2.0, so a top level drawn for release 2.0 takes its abstract, but its Liberty views, netlist and SPEF must be
 read anew.
 
+Release 3.1 is release 3.0's layout cell for cell. Its abstract leaves the keep-out open on M1 to M4 and outside the
+footprint, and its SPEF, Liberty views and SDC files come from the extraction that sign-off times. A top level
+drawn for release 3.0 takes release 3.1's abstract and netlist, but must read its Liberty views and SPEF anew.
+
 Hand-off views
 --------------
 
@@ -216,7 +220,8 @@ File                               Content and how it is built
 ``final.spef``                     Parasitics of the routed layout, extracted as sign-off extracts them, with the
                                    kit's one set of rules and sign-off's via resistances. One file serves every
                                    corner, as in sign-off. ``make views`` extracts the layout again and compares
-                                   every net's capacitance and resistance with it.
+                                   every net's capacitance and resistance with it. On run BB the file equalled
+                                   sign-off's own parasitics line for line below the header.
 ``cgeq_func.sdc``,                 Constraints of the functional and scan shift modes, written by the timer from
 ``cgeq_shift.sdc``                 the routed layout and the delivered SPEF, each in a session of its own at the
                                    slow corner.
@@ -232,8 +237,8 @@ times one port arc of each stream against its budget (runs/views_trial.rst).
 Power figures
 -------------
 
-The power figures are those of release 3.0's layout (run BA), taken at the typical corner (TT, 0.70 V, 25 C) with
-its extracted parasitics. The activity comes from the bench's idle window and the steady-state windows of its
+The power figures are those of release 3.1's layout (run BB), taken at the typical corner (TT, 0.70 V, 25 C) with
+the delivered SPEF. The activity comes from the bench's idle window and the steady-state windows of its
 halfload and workload runs, with four and eight users active, traced on the routed netlist. Each SRAM's power comes
 from its Liberty with the traced activity of its pins. The SRAMs have only typical views, which give their pin
 loads and their own power, so every figure below is an estimate.
@@ -241,9 +246,9 @@ loads and their own power, so every figure below is an estimate.
 ======================= ============================== ============================== =========================
 Activity                Standard cells                 Whole block, SRAMs included    Limit, both columns
 ======================= ============================== ============================== =========================
-Idle                    0.78 mW, 6.2% of full load     1.56 mW, 9.2% of full load     at most 15% of full load
-Half load, four users   7.41 mW, 58.9% of full load    9.66 mW, 56.9% of full load    at most 60% of full load
-Full load, eight users  12.58 mW                       16.97 mW                       none, the reference
+Idle                    0.78 mW, 6.3% of full load     1.56 mW, 9.2% of full load     at most 15% of full load
+Half load, four users   7.34 mW, 59.0% of full load    9.59 mW, 57.0% of full load    at most 60% of full load
+Full load, eight users  12.44 mW                       16.84 mW                       none, the reference
 ======================= ============================== ============================== =========================
 
 The idle window is 20,000 cycles with no traffic. The load windows are six passes (27,648 cycles) from the second

@@ -84,6 +84,21 @@ test on that trace with one chip-enable net removed. The Vt-mix, gated-flop and 
 checks were run on faulted layouts of the first pass (all cells SLVT, clock gates bypassed), whose verdicts were
 not kept in a record. The ungated 0.2% of the flops are the reset tree, the skid buffers' port registers and the SRAM read flags.
 
+Release 3.1
+-----------
+
+The figures of run BB, the clean-checkout ``make signoff`` of commit b91103f, which is release 3.0's layout with the
+SPEF that sign-off times. Port skew and power read that SPEF, and the other figures are run BA's:
+
+::
+
+    PORT SKEW PASS: slow +11.2 ps (mean insertion 357 ps, 241 port flops), fast +8.7 ps (mean insertion 207 ps, 241 port flops) from the mean, limit 25.0 ps, extracted parasitics
+    POWER PASS: standard cells idle 6.3% of full (limit 15%), standard cells half load 59.0% of full (limit 60%), standard cells full load 12.44 mW (limit 12.60 mW), whole block idle 9.2% of full (limit 15%), whole block half load 57.0% of full (limit 60%). 0.78 / 7.34 / 12.44 mW of standard cells and 1.56 / 9.59 / 16.84 mW for the whole block, estimates on extracted parasitics and typical-only SRAM views
+
+Every other line of run BB, flat timing and the crosstalk check included, is the same as run BA's below. Run BB also
+ran the two new benches' targets: ``make scan-gap`` ended with ``BENCH PASS`` after six rounds and ``make
+lanes-check`` with ``lanes-check: PASS``.
+
 Release 3.0
 -----------
 

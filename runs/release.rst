@@ -1,6 +1,29 @@
 Releases
 ========
 
+Release 3.1
+-----------
+
+The release run ``signoff run signoff/cgeq.toml --release -j 8`` ran on run BB's layout (the clean-checkout ``make
+signoff`` of commit b91103f, in its own checkout and build folder), with runs/signoff.csv holding run BB's record,
+which is run BA's. It took 23 minutes, and every check passed, the frozen check, the goals and the record included:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 146 s
+    PASS  frozen       5 of 5 items passed, 167 s
+    PASS  equiv        6 of 6 items passed, 168 s
+    PASS  rtl          7 of 7 items passed, 900 s
+    PASS  drc          3 of 3 items passed, 1342 s
+    PASS  mutants      2 of 2 items passed, 1380 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cgeq: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The checkout's signoff/pending held the two rows of release 3.0's missed targets, which are project rows that the
+release bars do not judge. The power row's figures were brought to run BB's after the run.
+
 Release 3.0
 -----------
 

@@ -162,9 +162,16 @@ AZ    AY with the ECO stage on          sign-off    +4.5      0.0        +7.7  3
       sign-off's extraction             (timing)
 AZ2   AZ with the crosstalk cells kept  sign-off    +25.2     0.0        +7.7  3        0     18,606      59%
       off paths under 27 ps of setup    (timing)
-BA    AZ2 with routed setup repair at  sign-off    +25.9     0.0        +7.7  3        0     18,606      59%
+BA    AZ2 with routed setup repair at   sign-off    +25.9     0.0        +7.7  3        0     18,606      59%
       28 ps, clean rebuild of commit
       67e9cb1, release 3.0 (SIGNOFF
+      PASS)
+BB    BA's layout with the RTL's        sign-off    +25.9     0.0        +7.7  3        0     18,606      59%
+      checks disarmed in scan shift,
+      the open keep-out in the
+      abstract and the sign-off SPEF,
+      clean rebuild of commit
+      b91103f, release 3.1 (SIGNOFF
       PASS)
 ===== ================================= =========== ========= ========== ===== ======== ===== =========== ======
 
@@ -197,4 +204,6 @@ Records:
 * ``sources_header_mask.rst``: run AU, the header mask carried in the sources, with the bench, coverage and mutants.
 * ``revision_3_0.rst``: runs AV to BA, release 3.0 with synthesis by unit, the derived hold margin and its crosstalk
   repair, and the port registers aligned on the routed layout.
+* ``release_3_1.rst``: run BB, release 3.0's layout with the gating checks disarmed in scan shift, LANES fixed at
+  two, the keep-out open in the abstract and the SPEF that sign-off times delivered.
 

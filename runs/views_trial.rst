@@ -171,3 +171,43 @@ The trial met every stream's budget at all three corners:
     Trial: prior_tdata[28] setup               -47.3      518 input        260.3       54.1 
     Trial: dmap_tdata[51]  clock-to-output     357.7      423 output       296.5      117.4 
     Trial: dmap_tdata[51] clock-to-output 357.7 ps fast against 638.1 ps slow: pass
+
+Release 3.1
+-----------
+
+``make views views-trial`` ran on the layout of run BB (the clean-checkout ``make signoff`` of commit b91103f),
+which is release 3.0's layout cell for cell, into ``build/flow/handoff``. The views are now written from the SPEF
+that sign-off times, and the abstract leaves the keep-out open on M1 to M4 and outside its footprint:
+
+::
+
+    Views: slow model written, mean clock arrival 289.6 ps, SRAM on port paths: none
+    Views: abstract written with obstructions on M1 M2 M3 M4 M5 M6 M7 M8, 4 shapes cut at the keep-out on M1 M2 M3 M4, and a footprint without the keep-out
+    Views: typical model written, mean clock arrival 216.3 ps, SRAM on port paths: none
+    Views: fast model written, mean clock arrival 175.4 ps, SRAM on port paths: none
+    Abstract check: all passed
+    Abstract check: all passed
+    SPEF CHECK PASS: every net within 0.1% of the sign-off extraction
+
+The abstract check ran with the kit's technology LEF and with a copy that defines the overlap layer
+(runs/release_3_1.rst). The trial met every stream's budget at all three corners:
+
+::
+
+    Trial: slow view, clock 941 ps, registers outside at the mean clock arrival of 289.6 ps, SRAM on port paths: none
+    Trial: gram_tdata[26]  setup               -69.0      376 input        301.1      100.8
+    Trial: prior_tdata[28] setup               -34.0      518 input        123.9      128.5
+    Trial: dmap_tdata[51]  clock-to-output     628.2      423 output       136.9      224.5
+    Trial: typical view, clock 941 ps, registers outside at the mean clock arrival of 216.3 ps, SRAM on port paths: none
+    Trial: gram_tdata[26]  setup               -68.1      376 input        377.4       61.7
+    Trial: prior_tdata[28] setup               -46.0      518 input        213.2       82.9
+    Trial: dmap_tdata[51]  clock-to-output     452.9      423 output       242.5      155.0
+    Trial: fast view, clock 941 ps, registers outside at the mean clock arrival of 175.4 ps, SRAM on port paths: none
+    Trial: gram_tdata[26]  setup               -63.9      376 input        416.3       39.6
+    Trial: prior_tdata[28] setup               -49.1      518 input        259.4       54.4
+    Trial: dmap_tdata[51]  clock-to-output     354.4      423 output       302.2      112.0
+    Trial: dmap_tdata[51] clock-to-output 354.4 ps fast against 628.2 ps slow: pass
+
+The same ports bind as on release 3.0's views. Their figures moved by up to 12.4 ps (the slack of ``dmap_tdata[51]``
+at the slow corner) against those of release 3.0's views, which were written from the layout tool's own extraction.
+The trial reads the abstract but places and routes nothing at the top level.
