@@ -150,6 +150,9 @@ Also note:
   each survivor; those reasons come from reading the RTL and are not proved.
 * The tests `abort_race` and `abort_reset` run without delays. For an abort in cycles -2 to 0 of a reset pulse the
   bench accepts a sent or a lost packet, as long as a sent one is right, and does not predict which one comes.
+* The plan says that a slot frees one cycle after its final beat is taken on `dmap`, and the interface that a
+  configuration for that slot waits until the second cycle after. Whether the two count the same edge was not
+  settled against the RTL.
 * A rebuild at a release's commit before 3.0 fails sign-off's lock check (section Releases).
 
 ## Releases
